@@ -1,0 +1,310 @@
+.. ============================================================================
+.. specification.rst  design, processing, floorplan and clocking
+.. ============================================================================
+
+===============================
+Kottayam-ABD specification
+===============================
+
+1. Design
+=========
+
+Kottayam-ABD finds handover and random-access bursts from trains at up to
+500 km/h, on four carriers, in cells that reach 90 km. It is one flat block,
+``kottayam_abd``, on sky130hd at 81.25 MHz (300 clk cycles per symbol of
+270.833 ksym/s), with ten ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros: eight
+hold the sample buffers and two the metrics. The ports, ring fields, reports
+and resets are defined in the Kottayam-ABD interface datasheet.
+
+Samples are written into a circular buffer of 512 words per carrier. Each
+search reads one timeslot's window several times. A bank of H Doppler
+hypotheses (lanes) derotates the window, each lane with its own oscillator
+and complex multiplier, and a correlator of 16 lag accumulators in each lane
+matches the three access-burst synchronization sequences over 336
+half-symbol lags. A metric byte per lag and lane goes to the metric memory.
+A peak picker then chooses the lag, estimation passes at that lag choose the
+hypothesis and sequence at full precision and give a 5-tap channel estimate,
+and a 16-state trellis equalizer with a decision-directed frequency loop
+demodulates the 36 data bits. H is 4 as built.
+
+2. Burst format
+===============
+
+The access burst (3GPP TS 45.002, section 5.2.7) has 8 extended tail bits,
+41 synchronization bits, 36 data bits, 3 tail bits and 68.25 guard symbols.
+Bits are numbered n from the first synchronization bit, so the sync bits are
+b(0) to b(40), the data bits b(41) to b(76) and the tail bits b(77) to b(79),
+which are 0. Table 2.1 gives the three sequences, first bit first.
+
+.. table:: Table 2.1 Synchronization sequences
+
+   === ========== =============================================
+   q   Name       b(0) to b(40)
+   === ========== =============================================
+   0   TS0 GSM    01001011011111111001100110101010001111000
+   1   TS1 EGPRS  01010100111110001000011000101111001001101
+   2   TS2 EGPRS  11101111001001110101011000001101101110111
+   === ========== =============================================
+
+The GMSK signal is taken in its linear (Laurent) form. Because GSM's
+differential precoding cancels the running product of that form, the complex
+symbol of bit n is c(n) = j^n (1 − 2 b(n)), up to a constant phase that the
+channel estimate absorbs.
+
+3. Window and lags
+==================
+
+A search of a timeslot with start S (the strobe word) uses the window base
+B = S + 8 words. Half-symbol index m counts samples from B: word B + k holds
+m = 2k (its first sample) and m = 2k + 1. Lag L (0 to 335) is the hypothesis
+that sync bit n lies at m = L + 2n, so the lag in half symbols equals the
+round-trip delay and lag 335 reaches 92.7 km. L = 2a + p, with parity p and
+a from 0 to 167.
+
+4. Signal processing
+====================
+
+All arithmetic is on two's complement integers. ``>>>`` is an arithmetic
+shift right (rounding towards minus infinity). Complex values are written
+(I, Q). The Python reference model follows this section bit for bit.
+
+4.1 Oscillator and rotation
+---------------------------
+
+A phase is 20 bits, in units of 2^-20 cycle. The table index is the top
+eight bits, k = θ[19:12]. COS(k) and SIN(k) are 511 cos(2πk/256) and
+511 sin(2πk/256), each rounded to the nearest integer. Rotating a sample
+x = (I, Q) by phase θ gives
+
+* I' = (I × COS(k) + Q × SIN(k) + 256) >>> 9
+* Q' = (Q × COS(k) − I × SIN(k) + 256) >>> 9
+
+that is x × e^(−jφ). For 8-bit inputs, I' and Q' lie within ±181. With
+θ = 0 the sample comes out unchanged.
+
+Lane h rotates sample m by θ = (m × F(h)) mod 2^20, F(h) being its frequency
+word. So every pass sees the same rotation for the same sample, and m may be
+negative.
+
+4.2 Correlation
+---------------
+
+The coefficient of sync bit k of sequence q is the conjugate of c(k), coded
+as e(k) = (2 b(k) − k) mod 4, and the product x × j^e is (I, Q), (−Q, I),
+(−I, −Q) or (Q, −I) for e = 0, 1, 2, 3. The correlation of lane h at lag L
+for sequence q is
+
+  R(h, q, L) = sum over k = 0..40 of x(L + 2k) × j^e(k)
+
+with x the rotated samples of the lane. Both parts fit in 15 bits. The
+energy is E = I² + Q² (at most 27 bits).
+
+4.3 Search passes
+-----------------
+
+The correlation runs as passes of one parity p, one block b of 16 lags
+(a = 16b to 16b + 15) and one sequence q, in the order p = 0, 1, then
+b = 0 to 10, then q = 0, 1, 2. A pass streams words B + 16b + t, half p, for
+t = 0 to 55 (to 47 in block 10, which holds 8 lags), one sample a cycle to
+every lane. Accumulator k takes the sample at cycle t with coefficient
+e(t − k) for t − k from 0 to 40, so it starts at cycle k and ends at cycle
+k + 40. Passes follow each other without a gap. The 22 blocks take
+2 × 3 × (10 × 56 + 48) = 3,648 cycles.
+
+4.4 Metric code and metric memory
+---------------------------------
+
+The metric code of an energy E is 0 for E = 0, and otherwise 8P + F, where
+P = floor(log2 E) and F = floor(8E / 2^P) − 8 (the three bits below the
+leading one, zero-filled when P is below 3). The code is at most 215. For
+each lag and lane the largest code over the three sequences is kept and
+written to the metric memory (section 7).
+
+4.5 Peak, detection and estimation
+----------------------------------
+
+The peak is the largest code over every lane and lag. Among equal codes the
+smallest hypothesis wins, then parity 0 before 1, then the smallest a. A
+burst is detected when the peak code is at or above the carrier's threshold.
+Without a detection the search ends with a header alone.
+
+With a detection at lag L = 2a + p, three estimation passes (q = 0, 1, 2)
+run in every lane as search passes of parity p with a block that starts at
+a − 2, so accumulators 0 to 4 give R(h, q, L + 2d) for d = −2 to 2. The
+chosen pair (h*, q*) has the largest centre energy E of R(h, q, L). Among
+equal energies the smaller q wins, then the smaller h. The channel taps are
+H(d) = R(h*, q*, L + 2d).
+
+4.6 Equalizer
+-------------
+
+The equalizer works on the on-time samples y(n) = x0(L + 2n), n = 39 to 77,
+where x0 is the raw sample (not rotated by a lane). Its taps are
+g(i) = T(H(i − 2)) × j^(2 − i) for i = 0 to 4, where T scales each part as
+(25v + 512) >>> 10, close to v/41.
+
+Step n first forms z(n) = rot(y(n), θ(n)) × j^(−n), the rotation of
+section 4.1 followed by (I, Q), (Q, −I), (−I, −Q) or (−Q, I) for n mod 4 = 0,
+1, 2, 3.
+
+A state s (0 to 15) before step n holds the symbols of bits n + 1, n, n − 1
+and n − 2 in its bits 0, 1, 2 and 3, a bit being 1 for b = 1 (symbol −1).
+With the new bit u (bit n + 2), the branch from s goes to
+s' = ((2s) + u) mod 16 and has the reference
+
+  r(s, u) = g(0) A(u) + g(1) A(s[0]) + g(2) A(s[1]) + g(3) A(s[2]) + g(4) A(s[3])
+
+with A(0) = +1 and A(1) = −1, and the branch metric
+
+  BM(s, u) = 2 (z_I r_I + z_Q r_Q) − (r_I² + r_Q²).
+
+Path metrics are 28 bits and wrap. Before step 39 every metric is 0. New
+state s' has the predecessors p(v) = floor(s'/2) + 8v, v = 0, 1, with
+candidates C(v) = M(p(v)) + BM(p(v), s'[0]) modulo 2^28. D = C(1) − C(0),
+taken modulo 2^28 as a signed 28-bit value. The decision v is 1 when D > 0,
+else 0, except at steps 39 to 42, where v is the known sync bit b(n − 2) of
+sequence q*. The new metric is C(v), and |D| is kept as the step's margin.
+
+After step 77 the final state f is 0 or 8 (the three tail bits are 0): 8 when
+M(8) − M(0), as a signed 28-bit value, is above 0, else 0. The decision path
+is traced back from f. Bit n − 2 of the burst, for n = 43 to 77, is the
+decision v at step n on that path, and bit 76 is f[3].
+
+The soft value of data bit n (41 to 76) has the magnitude
+min(D' >>> 8, 126) + 1, where D' is the margin |D| at step n + 2 on the
+decision path, or |M(8) − M(0)| for bit 76. It is negative for a bit of 1.
+
+4.7 Frequency loop
+------------------
+
+The loop starts from θ(39) = ((L + 78) × F(h*)) mod 2^20 and
+G(39) = F(h*). After the add-compare-select of step n, the best state s* is
+found by taking states 0 to 15 in turn and replacing the best when the new
+metric minus the best, as a signed 28-bit value, is above 0. With v* the
+decision into s*, r* = r(p(v*), s*[0]) and the phase error is
+e = z_Q r*_I − z_I r*_Q. Then
+
+* G(n + 1) = G(n) + ((64e) >>> ki_shift), saturated to 16 bits
+* θ(n + 1) = (θ(n) + 2 G(n + 1) + ((64e) >>> kp_shift)) mod 2^20
+
+The frequency field of the report is G(78).
+
+5. Units
+========
+
+Each unit is one module in its own file. Table 5.1 lists them with the cell
+counts of the first synthesis (the runs record gives the run).
+
+.. table:: Table 5.1 Units
+
+   ==================== ===================================================================
+   Unit                 Function
+   ==================== ===================================================================
+   abd_sample_in        input register, write indices, timeslot state, requests, guard
+   abd_sample_buffer    eight SRAM wrappers, read capture registers, carrier and bank select
+   abd_search_ctrl      request service, pass sequencing, read addresses, coefficients
+   abd_sequence_rom     coefficient codes of the three sequences
+   abd_hypothesis       one lane: abd_nco, abd_rotator, abd_correlator, abd_metric
+   abd_metric_buffer    two SRAM wrappers, lane write queue, picker read port
+   abd_peak_picker      largest code over lanes and lags, threshold compare
+   abd_channel_est      full-precision choice of hypothesis and sequence, taps
+   abd_equalizer        16-state trellis, traceback, soft values
+   abd_freq_loop        equalizer oscillator and rotator, phase detector, loop filter
+   abd_report           report words, 22-word buffer, report stream
+   abd_ring             ring segment, configuration registers, crossing into clk
+   wrappers             abd_sram_256x32, abd_clock_gate, abd_sync, abd_reset_sync
+   ==================== ===================================================================
+
+Every lane, the estimator and the equalizer has its own clock gate, an
+``abd_clock_gate`` instance whose test enable is ``scan_en``.
+
+6. Sample path and cycle budget
+===============================
+
+6.1 Sample path
+---------------
+
+The sample path has a fixed latency of five cycles from the read address
+register to the correlator input register (table 6.1). The macros read
+after the falling edge of the clock, so the read data has half a cycle to
+reach its capture register, and that path carries no logic. The bank
+select is one-hot, decoded from the registered address and delayed with it,
+so it adds one AND-OR level to the carrier select and no cycle.
+
+.. table:: Table 6.1 Sample path
+
+   ====== ========================================== ====================================
+   Edge   Register                                   Logic and wire in front of it
+   ====== ========================================== ====================================
+   0      read address, one-hot select, half         address generator
+   1      SRAM input latch (port 1)                  address wire to the carrier's macros
+   2      read capture, one per macro                none (falling-edge read)
+   3      lane input, one copy per lane and one      8:1 one-hot select, half select,
+          for the equalizer                          broadcast wire
+   4      rotator products                           four 8 x 10 signed products
+   5      correlator input                           sum and difference, rounding
+   ====== ========================================== ====================================
+
+6.2 Cycle budget
+----------------
+
+One search takes the steps of table 6.2. The bound of 8,000 cycles holds for
+H from 3 to 5, because the lanes run in parallel and picking reads 84 words
+for every two lanes.
+
+.. table:: Table 6.2 Cycle budget of one search (H = 4)
+
+   ================================================== ========
+   Step                                               Cycles
+   ================================================== ========
+   correlation passes                                 3,648
+   pipeline fill and metric drain                     about 20
+   peak picking, 84 x ceil(H/2) words                 about 180
+   estimation passes, 3 x 56                          about 180
+   taps and branch references                         about 40
+   equalization, 39 steps of 4 cycles, two passes     about 330
+   traceback                                          about 40
+   report, 11 words                                   12
+   total against 8,000                                about 4,450
+   ================================================== ========
+
+7. Memories
+===========
+
+Port 0 of every macro writes and port 1 reads, so writes never stall a
+search. Only a typical Liberty view exists, so their timing carries a 10%
+derate, and figures that rest on it are estimates.
+
+.. table:: Table 7.1 Memory map
+
+   ============== ============================= ==================================================
+   Macros         Content                       Address
+   ============== ============================= ==================================================
+   sample 0 to 7  512 words for each carrier    carrier c uses macros 2c and 2c + 1; word index
+                                                i goes to macro 2c + i[8], row i[7:0]
+   metric 0, 1    one byte per lag and lane     lane h in macro h mod 2, row
+                                                (h div 2) x 84 + p x 42 + a div 4, byte a mod 4
+   ============== ============================= ==================================================
+
+Five lanes need 252 rows of metric macro 0, which fits in 256.
+
+8. Clocks, resets and modes
+===========================
+
+Table 8.1 gives the two sign-off modes.
+
+.. table:: Table 8.1 Modes
+
+   ====== =========== =========== ==========================================
+   Mode   clk         clk_ring    Held by case analysis
+   ====== =========== =========== ==========================================
+   func   12.307 ns   100 ns      scan_mode = 0, scan_en = 0
+   shift  40 ns       40 ns       scan_mode = 1, scan_en = 1
+   ====== =========== =========== ==========================================
+
+The ring's configuration reaches the core as a qualified crossing: a load
+toggles a flag that an ``abd_sync`` brings into clk, and the core copies the
+registers, which stay unchanged until the next load, when it sees the toggle.
+The status snapshot crosses the other way in the same manner. Both resets
+assert asynchronously and release through an ``abd_reset_sync`` in their own
+domain, bypassed in scan mode.
