@@ -114,10 +114,12 @@ made. A carrier can hold at most two requests, counting the one being
 searched. A further request of that carrier is dropped and counted in
 ``drop_count``.
 
-A search reads words S + 6 to S + 262 of its carrier (modulo 512). Strobe
-words of one carrier are expected 156 or 157 words apart. If the second
-strobe word after S comes more than 250 words after S, part of the window has
-already been overwritten and that report carries no meaning.
+A search reads words S + 6 to S + 252 of its carrier (modulo 512). Strobe
+words of one carrier are expected 156 or 157 words apart, so the request is
+made about 312 words after S. If the second strobe word after S comes fewer
+than 253 words after S, the end of the window is not yet written, and if it
+comes more than 511 words after S, the start has been overwritten. The
+report of such a timeslot carries no meaning.
 
 3.3 Overwrite guard
 -------------------

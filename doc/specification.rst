@@ -116,7 +116,9 @@ k + 40. Passes follow each other without a gap. The 22 blocks take
 
 The metric code of an energy E is 0 for E = 0, and otherwise 8P + F, where
 P = floor(log2 E) and F = floor(8E / 2^P) − 8 (the three bits below the
-leading one, zero-filled when P is below 3). The code is at most 215. For
+leading one, zero-filled when P is below 3). The code is at most 215. One
+code step is 3/8 dB of energy on average, so 30 dB is 80 codes, and a
+threshold of 135 or less leaves room for a near train 30 dB above it. For
 each lag and lane the largest code over the three sequences is kept and
 written to the metric memory (section 7).
 
