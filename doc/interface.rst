@@ -130,7 +130,10 @@ start S of its oldest such request. The guard acts on every carrier at once,
 because ``sample_ready`` cannot depend on the carrier of the word that is
 offered. Each cycle in which the guard goes from released to holding adds
 one to ``stall_count``. At the nominal rate of one word per carrier per 300
-clk cycles, the guard never holds.
+clk cycles, the guard never holds. When the decoder stalls, the guard holds
+the input before a carrier can make a third request, so ``drop_count`` rises
+only when strobe words of a carrier come closer than about 100 words.
+Both counters change one clk cycle after their event.
 
 3.4 Reports and the search time
 -------------------------------
@@ -144,8 +147,7 @@ The search time of a request is counted in clk cycles from the edge at which
 its strobe word is accepted, or from the edge at which the previous report's
 last word is taken if that is later, to the edge at which its own last report
 word is taken. With ``report_ready`` held high it is at most 8,000 cycles,
-whatever the number of hypotheses, and about 4,400 as built (Kottayam-ABD
-specification, section 6).
+whatever the number of hypotheses (Kottayam-ABD specification, section 6.2).
 
 A search uses the configuration in force when it starts: the carrier's
 threshold, the frequency words and the loop shifts are copied at that time.
@@ -160,6 +162,10 @@ is active, every accepted word is written as usual and also read back through
 the sample path of lane 0 with frequency word 0, so the echo word on
 ``report_data`` equals bits 31:0 of the accepted word, with ``report_first``
 high.
+
+Timeslot numbering and the strobe history go on in echo mode, so the first
+strobe words after it ends can request timeslots that began during it. A word
+accepted at the edge at which echo mode becomes active is not echoed.
 
 In echo mode ``sample_ready`` goes low at the edge at which a word is accepted
 and rises again at the edge at which its echo word is taken, so only one word
@@ -195,7 +201,9 @@ load edge, and at that same time captures its status counters into the
 snapshot. A readback therefore shows the status as captured at the previous
 load. Two loads must be at least 2 clk_ring cycles apart (one cycle without
 ``ring_load`` between them), so the core has copied one load before the next
-changes the registers.
+changes the registers. The snapshot is held data, not synchronized: a ring
+load that falls within 6 clk cycles of the end of a core reset can read a
+status that is changing, and only that readback is affected.
 
 4.2 Fields
 ----------
@@ -339,10 +347,14 @@ resource, with the outcome.
    ================================== ===============================================================
    ring_load with ring_shift          the load acts and the segment does not shift
    ring_load at the ring's own load   one load, one copy by the core
-   write and search on one buffer     never at one address: the guard stops the write (section 3.3)
-   word index
+   write and search on one buffer     never at one address while a carrier's strobe words are at least
+   word index                         263 words apart, because the guard stops the write (section 3.3);
+                                      with closer strobes the word read is undefined and the report
+                                      carries no meaning (section 3.2)
    two carriers' requests at once     impossible, since one word carries one carrier
    request of a full carrier          dropped and counted (section 3.2)
+   request at the edge at which the   accepted, since the retired request no longer counts
+   carrier's searched one retires
    echo field set during a search     the search and its report finish first (section 3.5)
    load during a search               the search keeps its configuration (section 3.4)
    report buffer full                 the search waits; requests queue and the guard may stall input

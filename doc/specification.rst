@@ -211,7 +211,8 @@ counts of the first synthesis (the runs record gives the run).
    abd_peak_picker      largest code over lanes and lags, threshold compare
    abd_channel_est      full-precision choice of hypothesis and sequence, taps
    abd_equalizer        16-state trellis, traceback, soft values
-   abd_freq_loop        equalizer oscillator and rotator, phase detector, loop filter
+   abd_freq_loop        equalizer oscillator, shared multiply-add for rotation, branch
+                        references and phase error, best state, loop filter
    abd_report           report words, 22-word buffer, report stream
    abd_ring             ring segment, configuration registers, crossing into clk
    wrappers             abd_sram_256x32, abd_clock_gate, abd_sync, abd_reset_sync
@@ -252,7 +253,10 @@ so it adds one AND-OR level to the carrier select and no cycle.
 
 One search takes the steps of table 6.2. The bound of 8,000 cycles holds for
 H from 3 to 5, because the lanes run in parallel and picking reads 84 words
-for every two lanes.
+for every two lanes. Each equalizer step waits for the phase error of the step
+before it (section 4.7), so the steps cannot overlap. The equalizer shares one
+multiply-add unit between the rotation, the branch references and the phase
+error, and takes 21 cycles a step.
 
 .. table:: Table 6.2 Cycle budget of one search (H = 4)
 
@@ -263,12 +267,14 @@ for every two lanes.
    pipeline fill and metric drain                     about 20
    peak picking, 84 x ceil(H/2) words                 about 180
    estimation passes, 3 x 56                          about 180
-   taps and branch references                         about 40
-   equalization, 39 steps of 4 cycles, two passes     about 330
-   traceback                                          about 40
+   taps                                               6
+   equalization, 2 passes of 39 steps of 21 cycles    1,722
    report, 11 words                                   12
-   total against 8,000                                about 4,450
+   total against 8,000                                about 5,770
    ================================================== ========
+
+The workload run of the testbench measures the search time at the ports
+(interface datasheet, section 3.4); the runs record gives the figure.
 
 7. Memories
 ===========
@@ -307,6 +313,8 @@ Table 8.1 gives the two sign-off modes.
 The ring's configuration reaches the core as a qualified crossing: a load
 toggles a flag that an ``abd_sync`` brings into clk, and the core copies the
 registers, which stay unchanged until the next load, when it sees the toggle.
-The status snapshot crosses the other way in the same manner. Both resets
+The status snapshot crosses the other way as held data: it changes only
+within 6 clk cycles after a load toggle, and the next load comes at least two
+clk_ring cycles later, so the ring reads it while it is stable. Both resets
 assert asynchronously and release through an ``abd_reset_sync`` in their own
 domain, bypassed in scan mode.
