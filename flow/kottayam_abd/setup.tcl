@@ -1,0 +1,91 @@
+# ==============================================================================
+# setup.tcl  kottayam_abd block settings by flow stage
+# ==============================================================================
+
+set design      kottayam_abd
+set platform    $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib    $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set macro_kit   $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+set tech_lef    $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef    $platform/lef/sky130_fd_sc_hd_merged.lef
+set corners {
+    ss  sky130_fd_sc_hd__ss_100C_1v60.lib
+    ff  sky130_fd_sc_hd__ff_n40C_1v95.lib
+}
+set synth_corner ss
+
+# The 512x32 shape is withdrawn from the memory release.
+set withdrawn_macros {sky130_sram_2kbyte_1rw1r_32x512_8}
+set block_macro      sky130_sram_1kbyte_1rw1r_32x256_8
+set macro_antenna_gate_area 0.06
+
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_*
+    sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__edfxtp_*
+    sky130_fd_sc_hd__edfxbp_*
+}
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+set clock_period_ps 12307
+
+# Lanes are mapped as their own modules, so that every lane keeps its own
+# copy of the broadcast sample register. The equalizer is mapped on its own
+# because its add-compare-select loop needs the delay-oriented script.
+set keep_modules  {abd_hypothesis* abd_equalizer*}
+set delay_modules {abd_equalizer*}
+
+set tie_cell    {sky130_fd_sc_hd__conb_1 HI LO}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set core_utilization 46
+set core_aspect      [expr {2.0 / 3.0}]
+set core_margin      10.0
+set site             unithd
+
+set macro_gap          60.0
+set macro_edge_channel 50.0
+set macro_halo         10.0
+set macro_end_minimum  20.0
+
+# Clock, reset and scan pins go to the south gap nearest the register
+# centroid, taken from the last placement as a fraction of the core width.
+set register_centroid_x 0.60
+
+set pin_layer_horizontal met3
+set pin_layer_vertical   met2
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width        0.48
+set strap4_width      1.6
+set strap4_pitch      54.4
+set strap5_width      3.2
+set strap5_pitch      54.4
+
+set tap_cell          sky130_fd_sc_hd__tapvpwrvgnd_1
+set endcap_cell       sky130_fd_sc_hd__decap_3
+set tap_distance      14
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set signal_layers     met1-met4
+set signal_rc_layers  {met2 met3}
+set place_density     0.55
+set setup_margin      0.0

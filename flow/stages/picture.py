@@ -1,0 +1,38 @@
+# ==============================================================================
+# picture.py  layout picture of a placed or routed block
+# ==============================================================================
+
+# klayout -zz -r flow/stages/picture.py -rd source=DEF -rd lefs=A,B -rd out=PNG
+
+import pya
+
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = lefs.split(",")
+options.lefdef_config.macro_resolution_mode = 1
+
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+cell_view = view.load_layout(source, options, True)
+view.max_hier()
+
+# Layers drawn
+shown = {"met1": "#3050c0", "met2": "#c03080", "met3": "#30a060", "met4": "#d08020", "met5": "#8040c0"}
+layout = view.cellview(cell_view).layout()
+iterator = view.begin_layers()
+while not iterator.at_end():
+    node = iterator.current()
+    info = layout.get_info(node.layer_index()) if node.layer_index() >= 0 else None
+    name = info.name if info is not None else ""
+    base = name.split(".")[0].lower()
+    node.visible = base in shown or name == "" or "OUTLINE" in name.upper()
+    if base in shown:
+        node.fill_color = int(shown[base][1:], 16)
+        node.frame_color = node.fill_color
+        node.dither_pattern = 5
+    view.set_layer_properties(iterator, node)
+    iterator.next()
+
+view.zoom_fit()
+view.save_image(out, 1200, 800)
