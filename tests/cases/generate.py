@@ -44,6 +44,7 @@ class Slot:
     number: int
     burst: Burst = None
     start: int = 0
+    others: list = field(default_factory=list)
 
     @property
     def length(self):
@@ -114,6 +115,8 @@ def synthesize(rng, carrier_index, carrier):
     for slot in carrier.slots:
         if slot.burst is not None:
             add_burst(samples, slot, slot.burst)
+        for burst in slot.others:
+            add_burst(samples, slot, burst)
     carrier.samples = samples
 
     real = np.clip(np.round(samples.real), -128, 127).astype(int)
@@ -217,7 +220,31 @@ def case_lags(hypotheses):
             lag=lags[k], sequence=k % 3, doppler=lane_doppler(config, k % hypotheses),
             amplitude=amplitude_for(23, sigma), bits=random_bits(rng, 36),
             phase=float(rng.uniform(0, 2 * np.pi)))
-    return [build_segment(rng, config, carriers)]
+    return [build_segment(rng, config, carriers), lags_last_accumulator(hypotheses)]
+
+
+LAST_ACCUMULATOR_LAGS = (31, 30, 63, 318)
+
+
+def lags_last_accumulator(hypotheses):
+    # Weak bursts that peak at a = 15 mod 16, in the last accumulator of a block.
+    # Their correlation is small enough for an error of one LSB per term to move
+    # the metric code.
+    sigma = 4.0
+    for seed in range(1318, 1418):
+        rng = np.random.RandomState(seed)
+        config = model.Config(hypotheses=hypotheses, slot_mask=[0x05] * 4)
+        carriers = {c: Carrier(sigma, frame_slots(0, 5)) for c in range(2)}
+        for k, (c, index) in enumerate(request_order(range(2), 5, 0x05)):
+            carriers[c].slots[index].burst = Burst(
+                lag=LAST_ACCUMULATOR_LAGS[k], sequence=k % 3, doppler=lane_doppler(config, 0),
+                amplitude=amplitude_for(6, sigma), bits=random_bits(rng, 36),
+                phase=float(rng.uniform(0, 2 * np.pi)))
+        segment = build_segment(np.random.RandomState(seed), config, carriers)
+        headers = [model.decode_header(r.words[0]) for r in segment.requests]
+        if all(h["hypothesis"] == 0 and h["lag"] == lag for h, lag in zip(headers, LAST_ACCUMULATOR_LAGS)):
+            return segment
+    raise RuntimeError("no seed puts every peak at its burst in hypothesis 0")
 
 
 NEAR_THRESHOLD_MARGIN = 80
@@ -260,8 +287,36 @@ def case_doppler(hypotheses):
         winners = [model.decode_header(r.words[0])["hypothesis"] for r in segment.requests
                    if r.carrier < 2][:hypotheses]
         if winners == list(range(hypotheses)):
-            return [segment]
+            return [segment, doppler_moved_words(hypotheses)]
     raise RuntimeError("no seed gives every hypothesis a win")
+
+
+MOVED_WORD_OFFSET = 405
+MOVED_WORD_WINNERS = (1, 0, 1, 2)
+
+
+def doppler_moved_words(hypotheses):
+    # Every frequency word moved off its default, so that no lane holds phase 0
+    sigma = 4.0
+    for seed in range(1209, 1309):
+        rng = np.random.RandomState(seed)
+        frequency = [model.frequency_word_default(h, hypotheses) + MOVED_WORD_OFFSET
+                     for h in range(hypotheses)]
+        config = model.Config(hypotheses=hypotheses, slot_mask=[0x05] * 4, frequency=frequency)
+        carriers = {c: Carrier(sigma, frame_slots(0, 5)) for c in range(2)}
+        for k, (c, index) in enumerate(request_order(range(2), 5, 0x05)):
+            lag = int(rng.randint(0, 336))
+            doppler = lane_doppler(config, MOVED_WORD_WINNERS[k]) + float(rng.uniform(-60, 60))
+            carriers[c].slots[index].burst = Burst(
+                lag=lag, sequence=k % 3, doppler=doppler,
+                amplitude=amplitude_for(float(rng.uniform(12, 18)), sigma), bits=random_bits(rng, 36),
+                phase=float(rng.uniform(0, 2 * np.pi)))
+        segment = build_segment(np.random.RandomState(seed), config, carriers)
+        headers = [model.decode_header(r.words[0]) for r in segment.requests]
+        winners = tuple(h["hypothesis"] for h in headers)
+        if all(h["detect"] for h in headers) and winners == MOVED_WORD_WINNERS:
+            return segment
+    raise RuntimeError("no seed gives the planned hypotheses with moved frequency words")
 
 
 def case_threshold(hypotheses):
@@ -285,7 +340,41 @@ def case_threshold(hypotheses):
         if searched_slot(probe, request).burst is not None:
             peaks[request.carrier] = model.decode_header(request.words[0])["metric"]
     config.threshold = [peaks[0], peaks[1], peaks[2] + 1, peaks[3] + 1]
-    return [build_segment(np.random.RandomState(rng_seed + 1), config, carriers)]
+    return [build_segment(np.random.RandomState(rng_seed + 1), config, carriers), threshold_tie(hypotheses)]
+
+
+def first_peak_row(metric):
+    """(parity, metric row) of the first lag that holds the lane's largest code."""
+    lags = np.flatnonzero(metric == metric.max())
+    return min((lag % 2, lag // 8) for lag in lags)
+
+
+def threshold_tie(hypotheses):
+    # Two bursts in one timeslot, one at the Doppler of hypothesis 1 (parity 0) and
+    # a later one at that of hypothesis 0 (parity 1). The second is scaled until
+    # both lanes reach the same peak code, which hypothesis 0 must win although
+    # hypothesis 1 reaches it first in the picking order.
+    sigma = 4.0
+    for seed in range(1402, 1502):
+        for step in range(40):
+            rng = np.random.RandomState(seed)
+            config = model.Config(hypotheses=hypotheses)
+            amplitude = amplitude_for(14, sigma)
+            slots = frame_slots(0, 4)
+            slots[0].burst = Burst(lag=40, sequence=0, doppler=lane_doppler(config, 1), amplitude=amplitude,
+                                   bits=random_bits(rng, 36), phase=float(rng.uniform(0, 2 * np.pi)))
+            slots[0].others = [Burst(lag=201, sequence=2, doppler=lane_doppler(config, 0),
+                                     amplitude=amplitude * (0.85 + 0.01 * step), bits=random_bits(rng, 36),
+                                     phase=float(rng.uniform(0, 2 * np.pi)))]
+            carriers = {0: Carrier(sigma, slots)}
+            probe = build_segment(np.random.RandomState(seed), config, carriers)
+            metric = probe.requests[0].info["metric"]
+            peak = int(metric.max())
+            if (metric[0].max() == peak and metric[1].max() == peak
+                    and first_peak_row(metric[1]) < first_peak_row(metric[0])):
+                config.threshold = [peak + 1] * 4
+                return build_segment(np.random.RandomState(seed), config, carriers)
+    raise RuntimeError("no seed makes hypotheses 0 and 1 tie on the peak code")
 
 
 def case_mask(hypotheses):
@@ -352,6 +441,15 @@ def build_case(name, hypotheses):
 # Output files
 # ============================================================================
 
+def burst_columns(burst, sigma):
+    path = "-"
+    if burst.path_gain:
+        path = "%d hs %.2f %+4.0f" % (burst.path_delay, abs(burst.path_gain),
+                                    np.degrees(np.angle(burst.path_gain)))
+    return (str(burst.lag), "%+.1f Hz" % burst.doppler, SEQUENCE_NAMES[burst.sequence],
+            "%.1f dB" % snr_db(burst, sigma), path, "".join(str(b) for b in burst.bits))
+
+
 def truth_lines(name, hypotheses, segments):
     lines = ["generated by tests/cases/generate.py, do not edit",
              "case %s, %d hypotheses, frequency words %s" % (
@@ -364,27 +462,25 @@ def truth_lines(name, hypotheses, segments):
             index, len(segment.words), " ".join(str(t) for t in config.threshold),
             " ".join("0x%02x" % m for m in config.slot_mask),
             " ".join("%d:%d" % (c, segment.carriers[c].skip) for c in sorted(segment.carriers))))
+        if config.frequency != segments[0].config.frequency:
+            lines.append("frequency words %s" % " ".join(str(f) for f in config.frequency))
         lines.append(columns % ("req", "car", "slot", "start", "lag", "doppler", "seq", "snr", "second path",
                                 "data bits", "detect", "lag", "hyp", "seq", "code", "frequency"))
         for request in segment.requests:
             slot = searched_slot(segment, request)
-            burst = slot.burst
+            sigma = segment.carriers[request.carrier].sigma
             header = model.decode_header(request.words[0])
             sent = ("-", "noise", "-", "-", "-", "-")
-            if burst is not None:
-                path = "-"
-                if burst.path_gain:
-                    path = "%d hs %.2f %+4.0f" % (burst.path_delay, abs(burst.path_gain),
-                                                np.degrees(np.angle(burst.path_gain)))
-                sent = (str(burst.lag), "%+.1f Hz" % burst.doppler, SEQUENCE_NAMES[burst.sequence],
-                        "%.1f dB" % snr_db(burst, segment.carriers[request.carrier].sigma), path,
-                        "".join(str(b) for b in burst.bits))
+            if slot.burst is not None:
+                sent = burst_columns(slot.burst, sigma)
             got = (str(header["detect"]), str(header["lag"]), str(header["hypothesis"]),
                    SEQUENCE_NAMES[header["sequence"]] if header["sequence"] < 3 else "-",
                    str(header["metric"]),
                    str(model.signed(request.words[1], 16)) if header["detect"] else "-")
             lines.append(columns % ((str(request.index), str(request.carrier), str(request.timeslot),
                                      str(request.start)) + sent + got))
+            for burst in slot.others:
+                lines.append(columns % (("", "", "", "+") + burst_columns(burst, sigma) + ("",) * 6))
         lines.append("")
     return lines
 
