@@ -318,3 +318,70 @@ within 6 clk cycles after a load toggle, and the next load comes at least two
 clk_ring cycles later, so the ring reads it while it is stable. Both resets
 assert asynchronously and release through an ``abd_reset_sync`` in their own
 domain, bypassed in scan mode.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is a 3:2 rectangle at a starting utilization of 46%, counted as
+OpenROAD's ``initialize_floorplan -utilization`` counts it: the standard-cell
+area of the netlist that enters layout plus the macro area, over the core
+area. Table 9.1 derives it from the trial synthesis at H = 3 (runs record,
+trial run).
+
+.. table:: Table 9.1 Outline
+
+   ============================================ =================
+   Quantity                                     Value
+   ============================================ =================
+   standard-cell area after scan replacement    0.533 mm2
+   macro area, 10 x 479.78 x 397.5 um           1.907 mm2
+   core area at 46%                             5.30 mm2
+   core, width x height                         2,820.26 x 1,879.52 um
+   core margin to the die edge                  10 um
+   ============================================ =================
+
+9.2 Macros
+----------
+
+The macros stand in two rows of five, with the logic in the band between
+them. Each row holds four sample macros in carrier order from the west and
+one metric macro at its east end. The south row is placed R0, 50 um above the
+core edge, with its read edge (dout1, clk1, addr1[0]) facing north into the
+band. The north row is placed MX, 50 um below the core edge, with its read
+edge facing south. Macros stay on R0 and MX because their met4 supply pins
+need vertical straps. Table 9.2 gives the spacing.
+
+.. table:: Table 9.2 Macro rows
+
+   ============================================ =================
+   Quantity                                     Value
+   ============================================ =================
+   row length, 5 macros and 4 gaps of 60 um     2,638.9 um
+   space at each row end                        about 90 um
+   outer channels (write edge of every macro)   50 um
+   central band between the rows                about 985 um
+   halo round each macro                        10 um
+   ============================================ =================
+
+The outer channels carry the write edge of every macro (din0, wmask0, clk0,
+addr0[0]) and addr1[7:4], which the kit places on the write edge. The gaps
+carry the side pins and the read address routes to the outer channels; soft
+placement blockages keep global placement out of them while letting repair
+buffers in. The macro rows sit on the met3 track grid, so the side pins are
+on tracks in both orientations.
+
+9.3 Pins and power grid
+-----------------------
+
+Samples enter at the middle of the west edge, reports and the ring leave at
+the middle of the east edge, and the clocks, resets and scan ports sit on the
+south edge in the macro gap nearest the centre of the register mass. Signals
+route on met1 to met4.
+
+The power grid uses met1 rails, met4 vertical straps (1.6 um wide, 54.4 um
+pitch) and met5 horizontal straps (3.2 um wide, 54.4 um pitch). The met5
+straps cross the macros and reach their met4 supply pins. Static drop is
+held to 3% on each rail with 12 mW for each SRAM.

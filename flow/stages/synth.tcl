@@ -79,8 +79,9 @@ yosys setundef -zero
 
 # The equalizer's add-compare-select loop, a 28-bit add, compare and select
 # in one cycle, misses the period by about 8 ns under the default script,
-# which turns its adders back into ripple chains. The delay-oriented script
-# holds it near 8.4 ns for about twice the cells, so only that module gets it.
+# which turns its adders back into ripple chains, and the estimator's tap
+# scaling by about 2 ns after placement. The delay-oriented script holds
+# them near the period for about twice the cells, so only they get it.
 yosys abc -D $clock_period_ps -liberty $liberty -constr $constraints {*}$dont_use \
     -script {+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c} \
     {*}$delay_modules

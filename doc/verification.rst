@@ -1,0 +1,106 @@
+.. ============================================================================
+.. verification.rst  testbench, model and mutant results
+.. ============================================================================
+
+================================
+Kottayam-ABD verification
+================================
+
+1. Reference model and vectors
+==============================
+
+The Python reference model follows section 4 of the specification bit for
+bit and the request rules of the interface datasheet. The case generator
+uses it to write the test vectors in tests/cases: the sample stream, one
+ring configuration per segment, and the expected report words. Each
+segment after the first starts with a core reset. The model's own sanity
+test checks the arithmetic against plain references and checks that every
+well-formed burst at high SNR is found at its lag with its sequence and its
+data bits.
+
+Table 1.1 gives the model's detection on random trials (60 bursts a point,
+Doppler within ±900 Hz), from its sanity runs.
+
+.. table:: Table 1.1 Model detection
+
+   ========================= ========== ========== ===============
+   Second path               SNR (dB)   Detected   Bit error rate
+   ========================= ========== ========== ===============
+   none                      4          3%         n/a
+   none                      6          98%        0.006
+   none                      8 and up   100%       0
+   half amplitude, 2 or 4    8          100%       about 0.002
+   half-symbol delay
+   ========================= ========== ========== ===============
+
+The Doppler bank separates hypotheses only weakly, because 500 Hz turns the
+phase by 0.076 cycle over the 41 sync symbols and costs about 2% of energy.
+The full-precision choice picks the lane nearest the Doppler in 73% of
+trials at 6 dB and 93% at 20 dB. The bank's main use is the seed of the
+frequency loop.
+
+2. Testbench
+============
+
+The self-checking testbench drives the block at its ports only. It compares
+every report word with the expected list, and in every run it checks the
+stream rules, the reset edges of the interface datasheet section 6, the
+request order of section 3.2, and every bit that leaves the ring against its
+own model of the segment. Table 2.1 lists the runs.
+
+.. table:: Table 2.1 Testbench runs
+
+   ============== ==============================================================================
+   Run            Checks
+   ============== ==============================================================================
+   workload       four carriers at the nominal rate, every word exact, FIGURE search_cycles
+   echo           echo set during a search, echo words exact, FIGURE sample_latency_cycles
+   lags           lags 0, 1, 15, 16, 167, 168, 334, 335; weak bursts at a mod 16 = 15
+   doppler        each hypothesis and sequence winning, near trains 30 dB over the threshold,
+                  frequency words off their defaults
+   threshold      peak code at and one below the threshold, noise-only slots, a peak tie
+   mask           near burst after a searched slot, masked and unmasked
+   core_reset     reset in mid-traffic and at words 0 to 10 of a report, reset ending in each
+                  timeslot, first transfer at the fourth edge
+   ring_reset     ring reset after odd and even loads, shift and load on the first edge
+   resets         minimum-length resets alone and together from random states, and in each
+                  clk cycle of a load's crossing
+   overrun        back-to-back input, decoder stalled for two timeslots, drop and stall counts
+   backpressure   random report_ready and input gaps with two requests per carrier
+   status         status counters, readback of the previous load, saturation
+   ============== ==============================================================================
+
+3. Mutants
+==========
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in
+control logic. After the case segments that answer the first draw's
+survivors, 28 of 30 and 19 of 20 are caught. Table 3.1 gives the survivors
+and why no test at the ports can show them.
+
+.. table:: Table 3.1 Surviving mutants
+
+   ========================================= ==================================================================
+   Mutant                                    Reason
+   ========================================= ==================================================================
+   abd_equalizer, step[5] stuck at 1 in      the compare is for soft value 15 at step 58, whose bit 5 is
+   the soft-value step compare               already 1; the mutant adds a match at step 26, which the
+                                             step counter never reaches (39 to 77)
+   abd_metric, code_valid of lane 1          a stale value acts once at the next search's first lane clock
+   never reset                               edge and shifts one entry into the best-code line, which the
+                                             first pass of the block pushes out before any read
+   abd_channel_est, choice_valid stuck at    keeps the estimator's clock gate open; every estimator register
+   1 in busy (second draw only)              has an enable that is low while idle, so no output changes
+                                             (reasoned, not proved; the first draw set it aside by rule)
+   ========================================= ==================================================================
+
+4. Not yet run
+==============
+
+Gate-level simulation of the synthesized and final netlists, coverage, the
+scan shift simulation through every chain and the four-state reset
+simulation in Icarus have not been run, because no stitched or routed
+netlist exists yet. The RTL of abd_sample_in, abd_equalizer and
+abd_freq_loop uses constructs that Icarus 13 does not compile (dynamic
+array indexing and packed-array parameters), which the four-state
+simulation needs mended first.
