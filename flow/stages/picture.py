@@ -9,6 +9,8 @@ import pya
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs.split(",")
 options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.produce_special_routing = False
+options.lefdef_config.produce_cell_outlines = True
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -18,7 +20,7 @@ cell_view = view.load_layout(source, options, True)
 view.max_hier()
 
 # Layers drawn
-shown = {"met1": "#3050c0", "met2": "#c03080", "met3": "#30a060", "met4": "#d08020", "met5": "#8040c0"}
+shown = {"li1": "#3050c0", "met1": "#3050c0", "met2": "#c03080", "met3": "#30a060", "met4": "#d08020"}
 layout = view.cellview(cell_view).layout()
 iterator = view.begin_layers()
 while not iterator.at_end():
