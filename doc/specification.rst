@@ -96,8 +96,12 @@ for sequence q is
 
   R(h, q, L) = sum over k = 0..40 of x(L + 2k) × j^e(k)
 
-with x the rotated samples of the lane. Both parts fit in 15 bits. The
-energy is E = I² + Q² (at most 27 bits).
+with x the rotated samples of the lane. Each part is at most
+41 x 181 = 7,421 in magnitude, so it fits in 15 bits and the energy
+E = I² + Q² in 27 bits. The coefficient that accumulator i applies at pass
+cycle t is split exactly as (−1)^b(t − i) × (−j)^t × j^i. The rotator's last
+stage applies (−j)^t, a swap of I and Q on odd cycles with a sign, the sync
+bit sets the sign of each add, and j^i is applied once to the finished sum.
 
 4.3 Search passes
 -----------------
@@ -205,7 +209,7 @@ counts of the first synthesis (the runs record gives the run).
    abd_sample_in        input register, write indices, timeslot state, requests, guard
    abd_sample_buffer    eight SRAM wrappers, read capture registers, carrier and bank select
    abd_search_ctrl      request service, pass sequencing, read addresses, coefficients
-   abd_sequence_rom     coefficient codes of the three sequences
+   abd_sequence_rom     sync bits of the three sequences
    abd_hypothesis       one lane: abd_nco, abd_rotator, abd_correlator, abd_metric
    abd_metric_buffer    two SRAM wrappers, lane write queue, picker read port
    abd_peak_picker      largest code over lanes and lags, threshold compare
@@ -245,7 +249,8 @@ so it adds one AND-OR level to the carrier select and no cycle.
    3      lane input, one copy per lane and one      8:1 one-hot select, half select,
           for the equalizer                          broadcast wire
    4      rotator products                           four 8 x 10 signed products
-   5      correlator input                           sum and difference, rounding
+   5      correlator input                           sum and difference, rounding,
+                                                     (−j)^t turn
    ====== ========================================== ====================================
 
 6.2 Cycle budget
@@ -266,11 +271,11 @@ error, and takes 21 cycles a step.
    correlation passes                                 3,648
    pipeline fill and metric drain                     about 20
    peak picking, 84 x ceil(H/2) words                 about 180
-   estimation passes, 3 x 56                          about 180
+   estimation passes, 3 x 45                          about 140
    taps                                               6
    equalization, 2 passes of 39 steps of 21 cycles    1,722
    report, 11 words                                   12
-   total against 8,000                                about 5,770
+   total against 8,000                                about 5,730
    ================================================== ========
 
 The workload run of the testbench measures the search time at the ports
