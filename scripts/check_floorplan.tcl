@@ -130,25 +130,49 @@ foreach side {south north} orient {R0 MX} {
 # Keep-outs
 # ------------------------------------------------------------------------------
 
+# The keep-out is made by cutting the rows, so no row may enter it. Cells are
+# judged once they are legalized, since global placement leaves some in it.
 set keepout [expr {round($target_keepout * $dbu)}]
-set inside 0
+set rings {}
 foreach macro $macros {
     set box [$macro getBBox]
-    set x1 [expr {[$box xMin] - $keepout}]
-    set y1 [expr {[$box yMin] - $keepout}]
-    set x2 [expr {[$box xMax] + $keepout}]
-    set y2 [expr {[$box yMax] + $keepout}]
-    foreach cell $cells {
-        if {![$cell isPlaced]} {
-            continue
-        }
-        set cell_box [$cell getBBox]
-        if {[$cell_box xMin] < $x2 && [$cell_box xMax] > $x1 && [$cell_box yMin] < $y2 && [$cell_box yMax] > $y1} {
-            incr inside
+    lappend rings [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+        [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+}
+proc in_ring {box rings} {
+    foreach ring $rings {
+        lassign $ring x1 y1 x2 y2
+        if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+            return 1
         }
     }
+    return 0
 }
-result [expr {$inside == 0}] keepout "$inside cells within $target_keepout um of a macro"
+
+set rows_inside 0
+set row_heights {}
+foreach row [$block getRows] {
+    incr rows_inside [in_ring [$row getBBox] $rings]
+    dict set row_heights [lindex [$row getOrigin] 1] 1
+}
+result [expr {$rows_inside == 0}] keepout_rows "$rows_inside rows within $target_keepout um of a macro"
+
+set legal 1
+set inside 0
+foreach cell $cells {
+    if {![$cell isPlaced]} {
+        continue
+    }
+    if {![dict exists $row_heights [lindex [$cell getOrigin] 1]]} {
+        set legal 0
+    }
+    incr inside [in_ring [$cell getBBox] $rings]
+}
+if {$legal} {
+    result [expr {$inside == 0}] keepout "$inside cells within $target_keepout um of a macro"
+} else {
+    puts "check: note keepout                not legalized yet, $inside cells within $target_keepout um of a macro"
+}
 result [expr {$macro_halo >= $target_keepout}] keepout_setting "flow halo $macro_halo um"
 
 # ------------------------------------------------------------------------------
