@@ -333,18 +333,18 @@ domain, bypassed in scan mode.
 The outline is a 3:2 rectangle at a starting utilization of 46%, counted as
 OpenROAD's ``initialize_floorplan -utilization`` counts it: the standard-cell
 area of the netlist that enters layout plus the macro area, over the core
-area. Table 9.1 derives it from the trial synthesis at H = 3 (runs record,
-trial run).
+area. Table 9.1 derives it from the synthesis at H = 3 of run trial-2 in the
+runs record.
 
 .. table:: Table 9.1 Outline
 
    ============================================ =================
    Quantity                                     Value
    ============================================ =================
-   standard-cell area after scan replacement    0.533 mm2
+   standard-cell area after scan replacement    0.539 mm2
    macro area, 10 x 479.78 x 397.5 um           1.907 mm2
-   core area at 46%                             5.30 mm2
-   core, width x height                         2,820.26 x 1,879.52 um
+   core area at 46%                             5.32 mm2
+   core, width x height                         2,823.94 x 1,879.52 um
    core margin to the die edge                  10 um
    ============================================ =================
 
@@ -365,7 +365,7 @@ need vertical straps. Table 9.2 gives the spacing.
    Quantity                                     Value
    ============================================ =================
    row length, 5 macros and 4 gaps of 60 um     2,638.9 um
-   space at each row end                        about 90 um
+   space at each row end                        about 92 um
    outer channels (write edge of every macro)   50 um
    central band between the rows                about 985 um
    halo round each macro                        10 um

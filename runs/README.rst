@@ -22,6 +22,8 @@ global and detailed routing, which no run has reached yet.
    ========== ============= =========== ========== ========= ========= ======== ========== ============
    trial-1    global place  66,658      -2.054     -428.1    0.169     n/a      n/a        568,259
    trial-1    placed        67,602      -0.211     -14.66    0.171     n/a      n/a        580,488
+   trial-2    global place  68,037      -1.496     -199.0    0.145     n/a      n/a        571,957
+   trial-2    placed        68,894      -0.332     -13.60    0.170     n/a      n/a        582,268
    ========== ============= =========== ========== ========= ========= ======== ========== ============
 
 2. Records
@@ -29,3 +31,5 @@ global and detailed routing, which no run has reached yet.
 
 * trial-1: `trial-1.rst <trial-1.rst>`_, the first synthesis and placement of
   the full design at three hypotheses.
+* trial-2: `trial-2.rst <trial-2.rst>`_, the estimator mapped with the delay
+  script.

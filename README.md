@@ -19,15 +19,15 @@ Each figure names the run that produced it; the runs record
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 12.307 ns (81.25 MHz) | placed WNS −0.211 ns at ss (ideal clocks) | trial-1, placed |
+| Core clock | 12.307 ns (81.25 MHz) | placed WNS −0.332 ns at ss (ideal clocks) | trial-2, placed |
 | Search time | at most 8,000 cycles | 5,735 cycles | bench workload run, commit 865f4aa |
 | Sample read latency | at most 5 cycles | 5 cycles | bench echo run, commit 865f4aa |
 | 512x32 macros in any netlist | none | none | synthesis check |
-| Standard cells | about 39,000 placed | 67,602 placed at H = 3 | trial-1, placed |
-| Outline | 3:2, 46% starting utilization | 2,820.26 x 1,879.52 um core, 46.0% | trial-1, floorplan |
+| Standard cells | about 39,000 placed | 68,894 placed at H = 3 | trial-2, placed |
+| Outline | 3:2, 46% starting utilization | 2,823.94 x 1,879.52 um core, 46.1% | trial-2, floorplan |
 | Insertion delay, skew | 3.5 ns, 0.6 ns | not measured (no clock tree yet) | |
 | Static IR drop | 3% per rail | not measured | |
-| Setup, hold at ss and ff | no violation | TNS −14.66 ns at ss, hold +0.171 ns at ff (ideal clocks) | trial-1, placed |
+| Setup, hold at ss and ff | no violation | TNS −13.60 ns at ss, hold +0.170 ns at ff (ideal clocks) | trial-2, placed |
 
 ## Memory banking
 
