@@ -15,8 +15,9 @@ runs from the tap index register through a 5:1 select, the multiply by 25,
 the rounding and the rotation into one register, and the default ABC script
 builds its adders as ripple chains. The estimator was therefore mapped with
 the delay-oriented script, as the equalizer is (commit 767872c). The run was
-``make place THREADS=4`` on commit 767872c; the CI run of commit 9ac0bd6
-repeated its global placement with the same figures.
+``make place THREADS=4`` on the flow of commit 767872c; the CI check of
+commit 815e7f4 repeated its global placement at 8 threads with the same
+figures.
 
 2. Result
 =========
