@@ -35,7 +35,7 @@ mkdir -p "$out" || fail "cannot create $out"
 # switches 1 ns after its clock edge and all gates switch at once, which
 # leaves no race between a gated clock and the data it launches.
 iverilog -g2005 -DFUNCTIONAL -DUNIT_DELAY=#1 -s reset_tb -o "$out/reset.vvp" \
-    tb/gate/reset_tb.v tb/gate/kottayam_abd_gate.v tb/gate/sram_model.v \
+    tb/gate/reset_tb.v tb/gate/sram_model.v \
     "$netlist" "$kit/primitives.v" "$kit/sky130_fd_sc_hd.v" \
     > "$out/compile.log" 2>&1 \
     || { tail -n 20 "$out/compile.log"; fail "compile error, see $out/compile.log"; }

@@ -231,7 +231,7 @@ def main():
     compile_log = os.path.join(args.out, "compile.log")
     command = ["iverilog", "-g2005", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-I", args.out,
                "-s", "scan_tb", "-o", image,
-               "tb/gate/scan_tb.v", "tb/gate/kottayam_abd_gate.v", "tb/gate/sram_model.v",
+               "tb/gate/scan_tb.v", "tb/gate/sram_model.v",
                args.netlist] + models
     status = run(command, compile_log, args.timeout)
     if status != 0:

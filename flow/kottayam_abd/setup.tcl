@@ -39,11 +39,9 @@ set dont_use_cells {
 set clock_period_ps 12307
 
 # Lanes are mapped as their own modules, so that every lane keeps its own
-# copy of the broadcast sample register. The equalizer and the estimator are
-# mapped on their own because their one-cycle loops and tap scaling need the
-# delay-oriented script.
+# copy of the broadcast sample register.
 set keep_modules  {abd_hypothesis* abd_equalizer* abd_channel_est*}
-set delay_modules {abd_equalizer* abd_channel_est*}
+set fast_modules  {}
 
 set tie_cell    {sky130_fd_sc_hd__conb_1 HI LO}
 

@@ -179,9 +179,8 @@ proc remove_unloaded {net} {
 
 set index 0
 foreach chain $chains {
-    # Bus bits keep Verilog's escaped brackets in the database.
-    set input_port  [$block findBTerm "scan_in\\\[$index\\\]"]
-    set output_port [$block findBTerm "scan_out\\\[$index\\\]"]
+    set input_port  [$block findBTerm "scan_in\[$index\]"]
+    set output_port [$block findBTerm "scan_out\[$index\]"]
     if {$input_port eq "NULL" || $output_port eq "NULL"} {
         error "stitch: no scan ports for chain $index"
     }

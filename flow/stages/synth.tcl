@@ -70,27 +70,19 @@ yosys rename -wire {t:$_*DFF*}
 yosys dfflibmap -liberty $liberty {*}$dont_use
 yosys opt
 
-set constraints $build/synth.abc.constr
-set channel [open $constraints w]
-puts $channel "set_driving_cell sky130_fd_sc_hd__buf_2"
-puts $channel "set_load 5"
-close $channel
 yosys setundef -zero
 
-# The equalizer's add-compare-select loop, a 28-bit add, compare and select
-# in one cycle, misses the period by about 8 ns under the default script,
-# which turns its adders back into ripple chains, and the estimator's tap
-# scaling by about 2 ns after placement. The delay-oriented script holds
-# them near the period for about twice the cells, so only they get it.
-yosys abc -D $clock_period_ps -liberty $liberty -constr $constraints {*}$dont_use \
-    -script {+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c} \
-    {*}$delay_modules
+# Every unit is mapped for area, and sizing and buffering are left to repair
+# on placed wires. Only the small adders named in fast_modules get a delay
+# target, so that their parallel-prefix carry is kept.
+foreach pattern $fast_modules {
+    yosys abc -D $clock_period_ps -liberty $liberty {*}$dont_use $pattern
+}
 set area_selection *
-foreach pattern $delay_modules {
+foreach pattern $fast_modules {
     lappend area_selection $pattern %d
 }
-yosys abc -D $clock_period_ps -liberty $liberty -constr $constraints {*}$dont_use \
-    {*}$area_selection
+yosys abc -D $clock_period_ps -liberty $liberty {*}$dont_use {*}$area_selection
 yosys opt_clean -purge
 
 yosys tee -q -o $reports/synth_cells.rpt stat -liberty $liberty
@@ -105,7 +97,6 @@ yosys opt_clean -purge
 yosys hilomap -singleton -hicell [lindex $tie_cell 0] [lindex $tie_cell 1] \
     -locell [lindex $tie_cell 0] [lindex $tie_cell 2]
 yosys insbuf -buf sky130_fd_sc_hd__buf_4 A X
-yosys splitnets -ports
 yosys opt_clean -purge
 
 yosys tee -q -o $reports/synth_check.rpt check -mapped -assert

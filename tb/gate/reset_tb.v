@@ -50,7 +50,7 @@ module reset_tb;
     wire        ring_out;
     wire [7:0]  scan_out;
 
-    kottayam_abd_gate dut (
+    kottayam_abd dut (
         .clk          (clk),
         .rst_n        (rst_n),
         .sample_valid (sample_valid),

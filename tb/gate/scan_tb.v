@@ -43,7 +43,7 @@ module scan_tb;
     wire [7:0]  scan_in;
     wire [7:0]  scan_out;
 
-    kottayam_abd_gate dut (
+    kottayam_abd dut (
         .clk          (clk),
         .rst_n        (1'b1),
         .sample_valid (1'b0),
