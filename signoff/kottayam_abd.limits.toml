@@ -81,3 +81,14 @@ max    = 8000
 [[goal]]
 figure = "bench_sample_latency_cycles"
 max    = 5
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Die of the 3:2 outline at 46% starting utilization on the frozen RTL, with
+# its 10 um margin; a smaller netlist gives a smaller outline at the same
+# utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 5412500
