@@ -272,11 +272,15 @@ error, and takes 21 cycles a step.
    pipeline fill and metric drain                     about 20
    peak picking, 84 x ceil(H/2) words                 about 180
    estimation passes, 3 x 45                          about 140
-   taps                                               6
+   taps                                               8
    equalization, 2 passes of 39 steps of 21 cycles    1,722
    report, 11 words                                   12
    total against 8,000                                about 5,730
    ================================================== ========
+
+A winning estimation pass is loaded into the tap registers in the cycle after
+its last tap, and the taps are then scaled in six steps as a ring through one
+scaling register.
 
 The workload run of the testbench measures the search time at the ports
 (interface datasheet, section 3.4); the runs record gives the figure.

@@ -44,6 +44,7 @@ module abd_channel_est
   logic [14:0]          lane_real;
   logic [14:0]          lane_imag;
 
+  logic [H-1:0]         winner_wins;
   logic [2:0]           winner_lane;
   logic [26:0]          winner_energy;
   logic [14:0]          winner_real;
@@ -52,19 +53,33 @@ module abd_channel_est
 
   logic                 chosen;
   logic                 replace;
-  logic                 capturing;
+  logic [14:0]          after_real;
+  logic [14:0]          after_imag;
+  logic [14:0]          last_real;
+  logic [14:0]          last_imag;
+  logic [14:0]          winner_edge_real;
+  logic [14:0]          winner_edge_imag;
+  logic [14:0]          winner_near_real;
+  logic [14:0]          winner_near_imag;
+  logic [14:0]          winner_result_real;
+  logic [14:0]          winner_result_imag;
   logic [26:0]          best_energy;
   logic [2:0]           best_lane;
   logic [1:0]           best_sequence;
   logic [4:0][14:0]     raw_real;
   logic [4:0][14:0]     raw_imag;
-  logic [14:0]          chosen_real;
-  logic [14:0]          chosen_imag;
 
+  logic                 loading_next;
+  logic                 loading;
+  logic                 scale_start;
+  logic                 scaling_next;
   logic                 scaling;
-  logic [2:0]           scale_index;
-  logic [14:0]          scale_real_in;
-  logic [14:0]          scale_imag_in;
+  logic                 holding;
+  logic [4:0][14:0]     loaded_real;
+  logic [4:0][14:0]     loaded_imag;
+  logic [4:0][14:0]     turned_real;
+  logic [4:0][14:0]     turned_imag;
+  logic [2:0]           scale_step;
   logic [8:0]           scaled_real;
   logic [8:0]           scaled_imag;
   logic [8:0]           rotated_real;
@@ -128,11 +143,38 @@ module abd_channel_est
 
   always_ff @(posedge clk) begin
     if (take_centre) begin
+      winner_wins     <= lane_wins;
       winner_lane     <= lane_index;
       winner_energy   <= lane_energy;
       winner_real     <= lane_real;
       winner_imag     <= lane_imag;
       winner_sequence <= result_sequence;
+    end
+    if (take_after) begin
+      after_real <= winner_result_real;
+      after_imag <= winner_result_imag;
+    end
+    if (take_last) begin
+      last_real <= winner_result_real;
+      last_imag <= winner_result_imag;
+    end
+  end
+
+  // Winner's own taps
+  always_comb begin
+    winner_edge_real   = '0;
+    winner_edge_imag   = '0;
+    winner_near_real   = '0;
+    winner_near_imag   = '0;
+    winner_result_real = '0;
+    winner_result_imag = '0;
+    for (int h = 0; h < H; h++) begin
+      winner_edge_real   = winner_edge_real | ({15{winner_wins[h]}} & edge_real[h]);
+      winner_edge_imag   = winner_edge_imag | ({15{winner_wins[h]}} & edge_imag[h]);
+      winner_near_real   = winner_near_real | ({15{winner_wins[h]}} & near_real[h]);
+      winner_near_imag   = winner_near_imag | ({15{winner_wins[h]}} & near_imag[h]);
+      winner_result_real = winner_result_real | ({15{winner_wins[h]}} & result_real[h]);
+      winner_result_imag = winner_result_imag | ({15{winner_wins[h]}} & result_imag[h]);
     end
   end
 
@@ -141,73 +183,81 @@ module abd_channel_est
   // --------------------------------------------------------------------------
 
   // Passes arrive in sequence order, so a strictly larger energy is needed
-  // to replace the choice and the smaller sequence wins a tie.
-  assign replace = ~chosen | (winner_energy > best_energy);
-
-  assign chosen_real = result_real[best_lane];
-  assign chosen_imag = result_imag[best_lane];
-
+  // to replace the choice and the smaller sequence wins a tie. The compare
+  // is registered at tap 3, and a winning pass is loaded in the cycle after
+  // tap 4, so that neither the compare nor the result bus decode reaches the
+  // tap registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chosen    <= 1'b0;
-      capturing <= 1'b0;
+      chosen  <= 1'b0;
+      replace <= 1'b0;
     end else if (estimation_start) begin
-      chosen    <= 1'b0;
-      capturing <= 1'b0;
+      chosen  <= 1'b0;
+      replace <= 1'b0;
     end else if (take_after) begin
-      chosen    <= 1'b1;
-      capturing <= replace;
+      replace <= ~chosen | (winner_energy > best_energy);
     end else if (take_last) begin
-      capturing <= 1'b0;
+      chosen  <= 1'b1;
     end
   end
 
-  // The scaled taps overwrite the raw values in place and drive the outputs
   always_ff @(posedge clk) begin
-    if (scaling) begin
-      raw_real[scale_index] <= 15'(signed'(rotated_real));
-      raw_imag[scale_index] <= 15'(signed'(rotated_imag));
-    end else if (take_after && replace) begin
+    if (loading) begin
       best_energy   <= winner_energy;
       best_lane     <= winner_lane;
       best_sequence <= winner_sequence;
-      raw_real[0]   <= edge_real[winner_lane];
-      raw_imag[0]   <= edge_imag[winner_lane];
-      raw_real[1]   <= near_real[winner_lane];
-      raw_imag[1]   <= near_imag[winner_lane];
-      raw_real[2]   <= winner_real;
-      raw_imag[2]   <= winner_imag;
-      raw_real[3]   <= result_real[winner_lane];
-      raw_imag[3]   <= result_imag[winner_lane];
-    end else if (take_last && capturing) begin
-      raw_real[4]   <= chosen_real;
-      raw_imag[4]   <= chosen_imag;
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Tap registers
+  // --------------------------------------------------------------------------
+
+  assign loaded_real = {last_real, after_real, winner_real, winner_near_real, winner_edge_real};
+  assign loaded_imag = {last_imag, after_imag, winner_imag, winner_near_imag, winner_edge_imag};
+
+  // During scaling the taps turn as a ring through the scaling register,
+  // so every tap is read from raw_real[0] and written back at raw_real[4].
+  // Six steps bring each scaled tap back to its own place.
+  assign turned_real = {15'(signed'(rotated_real)), raw_real[4:1]};
+  assign turned_imag = {15'(signed'(rotated_imag)), raw_imag[4:1]};
+
+  // Scaling, loading and holding are one-hot, and each is a register that
+  // drives all 150 tap registers directly. An enable decoded from them
+  // would put one gate in front of those 150 loads.
+  always_ff @(posedge clk) begin
+    raw_real <= ({75{scaling}} & turned_real)
+              | ({75{loading}} & loaded_real)
+              | ({75{holding}} & raw_real);
+    raw_imag <= ({75{scaling}} & turned_imag)
+              | ({75{loading}} & loaded_imag)
+              | ({75{holding}} & raw_imag);
   end
 
   // --------------------------------------------------------------------------
   // Scaling and rotation of the taps
   // --------------------------------------------------------------------------
 
+  assign loading_next = take_last & replace;
+  assign scaling_next = scale_start | (scaling & (scale_step != 3'd5));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      loading      <= 1'b0;
+      scale_start  <= 1'b0;
       scaling      <= 1'b0;
-      scale_index  <= '0;
+      holding      <= 1'b1;
+      scale_step   <= '0;
       choice_valid <= 1'b0;
     end else begin
-      choice_valid <= scaling & (scale_index == 3'd4);
-      if (take_last && result_sequence == 2'd2) begin
-        scaling     <= 1'b1;
-        scale_index <= '0;
-      end else if (scaling) begin
-        scaling     <= scale_index != 3'd4;
-        scale_index <= scale_index + 3'd1;
-      end
+      loading      <= loading_next;
+      scale_start  <= take_last & (result_sequence == 2'd2);
+      scaling      <= scaling_next;
+      holding      <= ~(loading_next | scaling_next);
+      scale_step   <= scaling ? scale_step + 3'd1 : 3'd0;
+      choice_valid <= scaling & (scale_step == 3'd5);
     end
   end
-
-  assign scale_real_in = raw_real[scale_index];
-  assign scale_imag_in = raw_imag[scale_index];
 
   // T(v) = (25 v + 512) >>> 10
   function automatic logic [8:0] scale_tap(input logic [14:0] value);
@@ -218,21 +268,24 @@ module abd_channel_est
     return 9'(sum >>> 10);
   endfunction
 
-  assign scaled_real = scale_tap(scale_real_in);
-  assign scaled_imag = scale_tap(scale_imag_in);
+  always_ff @(posedge clk) begin
+    scaled_real <= scale_tap(raw_real[0]);
+    scaled_imag <= scale_tap(raw_imag[0]);
+  end
 
-  // g(i) = T(H(i - 2)) j^(2 - i)
+  // g(i) = T(H(i - 2)) j^(2 - i), where the scaling register holds tap
+  // i = scale_step - 1
   always_comb begin
-    case (scale_index)
-      3'd0, 3'd4: begin
+    case (scale_step)
+      3'd1, 3'd5: begin
         rotated_real = -scaled_real;
         rotated_imag = -scaled_imag;
       end
-      3'd1: begin
+      3'd2: begin
         rotated_real = -scaled_imag;
         rotated_imag = scaled_real;
       end
-      3'd3: begin
+      3'd4: begin
         rotated_real = scaled_imag;
         rotated_imag = -scaled_real;
       end
@@ -252,12 +305,12 @@ module abd_channel_est
     if (!rst_n) begin
       choice_hypothesis <= '0;
       choice_sequence   <= '0;
-    end else if (scaling && scale_index == 3'd4) begin
+    end else if (scaling && scale_step == 3'd5) begin
       choice_hypothesis <= best_lane;
       choice_sequence   <= best_sequence;
     end
   end
 
-  assign busy = scaling | choice_valid;
+  assign busy = loading | scale_start | scaling | choice_valid;
 
 endmodule
