@@ -75,7 +75,8 @@ for one cycle, the most that the request order list holds.
    threshold      peak code at and one below the threshold, noise-only slots, a peak tie
    mask           near burst after a searched slot, masked and unmasked
    core_reset     reset in mid-traffic and at words 0 to 10 of a report, reset ending in each
-                  timeslot, first transfer at the fourth edge
+                  timeslot, first transfer at the fourth edge, four resets 14 cycles apart
+                  inside the correlation passes, then the same search exact
    ring_reset     ring reset after odd and even loads, shift and load on the first edge
    resets         minimum-length resets alone and together from random states, in each
                   clk cycle of a load's crossing, and both resets in scan mode
@@ -89,33 +90,71 @@ for one cycle, the most that the request order list holds.
 ==========
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
-control logic. After the case segments that answer the first draw's
-survivors, 28 of 30 and 19 of 20 are caught. Table 3.1 gives the survivors
-and why no test at the ports can show them.
+control logic. The testbench catches 28 of 30 and 20 of 20. The check's own
+proof replaces one mutant of each draw as equivalent. Both are clock gate
+enables of the estimator held at 1 (at the gate's enable pin, and through
+``choice_valid`` in ``busy``), which only keep the estimator's clock running
+while every register behind it holds its value.
+
+The testbench runs in Verilator, which is two-state. Registers start at 0
+in the testbench runs and at all ones in the mutant runs, so a lost reset
+shows only as a value held from power-up or from before a core reset. Lanes,
+estimator and equalizer have their clocks gated, and every gate is closed
+while the core is in reset, so a register without reset behind a gate keeps
+its value through the reset.
+
+Table 3.1 gives the two survivors and why no test at the ports can show
+them.
 
 .. table:: Table 3.1 Surviving mutants
 
    ========================================= ==================================================================
-   Mutant                                    Reason
+   Mutant                                    Status
    ========================================= ==================================================================
-   abd_equalizer, step[5] stuck at 1 in      the compare is for soft value 15 at step 58, whose bit 5 is
-   the soft-value step compare               already 1; the mutant adds a match at step 26, which the
-                                             step counter never reaches (39 to 77)
-   abd_metric, code_valid of lane 1          a stale value acts once at the next search's first lane clock
-   never reset                               edge and shifts one entry into the best-code line, which the
-                                             first pass of the block pushes out before any read
-   abd_channel_est, choice_valid stuck at    keeps the estimator's clock gate open; every estimator register
-   1 in busy (second draw only)              has an enable that is low while idle, so no output changes
-                                             (reasoned, not proved; the first draw set it aside by rule)
+   abd_equalizer, step[5] stuck at 1 in      proved equivalent outside the check. The compare is for soft
+   the soft-value step compare               value 15 at step 58, whose bit 5 is already 1, so the mutant adds
+                                             a match at step 26 alone. The compare only acts while the
+                                             equalizer is in its step state, where the step counter stays
+                                             within 39 to 77
+   abd_metric, code_valid of lane 1          equivalent by argument, not proved. The lane's gate is closed in
+   never reset                               reset, so a reset during a pass can leave code_valid high. It
+                                             then shifts one stale code into the best-code line at the first
+                                             lane clock edge. The first pass after every reset has parity 0,
+                                             block 0 and sequence 0, and its 16 codes push the stale entry out
+                                             before sequence 1 reads the line and before any metric is written
+                                             (only sequence 2 passes write)
    ========================================= ==================================================================
+
+The equalizer's proof runs on the module alone in SymbiYosys (smtbmc with
+yices, k-induction of depth 4, abd_freq_loop included). It assumes reset in
+the first cycle and asserts two properties: in the step state the counter
+lies within 39 to 77, and whenever a soft value is written the compare with
+step[5] forced to 1 agrees with the true compare for soft value 15. Both
+pass. Moving the upper bound to 76, or taking soft value 21 (step 64, bit 5
+clear), makes the induction fail, as it must. The harness is not kept with
+the RTL, so the proof has to be repeated on any change to the equalizer's
+sequencer.
+
+The core_reset run makes sure that one core reset falls while codes leave
+the lanes. After the mid-search cut it restarts the segment four times and
+resets the core 1,000, 1,014, 1,028 and 1,042 cycles after the request.
+Codes leave the lanes in 16 consecutive cycles of every 56-cycle pass, so one
+of the four cuts falls while code_valid is high. The segment then runs to
+its report, which is checked word by word. The mutant passes this, as the
+argument above expects, and so does a copy of the RTL in which code_valid,
+code_index and code_write of every lane have no reset.
+
+The clock gate enables are not visible at the ports, and the testbench
+reaches no signal inside the design, so no run checks them. A mutant that
+only keeps a gate open is left to the check's proof.
 
 4. Coverage
 ===========
 
 The sign-off coverage check counts the lines and branches of the RTL that
 the twelve runs reach together, each module once however often it is
-instantiated. Table 4.1 gives the figures of run folder
-build/signoff/cov-final, against a bar of 90% for each.
+instantiated. Table 4.1 gives the figures of the current testbench, against
+a bar of 90% for each.
 
 .. table:: Table 4.1 Code coverage
 

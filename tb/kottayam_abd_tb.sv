@@ -1036,6 +1036,65 @@ module kottayam_abd_tb;
   // Report words of the cut segment taken before the reset, 0 meaning mid-search
   int cut_position [1:7] = '{0, 1, 3, 5, 7, 9, 10};
 
+  // Cuts inside the correlation passes, spaced closer than the 16 result
+  // cycles of a 56-cycle pass, so one of them falls while codes leave the lanes
+  localparam int PASS_CUT_START   = 1000;
+  localparam int PASS_CUT_SPACING = 14;
+  localparam int PASS_CUTS        = 4;
+
+  // Reset, ending with the segment's first word already offered
+  task automatic restart_segment(int s);
+    int first = segment_first_word[s];
+    @(negedge clk);
+    rst_n      = 1'b0;
+    feed_abort = 1'b1;
+    wait (!feed_busy);
+    feed_abort    = 1'b0;
+    sample_valid  = 1'b0;
+    ready_hold_at = 32'h7fff_ffff;
+    if (configs[s] !== ring_config)
+      load_segment_config(s);
+    repeat (2 + s % 3) @(negedge clk);
+    sample_valid = 1'b1;
+    sample_data  = stimulus[first];
+    rst_n        = 1'b1;
+    expect_segment(s);
+    @(negedge clk);
+    offer(stimulus[first]);
+    if (edges_since_release != 4)
+      fail($sformatf("first word after the reset taken at edge %0d, not 4", edges_since_release));
+  endtask
+
+  // The segment again after each cut, and a last time to its report, which
+  // must not depend on the codes left in the lanes by the cut
+  task automatic cut_in_passes(int s);
+    for (int k = 0; k < PASS_CUTS; k++) begin
+      int start = cycle;
+      int cut;
+      restart_segment(s);
+      feed_busy = 1'b1;
+      fork
+        send_words(segment_first_word[s] + 1, segment_words[s] - 1, 3);
+      join_none
+      while (request_tail == request_head && cycle - start < 4 * TIMESLOT)
+        @(negedge clk);
+      if (request_tail == request_head) begin
+        fail($sformatf("segment %0d made no request before pass cut %0d", s, k));
+      end else begin
+        cut = request_cycle[request_head] + PASS_CUT_START + k * PASS_CUT_SPACING;
+        while (cycle < cut)
+          @(negedge clk);
+        note($sformatf("core reset %0d cycles after the request of segment %0d",
+                       cycle - request_cycle[request_head], s));
+      end
+      if (expected_next != segment_first_expected[s])
+        fail($sformatf("search ended before pass cut %0d", k));
+    end
+    restart_segment(s);
+    send_words(segment_first_word[s] + 1, segment_words[s] - 1, 3);
+    wait_expected(2 * SEARCH_LIMIT, $sformatf("segment %0d after the pass cuts", s));
+  endtask
+
   task automatic test_core_reset();
     int target;
     read_case("core_reset");
@@ -1057,30 +1116,10 @@ module kottayam_abd_tb;
       fail("segment 0 ended before the reset in mid-traffic");
 
     for (int s = 1; s < segment_count; s++) begin
-      int first = segment_first_word[s];
       note($sformatf("core reset after %0d report words of segment %0d", expected_next -
                      segment_first_expected[s - 1], s - 1));
-
-      // Reset, ending with the segment's first word already offered
-      @(negedge clk);
-      rst_n      = 1'b0;
-      feed_abort = 1'b1;
-      wait (!feed_busy);
-      feed_abort    = 1'b0;
-      sample_valid  = 1'b0;
-      ready_hold_at = 32'h7fff_ffff;
-      if (configs[s] !== ring_config)
-        load_segment_config(s);
-      repeat (2 + s % 3) @(negedge clk);
-      sample_valid = 1'b1;
-      sample_data  = stimulus[first];
-      rst_n        = 1'b1;
-      expect_segment(s);
-      @(negedge clk);
-      offer(stimulus[first]);
-      if (edges_since_release != 4)
-        fail($sformatf("first word after the reset taken at edge %0d, not 4", edges_since_release));
-      send_words(first + 1, segment_words[s] - 1, 3);
+      restart_segment(s);
+      send_words(segment_first_word[s] + 1, segment_words[s] - 1, 3);
       if (requests_since_reset != 1)
         fail($sformatf("segment %0d made %0d requests, expected 1", s, requests_since_reset));
 
@@ -1090,6 +1129,7 @@ module kottayam_abd_tb;
           wait_cycles(200);
           if (expected_next != segment_first_expected[s])
             fail("search ended before the reset meant to cut it");
+          cut_in_passes(s);
         end else begin
           ready_hold_at = taken_total + cut_position[s];
           wait_taken(ready_hold_at, 2 * SEARCH_LIMIT, $sformatf("segment %0d", s));
