@@ -18,6 +18,7 @@
     "rtl/abd_peak_picker.sv",
     "rtl/abd_search_ctrl.sv",
     "rtl/abd_channel_est.sv",
+    "rtl/abd_prefix_adder.sv",
     "rtl/abd_freq_loop.sv",
     "rtl/abd_equalizer.sv",
     "rtl/abd_report.sv",

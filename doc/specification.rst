@@ -164,15 +164,31 @@ with A(0) = +1 and A(1) = −1, and the branch metric
 
   BM(s, u) = 2 (z_I r_I + z_Q r_Q) − (r_I² + r_Q²).
 
-Path metrics are 28 bits and wrap. Before step 39 every metric is 0. New
+Path metrics are 26 bits and wrap. Before step 39 every metric is 0. New
 state s' has the predecessors p(v) = floor(s'/2) + 8v, v = 0, 1, with
-candidates C(v) = M(p(v)) + BM(p(v), s'[0]) modulo 2^28. D = C(1) − C(0),
-taken modulo 2^28 as a signed 28-bit value. The decision v is 1 when D > 0,
+candidates C(v) = M(p(v)) + BM(p(v), s'[0]) modulo 2^26. D = C(1) − C(0),
+taken modulo 2^26 as a signed 26-bit value. The decision v is 1 when D > 0,
 else 0, except at steps 39 to 42, where v is the known sync bit b(n − 2) of
 sequence q*. The new metric is C(v), and |D| is kept as the step's margin.
 
+The width follows from the bound of the branch metric. The parts of z lie
+within ±181 (section 4.1). The parts of H lie within ±7,421 (section 4.2),
+and T maps that to ±181, so the parts of r lie within 5 × 181 = 905. Because
+BM = |z|² − |z − r|², it lies between −2 × 181 × 905 × 2 − 2 × 905² =
+−2,293,270 and 2 × 181² = 65,522, a range λ of 2,358,792. All metrics start
+equal, and after k forced steps each is a sum of k branch metrics, so their
+spread is at most 4λ after step 42 and at most (n − 38)λ after steps 43 to
+45. From step 46 on, the four steps before are decided by the larger
+candidate and every state is reached from the best state of four steps
+earlier, so the spread stays within 4λ. |D| is at most the spread before the
+step plus λ, which is largest at step 46 with 8λ = 18,870,336. The best-state
+and final comparisons see at most 7λ. Modulo comparison is exact while
+2^(w − 1) exceeds every such difference, and 2^24 < 8λ < 2^25 gives w = 26.
+Every difference is then the true one, so decisions, margins, soft values and
+the frequency loop are the same as with any wider metric.
+
 After step 77 the final state f is 0 or 8 (the three tail bits are 0): 8 when
-M(8) − M(0), as a signed 28-bit value, is above 0, else 0. The decision path
+M(8) − M(0), as a signed 26-bit value, is above 0, else 0. The decision path
 is traced back from f. Bit n − 2 of the burst, for n = 43 to 77, is the
 decision v at step n on that path, and bit 76 is f[3].
 
@@ -186,7 +202,7 @@ decision path, or |M(8) − M(0)| for bit 76. It is negative for a bit of 1.
 The loop starts from θ(39) = ((L + 78) × F(h*)) mod 2^20 and
 G(39) = F(h*). After the add-compare-select of step n, the best state s* is
 found by taking states 0 to 15 in turn and replacing the best when the new
-metric minus the best, as a signed 28-bit value, is above 0. With v* the
+metric minus the best, as a signed 26-bit value, is above 0. With v* the
 decision into s*, r* = r(p(v*), s*[0]) and the phase error is
 e = z_Q r*_I − z_I r*_Q. Then
 
@@ -215,8 +231,10 @@ counts of the first synthesis (the runs record gives the run).
    abd_peak_picker      largest code over lanes and lags, threshold compare
    abd_channel_est      full-precision choice of hypothesis and sequence, taps
    abd_equalizer        16-state trellis, traceback, soft values
-   abd_freq_loop        equalizer oscillator, shared multiply-add for rotation, branch
-                        references and phase error, best state, loop filter
+   abd_freq_loop        equalizer oscillator, shared three-stage multiply-add for rotation,
+                        branch energies and phase error, best state, loop filter
+   abd_prefix_adder     Kogge-Stone adder of the add-compare-select difference and the
+                        loop integral, mapped with a delay target in its own hierarchy
    abd_report           report words, 22-word buffer, report stream
    abd_ring             ring segment, configuration registers, crossing into clk
    wrappers             abd_sram_256x32, abd_clock_gate, abd_sync, abd_reset_sync
@@ -261,7 +279,7 @@ H from 3 to 5, because the lanes run in parallel and picking reads 84 words
 for every two lanes. Each equalizer step waits for the phase error of the step
 before it (section 4.7), so the steps cannot overlap. The equalizer shares one
 multiply-add unit between the rotation, the branch references and the phase
-error, and takes 21 cycles a step.
+error, and takes 31 cycles a step (table 6.3).
 
 .. table:: Table 6.2 Cycle budget of one search (H = 4)
 
@@ -273,14 +291,58 @@ error, and takes 21 cycles a step.
    peak picking, 84 x ceil(H/2) words                 about 180
    estimation passes, 3 x 45                          about 140
    taps                                               8
-   equalization, 2 passes of 39 steps of 21 cycles    1,722
+   equalization, 2 passes of 39 steps of 31 cycles    2,510
    report, 11 words                                   12
-   total against 8,000                                about 5,730
+   total against 8,000                                about 6,520
    ================================================== ========
 
 A winning estimation pass is loaded into the tap registers in the cycle after
 its last tap, and the taps are then scaled in six steps as a ring through one
 scaling register.
+
+Every register-to-register path of the equalizer and the frequency loop is
+held to about 8.5 ns at ss, so a step is a chain of short stages. The
+multiply-add has three: the operands, including z and the branch reference,
+are registered first, the two products a cycle later, and the sum with the
+rounding constant a cycle after that. Each add of the branch terms takes at
+most two operands. The sums that hold for a whole step (±2c(1) ± 2c(2) and
+±2c(4) ± 2c(0)) are formed once, so the correlations are taken in the order
+c(0), c(4), c(1), c(2), c(3). The branch reference of every pair is formed
+before the pair is compared with the best state, so that the comparison
+only selects it. The loop filter registers the shifted error, then
+G(n) + ((64e) >>> ki_shift), then the saturated G(n + 1) with the increment
+2G(n + 1) + ((64e) >>> kp_shift), so that the oscillator advance is a single
+add. The 27-bit integral add is an ``abd_prefix_adder`` instance.
+
+The add-compare-select takes the registered old metrics and branch terms
+and forms the new metrics in one cycle. They are written to the metric
+registers from its output register a cycle later, so a butterfly whose old
+metrics are read in slot j writes its new ones at the end of slot j + 2. In
+the butterfly order 0, 4, 1, 2, 5, 3, 6, 7 only the new M(3) would be
+written before its old value is read, so it waits one slot in a holding
+register. Table 6.3 gives the phases of a step.
+
+.. table:: Table 6.3 Phases of an equalizer step
+
+   ========= ==========================================================
+   Phase     Work
+   ========= ==========================================================
+   0         oscillator advance to θ(n) (section 4.7)
+   1, 2      rotation operands (I' then Q'), sums in phases 3 and 4
+   5 to 9    tap correlation operands (c0, c4, c1, c2, c3), sums in
+             phases 7 to 11
+   9, 11     sums of a step (c0 with c4, then c1 with c2)
+   11 to 18  energy table reads, one butterfly a cycle
+   12 to 19  partial branch terms
+   13 to 20  branch terms and old metric reads
+   14 to 21  add-compare-select
+   15 to 22  metric writes and pair fold of the best-state search
+   16 to 23  branch reference of each pair
+   17 to 24  best state and its reference
+   23        soft value of the step (second pass)
+   25 to 27  phase error operands, products and sum
+   28 to 30  loop filter: shifted error, integral, G(n + 1) and increment
+   ========= ==========================================================
 
 The workload run of the testbench measures the search time at the ports
 (interface datasheet, section 3.4); the runs record gives the figure.

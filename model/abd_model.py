@@ -16,7 +16,7 @@ LAGS = 336
 SYNC_BITS = 41
 PHASE_BITS = 20
 PHASE_MODULUS = 1 << PHASE_BITS
-METRIC_BITS = 28
+METRIC_BITS = 26
 METRIC_MODULUS = 1 << METRIC_BITS
 
 SEQUENCES = (
@@ -54,7 +54,7 @@ def signed(value, bits):
     return value
 
 
-def signed28(value):
+def signed_metric(value):
     return signed(value, METRIC_BITS)
 
 
@@ -288,7 +288,7 @@ def equalize(window, lag, taps, sequence, frequency, kp_shift, ki_shift):
                 r = reference[previous, state & 1]
                 branch = 2 * (z[0] * r[0] + z[1] * r[1]) - (r[0] * r[0] + r[1] * r[1])
                 candidate.append((metrics[previous] + branch) % METRIC_MODULUS)
-            difference = signed28(candidate[1] - candidate[0])
+            difference = signed_metric(candidate[1] - candidate[0])
             if 39 <= n <= 42:
                 v = SYNC[sequence][n - 2]
             else:
@@ -303,7 +303,7 @@ def equalize(window, lag, taps, sequence, frequency, kp_shift, ki_shift):
         # frequency loop
         best = 0
         for state in range(1, 16):
-            if signed28(metrics[state] - metrics[best]) > 0:
+            if signed_metric(metrics[state] - metrics[best]) > 0:
                 best = state
         v_best = step_decisions[best]
         r_best = reference[(best >> 1) + 8 * v_best, best & 1]
@@ -317,7 +317,7 @@ def equalize(window, lag, taps, sequence, frequency, kp_shift, ki_shift):
         theta = (theta + 2 * loop_frequency + ((64 * error) >> kp_shift)) % PHASE_MODULUS
 
     # traceback
-    final_difference = signed28(metrics[8] - metrics[0])
+    final_difference = signed_metric(metrics[8] - metrics[0])
     final_state = 8 if final_difference > 0 else 0
     bits = {76: final_state >> 3}
     path = {}

@@ -2,7 +2,9 @@
 // abd_freq_loop.sv  equalizer oscillator, rotator and frequency loop
 // ============================================================================
 
-module abd_freq_loop (
+module abd_freq_loop #(
+  parameter int METRIC_BITS = 26
+) (
   input  logic               clk,
 
   input  logic [8:0]         lag,
@@ -18,7 +20,6 @@ module abd_freq_loop (
   input  logic               seed_load,
   input  logic               seed_step,
   input  logic               advance,
-  input  logic               first_step,
   input  logic               rotate_real,
   input  logic               rotate_imag,
   input  logic [4:0]         correlate,
@@ -27,11 +28,13 @@ module abd_freq_loop (
   input  logic               energy_high,
   input  logic               energy_low,
   input  logic               error,
+  input  logic               scale,
+  input  logic               integrate,
   input  logic               update,
 
   input  logic               fold_valid,
   input  logic               fold_first,
-  input  logic [1:0][27:0]   fold_metric,
+  input  logic [1:0][METRIC_BITS-1:0] fold_metric,
   input  logic [2:0]         fold_butterfly,
   input  logic [1:0]         fold_decision,
 
@@ -42,12 +45,10 @@ module abd_freq_loop (
 
   logic [8:0]               multiplier;
   logic [19:0]              theta;
-  logic [19:0]              phase_a;
-  logic [19:0]              phase_b;
-  logic [19:0]              phase_c;
+  logic [19:0]              theta_base;
+  logic [19:0]              theta_add;
   logic [19:0]              theta_next;
-  logic signed [15:0]       loop_frequency;
-  logic [19:0]              proportional;
+  logic [19:0]              increment;
   logic signed [9:0]        cosine;
   logic signed [9:0]        sine;
 
@@ -57,58 +58,83 @@ module abd_freq_loop (
   logic signed [8:0]        z_real;
   logic signed [8:0]        z_imag;
 
-  logic [4:0]               pattern;
-  logic signed [10:0]       pattern_real;
-  logic signed [10:0]       pattern_imag;
-  logic signed [10:0]       reference_real;
-  logic signed [10:0]       reference_imag;
-
   logic signed [8:0]        a1;
   logic signed [10:0]       b1;
   logic signed [8:0]        a2;
   logic signed [10:0]       b2;
-  logic signed [19:0]       constant;
+  logic [8:0]               constant;
+  logic signed [8:0]        operand_a1;
+  logic signed [10:0]       operand_b1;
+  logic signed [8:0]        operand_a2;
+  logic signed [10:0]       operand_b2;
+  logic [8:0]               operand_constant;
+  logic                     rotate_real_issued;
+  logic                     rotate_imag_issued;
+  logic [4:0]               correlate_issued;
+  logic                     energy_high_issued;
+  logic                     energy_low_issued;
+  logic                     error_issued;
+  logic signed [19:0]       product_first;
+  logic signed [19:0]       product_second;
+  logic [8:0]               product_constant;
+  logic                     rotate_real_multiplied;
+  logic                     rotate_imag_multiplied;
+  logic [4:0]               correlate_multiplied;
+  logic                     energy_high_multiplied;
+  logic                     energy_low_multiplied;
+  logic                     error_multiplied;
   logic signed [19:0]       product_sum;
   logic signed [19:0]       phase_error;
 
-  logic [27:0]              pair_metric;
+  logic [METRIC_BITS-1:0]   pair_metric;
   logic [3:0]               pair_state;
   logic                     pair_decision;
   logic                     pair_valid;
   logic                     pair_first;
-  logic [27:0]              best_metric;
+  logic                     pair_loaded;
+  logic signed [10:0]       tap_sum_real;
+  logic signed [10:0]       tap_sum_imag;
+  logic [4:0]               pattern;
+  logic signed [10:0]       pattern_real;
+  logic signed [10:0]       pattern_imag;
+  logic [METRIC_BITS-1:0]   contender_metric;
+  logic [3:0]               contender_state;
+  logic                     contender_valid;
+  logic                     contender_first;
+  logic signed [10:0]       contender_real;
+  logic signed [10:0]       contender_imag;
+  logic                     reference_loaded;
+  logic [METRIC_BITS-1:0]   best_metric;
   logic [3:0]               best_state;
-  logic                     best_decision;
-  logic                     pair_replaces;
-  logic [3:0]               next_state;
-  logic                     next_decision;
+  logic                     contender_replaces;
+  logic signed [10:0]       reference_real;
+  logic signed [10:0]       reference_imag;
 
   logic signed [25:0]       error_scaled;
   logic signed [25:0]       integral_step;
+  logic signed [19:0]       proportional_step;
+  logic [26:0]              integral_next;
   logic signed [26:0]       integral_sum;
+  logic signed [15:0]       saturated;
+  logic signed [15:0]       loop_frequency;
 
   // ==========================================================================
   // Oscillator
   // ==========================================================================
 
-  // theta(39) = (L + 78) F, most significant multiplier bit first
+  // theta(39) = (L + 78) F, most significant multiplier bit first. The step
+  // increment is cleared with the seed, so the first step keeps theta(39).
   always_comb begin
     if (seed_step) begin
-      phase_a = {theta[18:0], 1'b0};
-      phase_b = multiplier[8] ? 20'(signed'(seed)) : '0;
-      phase_c = '0;
-    end else if (first_step) begin
-      phase_a = theta;
-      phase_b = '0;
-      phase_c = '0;
+      theta_base = {theta[18:0], 1'b0};
+      theta_add  = multiplier[8] ? 20'(signed'(seed)) : '0;
     end else begin
-      phase_a = theta;
-      phase_b = 20'(signed'({loop_frequency, 1'b0}));
-      phase_c = proportional;
+      theta_base = theta;
+      theta_add  = increment;
     end
   end
 
-  assign theta_next = phase_a + phase_b + phase_c;
+  assign theta_next = theta_base + theta_add;
 
   always_ff @(posedge clk) begin
     if (seed_load) begin
@@ -199,12 +225,10 @@ module abd_freq_loop (
     return index[7] ? -10'(magnitude) : 10'(magnitude);
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      cosine <= sine_of(theta_next[19:12] + 8'd64);
-      sine   <= sine_of(theta_next[19:12]);
-    end
-  end
+  // The table is read from the phase register while the rotation operands
+  // are chosen, to keep it off the loop adder.
+  assign cosine = sine_of(theta[19:12] + 8'd64);
+  assign sine   = sine_of(theta[19:12]);
 
   // ==========================================================================
   // Multiply-add unit
@@ -220,51 +244,56 @@ module abd_freq_loop (
   // -((x + 256) >>> 9) = (-x + 255) >>> 9.
   assign rotation_select = rotate_imag ? step_quadrant + 2'd1 : step_quadrant;
 
+  // Every operand is chosen and registered a cycle ahead of the products.
   // Branch references hold -r_Q, so the phase error and the energy also
   // only add their two products.
   always_comb begin
     a1       = z_real;
-    b1       = reference_real;
+    b1       = '0;
     a2       = z_imag;
-    b2       = reference_imag;
+    b2       = '0;
     constant = '0;
-    if (rotate_real || rotate_imag) begin
+    if (error) begin
+      a1 = z_imag;
+      b1 = reference_real;
+      a2 = z_real;
+      b2 = reference_imag;
+    end else if (rotate_real || rotate_imag) begin
       b1 = 11'(cosine);
       b2 = 11'(sine);
       case (rotation_select)
         2'd0: begin
           a1       = 9'(signed'(sample_real));
           a2       = 9'(signed'(sample_imag));
-          constant = 20'sd256;
+          constant = 9'd256;
         end
         2'd1: begin
           a1       = 9'(signed'(sample_imag));
           a2       = negated_real;
-          constant = 20'sd256;
+          constant = 9'd256;
         end
         2'd2: begin
           a1       = negated_real;
           a2       = negated_imag;
-          constant = 20'sd255;
+          constant = 9'd255;
         end
         default: begin
           a1       = negated_imag;
           a2       = 9'(signed'(sample_real));
-          constant = 20'sd255;
+          constant = 9'd255;
         end
       endcase
     end else if (energy_high) begin
       a1 = 9'(signed'(reference_real[10:5]));
+      b1 = reference_real;
       a2 = 9'(signed'(reference_imag[10:5]));
+      b2 = reference_imag;
     end else if (energy_low) begin
       a1 = {4'd0, reference_real[4:0]};
+      b1 = reference_real;
       a2 = {4'd0, reference_imag[4:0]};
-    end else if (error) begin
-      a1 = z_imag;
-      a2 = z_real;
+      b2 = reference_imag;
     end else begin
-      b1 = '0;
-      b2 = '0;
       for (int i = 0; i < 5; i++) begin
         if (correlate[i]) begin
           b1 = 11'(signed'(tap_real[i]));
@@ -274,14 +303,44 @@ module abd_freq_loop (
     end
   end
 
-  assign product_sum = a1 * b1 + a2 * b2 + constant;
+  always_ff @(posedge clk) begin
+    operand_a1         <= a1;
+    operand_b1         <= b1;
+    operand_a2         <= a2;
+    operand_b2         <= b2;
+    operand_constant   <= constant;
+    rotate_real_issued <= rotate_real;
+    rotate_imag_issued <= rotate_imag;
+    correlate_issued   <= correlate;
+    energy_high_issued <= energy_high;
+    energy_low_issued  <= energy_low;
+    error_issued       <= error;
+  end
 
   always_ff @(posedge clk) begin
-    if (rotate_real) begin
+    product_first          <= operand_a1 * operand_b1;
+    product_second         <= operand_a2 * operand_b2;
+    product_constant       <= operand_constant;
+    rotate_real_multiplied <= rotate_real_issued;
+    rotate_imag_multiplied <= rotate_imag_issued;
+    correlate_multiplied   <= correlate_issued;
+    energy_high_multiplied <= energy_high_issued;
+    energy_low_multiplied  <= energy_low_issued;
+    error_multiplied       <= error_issued;
+  end
+
+  // Sum stage
+  assign product_sum = product_first + product_second + 20'(product_constant);
+
+  always_ff @(posedge clk) begin
+    if (rotate_real_multiplied) begin
       z_real <= product_sum[17:9];
     end
-    if (rotate_imag) begin
+    if (rotate_imag_multiplied) begin
       z_imag <= product_sum[17:9];
+    end
+    if (error_multiplied) begin
+      phase_error <= product_sum;
     end
   end
 
@@ -291,7 +350,7 @@ module abd_freq_loop (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 5; i++) begin
-      if (correlate[i] || (i == 0 && energy_high) || (i == 1 && energy_low)) begin
+      if (correlate_multiplied[i] || (i == 0 && energy_high_multiplied) || (i == 1 && energy_low_multiplied)) begin
         correlation[i] <= product_sum[17:0];
       end
     end
@@ -304,15 +363,20 @@ module abd_freq_loop (
   // Best state
   // ==========================================================================
 
-  function automatic logic above(input logic [27:0] later, input logic [27:0] earlier);
-    logic [27:0] difference;
-    difference = later - earlier;
-    return ~difference[27] & (difference != '0);
+  // later - earlier > 0 is later + ~earlier >= 0
+  function automatic logic above(input logic [METRIC_BITS-1:0] later, input logic [METRIC_BITS-1:0] earlier);
+    logic [METRIC_BITS-1:0] difference_less;
+    difference_less = later + ~earlier;
+    return ~difference_less[METRIC_BITS-1];
   endfunction
 
-  // States 2k and 2k + 1 of one butterfly, in turn
+  // States 2k and 2k + 1 of one butterfly, in turn. In setup the pair
+  // registers take the energy table entries instead.
   always_ff @(posedge clk) begin
-    if (fold_valid) begin
+    if (reference_load) begin
+      pair_state    <= reference_entry;
+      pair_decision <= 1'b0;
+    end else if (fold_valid) begin
       if (above(fold_metric[1], fold_metric[0])) begin
         pair_metric   <= fold_metric[1];
         pair_state    <= {fold_butterfly, 1'b1};
@@ -324,78 +388,107 @@ module abd_freq_loop (
       end
       pair_first <= fold_first;
     end
-    pair_valid <= fold_valid;
+    pair_valid  <= fold_valid;
+    pair_loaded <= reference_load;
   end
-
-  assign pair_replaces = pair_first | above(pair_metric, best_metric) |
-                         ((pair_metric == best_metric) && (pair_state < best_state));
-
-  assign next_state    = pair_replaces ? pair_state : best_state;
-  assign next_decision = pair_replaces ? pair_decision : best_decision;
-
-  always_ff @(posedge clk) begin
-    if (pair_valid && pair_replaces) begin
-      best_metric   <= pair_metric;
-      best_state    <= pair_state;
-      best_decision <= pair_decision;
-    end
-  end
-
-  // ==========================================================================
-  // Branch reference
-  // ==========================================================================
 
   // Pattern bit i gives the sign of tap g(i): bit 0 is the new bit, bits 1
-  // to 4 the predecessor state. The imaginary part is formed negated.
-  assign pattern = reference_load ? {1'b0, reference_entry} : {next_decision, next_state};
+  // to 4 the predecessor state. The imaginary part is formed negated. Every
+  // pair gets its reference before the comparison with the best, so only a
+  // select follows the comparison. The reference is formed as the sum of
+  // all taps less twice the taps of the set pattern bits, so that the taps
+  // are only gated and form one carry-save sum.
+  always_ff @(posedge clk) begin
+    tap_sum_real <= 11'(signed'(tap_real[0])) + 11'(signed'(tap_real[1])) + 11'(signed'(tap_real[2]))
+                  + 11'(signed'(tap_real[3])) + 11'(signed'(tap_real[4]));
+    tap_sum_imag <= 11'(signed'(tap_imag[0])) + 11'(signed'(tap_imag[1])) + 11'(signed'(tap_imag[2]))
+                  + 11'(signed'(tap_imag[3])) + 11'(signed'(tap_imag[4]));
+  end
+
+  assign pattern = {pair_decision, pair_state};
 
   always_comb begin
-    pattern_real = '0;
-    pattern_imag = '0;
+    logic signed [10:0] set_real;
+    logic signed [10:0] set_imag;
+    set_real = '0;
+    set_imag = '0;
     for (int i = 0; i < 5; i++) begin
-      if (pattern[i]) begin
-        pattern_real = pattern_real - 11'(signed'(tap_real[i]));
-        pattern_imag = pattern_imag + 11'(signed'(tap_imag[i]));
-      end else begin
-        pattern_real = pattern_real + 11'(signed'(tap_real[i]));
-        pattern_imag = pattern_imag - 11'(signed'(tap_imag[i]));
-      end
+      set_real = set_real + (11'(signed'(tap_real[i])) & {11{pattern[i]}});
+      set_imag = set_imag + (11'(signed'(tap_imag[i])) & {11{pattern[i]}});
     end
+    pattern_real = tap_sum_real - {set_real[9:0], 1'b0};
+    pattern_imag = {set_imag[9:0], 1'b0} - tap_sum_imag;
   end
 
   always_ff @(posedge clk) begin
-    if (reference_load || pair_valid) begin
-      reference_real <= pattern_real;
-      reference_imag <= pattern_imag;
+    contender_real   <= pattern_real;
+    contender_imag   <= pattern_imag;
+    contender_metric <= pair_metric;
+    contender_state  <= pair_state;
+    contender_first  <= pair_first;
+    contender_valid  <= pair_valid;
+    reference_loaded <= pair_loaded;
+  end
+
+  assign contender_replaces = contender_first | above(contender_metric, best_metric) |
+                              ((contender_metric == best_metric) && (contender_state < best_state));
+
+  always_ff @(posedge clk) begin
+    if (contender_valid && contender_replaces) begin
+      best_metric <= contender_metric;
+      best_state  <= contender_state;
+    end
+    if (reference_loaded || (contender_valid && contender_replaces)) begin
+      reference_real <= contender_real;
+      reference_imag <= contender_imag;
     end
   end
 
   // ==========================================================================
-  // Phase error and loop filter
+  // Loop filter
   // ==========================================================================
 
+  assign error_scaled = 26'(phase_error) <<< 6;
+
   always_ff @(posedge clk) begin
-    if (error) begin
-      phase_error <= product_sum;
+    if (scale) begin
+      integral_step     <= error_scaled >>> ki_shift;
+      proportional_step <= 20'(error_scaled >>> kp_shift);
     end
   end
 
-  assign error_scaled  = 26'(phase_error) <<< 6;
-  assign integral_step = error_scaled >>> ki_shift;
-  assign integral_sum  = 27'(loop_frequency) + 27'(integral_step);
+  abd_prefix_adder #(
+    .WIDTH (27)
+  ) u_integral (
+    .a        (27'(loop_frequency)),
+    .b        (27'(integral_step)),
+    .carry_in (1'b0),
+    .sum      (integral_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (integrate) begin
+      integral_sum <= integral_next;
+    end
+  end
+
+  always_comb begin
+    if (integral_sum > 27'sd32767) begin
+      saturated = 16'sd32767;
+    end else if (integral_sum < -27'sd32768) begin
+      saturated = -16'sd32768;
+    end else begin
+      saturated = integral_sum[15:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (seed_load) begin
       loop_frequency <= seed;
+      increment      <= '0;
     end else if (update) begin
-      if (integral_sum > 27'sd32767) begin
-        loop_frequency <= 16'sd32767;
-      end else if (integral_sum < -27'sd32768) begin
-        loop_frequency <= -16'sd32768;
-      end else begin
-        loop_frequency <= integral_sum[15:0];
-      end
-      proportional <= 20'(error_scaled >>> kp_shift);
+      loop_frequency <= saturated;
+      increment      <= 20'(signed'({saturated, 1'b0})) + proportional_step;
     end
   end
 

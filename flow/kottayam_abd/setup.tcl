@@ -40,8 +40,8 @@ set clock_period_ps 12307
 
 # Lanes are mapped as their own modules, so that every lane keeps its own
 # copy of the broadcast sample register.
-set keep_modules  {abd_hypothesis* abd_equalizer* abd_channel_est*}
-set fast_modules  {}
+set keep_modules  {abd_hypothesis* abd_equalizer* abd_channel_est* abd_prefix_adder*}
+set fast_modules  {abd_prefix_adder*}
 
 set tie_cell    {sky130_fd_sc_hd__conb_1 HI LO}
 
@@ -91,5 +91,5 @@ set signal_rc_layers  {met2 met3}
 # 3.3 mm long, so clock nets stay on the two thick upper signal layers.
 set clock_layers      met3-met4
 set clock_rc_layers   {met3 met4}
-set place_density     0.55
+set place_density     0.35
 set setup_margin      0.0

@@ -72,11 +72,12 @@ yosys opt
 
 yosys setundef -zero
 
-# Every unit is mapped for area, and sizing and buffering are left to repair
-# on placed wires. Only the small adders named in fast_modules get a delay
-# target, so that their parallel-prefix carry is kept.
+# Every unit is mapped for area against the period, and sizing and
+# buffering are left to repair on placed wires. The small adders named in
+# fast_modules are mapped with no delay target, which keeps their parallel
+# prefix at its least depth instead of trading it for area.
 foreach pattern $fast_modules {
-    yosys abc -D $clock_period_ps -liberty $liberty {*}$dont_use $pattern
+    yosys abc -liberty $liberty {*}$dont_use $pattern
 }
 set area_selection *
 foreach pattern $fast_modules {
