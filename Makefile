@@ -156,11 +156,14 @@ scan-sim:
 # Stream-out and hand-off views
 # ------------------------------------------------------------------------------
 
-.PHONY: gds views
+.PHONY: gds views views-commit views-check
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 KIT_LIBS     := $(PDK_ROOT)/sky130A/libs.ref
-VIEWS        := $(addprefix $(BUILD_DIR)/views/$(DESIGN),.v .pg.v .lef .ss.spef .ff.spef .func.sdc .shift.sdc .ss.lib .ff.lib)
+VIEW_DIR     := $(BUILD_DIR)/views
+VIEW_CORNERS := ss tt ff
+COMMITTED    := $(DESIGN).lef $(DESIGN).func.sdc $(DESIGN).shift.sdc $(foreach corner,$(VIEW_CORNERS),$(DESIGN).$(corner).lib)
+VIEWS        := $(addprefix $(VIEW_DIR)/,$(DESIGN).v $(DESIGN).pg.v $(foreach corner,$(VIEW_CORNERS),$(DESIGN).$(corner).spef) $(COMMITTED))
 
 gds: eco
 	@$(STAGE) gds -inputs "flow/stages/def.tcl flow/stages/gds.py $(BUILD_DIR)/6_final.odb" \
@@ -173,16 +176,30 @@ gds: eco
 	        -rd macro_lefs=$(BUILD_DIR)/setup/lef -rd macro_gds=$(KIT_LIBS)/sky130_sram_macros/gds \
 	        -rd out=$(BUILD_DIR)/6_final.gds"
 
-views: eco
+# A final database that was built elsewhere takes its views with VIEWS_AFTER
+# left empty, so that make does not rebuild the flow first.
+VIEWS_AFTER ?= eco
+
+views: $(VIEWS_AFTER)
 	@$(STAGE) views -inputs "flow/stages/views.tcl $(FLOW_LIB) $(SDC) $(BUILD_DIR)/6_final.odb" \
 	    -outputs "$(VIEWS)" -- \
 	    "VIEW=netlist $(OPENROAD) flow/stages/views.tcl" \
-	    "VIEW=parasitics CORNER=ss $(OPENROAD) flow/stages/views.tcl" \
-	    "VIEW=parasitics CORNER=ff $(OPENROAD) flow/stages/views.tcl" \
+	    "VIEW=parasitics $(OPENROAD) flow/stages/views.tcl" \
 	    "VIEW=sdc MODE=func $(OPENROAD) flow/stages/views.tcl" \
 	    "VIEW=sdc MODE=shift $(OPENROAD) flow/stages/views.tcl" \
-	    "VIEW=model CORNER=ss $(OPENROAD) flow/stages/views.tcl" \
-	    "VIEW=model CORNER=ff $(OPENROAD) flow/stages/views.tcl"
+	    $(foreach corner,$(VIEW_CORNERS),"VIEW=model CORNER=$(corner) $(OPENROAD) flow/stages/views.tcl")
+
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED)) views/
+
+views-check: views
+	@failed=""; \
+	$(OPENROAD) scripts/check_lef_pins.tcl || failed="$$failed lef"; \
+	for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner $(OPENROAD) scripts/check_port_timing.tcl || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views: failed:$$failed"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Full sign-off
@@ -204,5 +221,6 @@ signoff: eco gds views
 	$(MAKE) --no-print-directory clock-check CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD_DIR)/views/$(DESIGN).ss.spef || failed="$$failed clock"; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD_DIR)/views/$(DESIGN).v || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory reset-sim NETLIST=$(BUILD_DIR)/views/$(DESIGN).v || failed="$$failed reset-sim"; \
+	$(MAKE) --no-print-directory views-check || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the command and every own check ran and passed"

@@ -6,9 +6,12 @@ include  = "signoff/kottayam_abd.limits.toml"
 design   = "design.json"
 patience = 4
 
-# An earlier stage's database can be judged with -D database=3_place.odb
+# An earlier stage's database can be judged with -D database=3_place.odb.
+# The planted faults take their build from build, which -D can point at
+# another build folder.
 [vars]
 database = "6_final.odb"
+build    = "build/kottayam_abd"
 
 [files]
 synth = "build/kottayam_abd/1_synth.v"
@@ -154,3 +157,64 @@ from   = ["rst_ring_n"]
 to     = ["u_ring_reset_sync.stage_1", "u_ring_reset_sync.stage_2"]
 modes  = ["func"]
 reason = "rst_ring_n asserts asynchronously and is released through abd_reset_sync on clk_ring"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# make views-commit copies these from the build into views/
+[[rebuilt]]
+committed = "views/kottayam_abd.lef"
+built     = "$build/views/kottayam_abd.lef"
+
+[[rebuilt]]
+committed = "views/kottayam_abd.ss.lib"
+built     = "$build/views/kottayam_abd.ss.lib"
+
+[[rebuilt]]
+committed = "views/kottayam_abd.tt.lib"
+built     = "$build/views/kottayam_abd.tt.lib"
+
+[[rebuilt]]
+committed = "views/kottayam_abd.ff.lib"
+built     = "$build/views/kottayam_abd.ff.lib"
+
+[[rebuilt]]
+committed = "views/kottayam_abd.func.sdc"
+built     = "$build/views/kottayam_abd.func.sdc"
+
+[[rebuilt]]
+committed = "views/kottayam_abd.shift.sdc"
+built     = "$build/views/kottayam_abd.shift.sdc"
+
+# ------------------------------------------------------------------------------
+# Planted faults for the own checks
+# ------------------------------------------------------------------------------
+
+[[fault]]
+name    = "turned_macro"
+build   = "BUILD_DIR=$build openroad -exit -no_init tests/faults/turn_macro.tcl"
+command = "make check-floorplan BUILD_DIR=$build CHECK_DB=$build/6_final.odb"
+says    = "check: FAIL orientation"
+needs   = ["$build/6_final.odb", "$build/6_final.def", "$build/1_scan.v"]
+
+[[fault]]
+name    = "moved_clock_sink"
+build   = "BUILD_DIR=$build openroad -exit -no_init tests/faults/move_clock_sink.tcl"
+command = "make clock-check BUILD_DIR=$build CHECK_DB=$build/6_final.odb CHECK_SPEF=$build/views/kottayam_abd.ss.spef"
+says    = "ns at u_sample_in.sample_ready"
+needs   = ["$build/6_final.odb", "$build/views/kottayam_abd.ss.spef"]
+
+[[fault]]
+name    = "scan_enable_cut"
+build   = "python3 tests/faults/cut_scan_enable.py $build/views/kottayam_abd.v"
+command = "make scan-sim NETLIST=$build/views/kottayam_abd.v"
+says    = "shifted pattern differs"
+needs   = ["$build/views/kottayam_abd.v"]
+
+[[fault]]
+name    = "core_reset_sync_off"
+build   = "python3 tests/faults/reset_off.py $build/views/kottayam_abd.v"
+command = "make reset-sim NETLIST=$build/views/kottayam_abd.v"
+says    = "report_valid is x"
+needs   = ["$build/views/kottayam_abd.v"]

@@ -15,6 +15,23 @@ if {$view ni {netlist parasitics sdc model}} {
 }
 read_db $build/6_final.odb
 
+# The committed views name the target that writes them. The line goes in
+# after the tool has written the file, above the tool's own header.
+proc mark_generated {path comment} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set channel [open $path w]
+    puts $channel $comment
+    puts -nonewline $channel $text
+    close $channel
+}
+
+proc um_text {value} {
+    set text [format %.3f [expr {double($value) / [[[ord::get_db] getTech] getDbUnitsPerMicron]}]]
+    return [regsub {\.?0+$} $text ""]
+}
+
 # ------------------------------------------------------------------------------
 # Netlists and abstract
 # ------------------------------------------------------------------------------
@@ -39,26 +56,85 @@ if {$view eq "netlist"} {
     write_verilog -remove_cells $physical $views/$design.v
     write_verilog -include_pwr_gnd $views/$design.pg.v
 
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    # The abstract covers every occupied layer up to met4 whole. On met5 it
+    # blocks only the supply straps, so the chip can route between them.
+    set lef $views/$design.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    set straps {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} {
+                    lappend straps [list [$shape yMin] [$shape xMin] \
+                        "     RECT  [um_text [$shape xMin]] [um_text [$shape yMin]] [um_text [$shape xMax]] [um_text [$shape yMax]] ;"]
+                }
+            }
+        }
+    }
+    set channel [open $lef]
+    set lines [split [read $channel] \n]
+    close $channel
+    set kept {}
+    set layer ""
+    set replaced 0
+    foreach line $lines {
+        if {[regexp {^  OBS$} $line]} {
+            set layer obs
+        } elseif {$layer ne "" && [regexp {^    LAYER (\S+) ;$} $line -> layer]} {
+            if {$layer eq "met5"} {
+                set sorted [lsort -unique -index 2 $straps]
+                set sorted [lsort -integer -index 0 [lsort -integer -index 1 $sorted]]
+                lappend kept $line {*}[lmap strap $sorted {lindex $strap 2}]
+                incr replaced
+                continue
+            }
+        } elseif {$layer eq "met5" && [regexp {^\s+RECT } $line]} {
+            continue
+        } elseif {[regexp {^  END$} $line]} {
+            set layer ""
+        }
+        lappend kept $line
+    }
+    if {$replaced != 1} {
+        error "views: the abstract has $replaced met5 obstructions, expected one"
+    }
+    set channel [open $lef w]
+    puts -nonewline $channel [join $kept \n]
+    close $channel
+    mark_generated $lef "# $design.lef  abstract written by make views from 6_final.odb"
 }
 
 # ------------------------------------------------------------------------------
 # Parasitics by corner
 # ------------------------------------------------------------------------------
 
-# The platform's rules hold one process corner, so both corners get the
-# same extraction. write_spef only reports an empty extraction, as on a
-# database without routing, so the old file is removed first.
-if {$view eq "parasitics"} {
-    set corner $::env(CORNER)
-    set spef $views/$design.$corner.spef
-    file delete $spef
+# The platform's rules hold one process corner, so one extraction serves the
+# file of every corner. write_spef only reports an empty extraction, as on a
+# database without routing, so the old files are removed first.
+set view_corners {
+    ss  ss_100C_1v60
+    tt  tt_025C_1v80
+    ff  ff_n40C_1v95
+}
 
-    define_process_corner -ext_model_index 0 $corner
+if {$view eq "parasitics"} {
+    foreach corner [dict keys $view_corners] {
+        file delete $views/$design.$corner.spef
+    }
+
+    define_process_corner -ext_model_index 0 rcx
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef $views/$design.ss.spef
     write_spef $spef
     if {![file exists $spef]} {
-        error "views: nothing was extracted for $corner"
+        error "views: nothing was extracted"
+    }
+    foreach corner {tt ff} {
+        file copy $spef $views/$design.$corner.spef
     }
 }
 
@@ -78,7 +154,8 @@ if {$view eq "sdc"} {
 
     set ::clock_tree_built 1
     read_mode $mode
-    write_sdc -no_timestamp $views/$design.$mode.sdc
+    set sdc $views/$design.$mode.sdc
+    write_sdc -no_timestamp $sdc
 
     # write_timing_model counts a clock port's driving cell into every arc,
     # which makes hold at the next level look better than flat timing. The
@@ -91,7 +168,7 @@ if {$view eq "sdc"} {
             }
         }
 
-        set channel [open $views/$design.$mode.sdc]
+        set channel [open $sdc]
         set lines [split [read $channel] \n]
         close $channel
         set kept {}
@@ -112,6 +189,8 @@ if {$view eq "sdc"} {
         puts -nonewline $channel [join $kept \n]
         close $channel
     }
+
+    mark_generated $sdc "# $design.$mode.sdc  mode $mode, written by make views from 6_final.odb"
 }
 
 # ------------------------------------------------------------------------------
@@ -122,12 +201,16 @@ if {$view eq "sdc"} {
 # slow clock-to-output delays and hides hold misses at the next level.
 if {$view eq "model"} {
     set corner $::env(CORNER)
+    set name [dict get $view_corners $corner]
     define_corners $corner
-    read_liberty -corner $corner $cell_lib/[dict get $corners $corner]
+    read_liberty -corner $corner $cell_lib/sky130_fd_sc_hd__$name.lib
     foreach macro [installed_macros] {
         read_liberty -corner $corner $build/setup/lib/$macro.lib
     }
     read_spef $views/$design.$corner.spef
     read_sdc $build/timing_model.sdc
-    write_timing_model -library_name ${design}_$corner -cell_name $design $views/$design.$corner.lib
+
+    set lib $views/$design.$corner.lib
+    write_timing_model -library_name ${design}_$name -cell_name $design $lib
+    mark_generated $lib "/* $design.$corner.lib  timing model at $name, written by make views from 6_final.odb; SRAM arcs from the macro's typical view */"
 }
