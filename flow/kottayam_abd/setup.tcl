@@ -38,9 +38,14 @@ set dont_use_cells {
 
 set clock_period_ps 12307
 
-# Lanes are mapped as their own modules, so that every lane keeps its own
-# copy of the broadcast sample register.
-set keep_modules  {abd_hypothesis* abd_equalizer* abd_channel_est* abd_prefix_adder*}
+# Units are mapped as their own modules, so that every lane keeps its own
+# copy of the broadcast sample register, and so that every cell's name
+# starts with its unit's instance, which placement reads.
+set keep_modules  {
+    abd_hypothesis* abd_equalizer* abd_channel_est* abd_prefix_adder*
+    abd_sample_in* abd_sample_buffer* abd_search_ctrl* abd_metric_buffer*
+    abd_peak_picker* abd_report* abd_ring*
+}
 set fast_modules  {abd_prefix_adder*}
 
 set tie_cell    {sky130_fd_sc_hd__conb_1 HI LO}
@@ -92,4 +97,21 @@ set signal_rc_layers  {met2 met3}
 set clock_layers      met3-met4
 set clock_rc_layers   {met3 met4}
 set place_density     0.35
+
+# Global placement starts each unit in its part of the band, as fractions
+# of the core width, along the data flow: samples enter at the west edge,
+# the lanes work between the sample macros, and metric, estimation,
+# equalization and report sit by the metric macros and the east pins.
+set unit_seeds {
+    u_sample_in      0.00 0.15
+    u_sample_buffer  0.15 0.70
+    u_search_ctrl    0.30 0.60
+    g_lane           0.15 0.70
+    u_metric_buffer  0.75 1.00
+    u_peak_picker    0.75 0.95
+    u_channel_est    0.60 0.85
+    u_equalizer      0.65 1.00
+    u_report         0.85 1.00
+    u_ring           0.85 1.00
+}
 set setup_margin      0.0

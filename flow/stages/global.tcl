@@ -33,7 +33,53 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # Placement
 # ------------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density
+# Seeds: each cell of a unit near the centre of its unit's part of the
+# band, the rest near the band's centre. The seeds are packed, so that the
+# placer spreads them from there as it would from its own start.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set south_top {}
+set north_bottom {}
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box yMin] < $middle} {
+            if {$south_top eq "" || [$box yMax] > $south_top} {
+                set south_top [$box yMax]
+            }
+        } elseif {$north_bottom eq "" || [$box yMin] < $north_bottom} {
+            set north_bottom [$box yMin]
+        }
+    }
+}
+expr {srand(1)}
+set seed_spread [expr {20.0 * [$block getDefUnits]}]
+set width [expr {[$core xMax] - [$core xMin]}]
+set seeded 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+    }
+    set unit [lindex [split [string map {\\ {}} [$inst getName]] .] 0]
+    set low 0.4
+    set high 0.6
+    foreach {pattern from to} $unit_seeds {
+        if {[string match ${pattern}* $unit]} {
+            set low $from
+            set high $to
+            incr seeded
+            break
+        }
+    }
+    set x [expr {int([$core xMin] + $width * ($low + $high) / 2.0 + (rand() - 0.5) * $seed_spread)}]
+    set y [expr {int(($south_top + $north_bottom) / 2.0 + (rand() - 0.5) * $seed_spread)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+puts "global: $seeded cells seeded in their units' parts of the band"
+
+global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 
 # Timing-driven placement adds buffers with no supply connection.

@@ -92,6 +92,9 @@ yosys tee -q -o $reports/synth_cells.rpt stat -liberty $liberty
 # Netlist
 # ------------------------------------------------------------------------------
 
+# Mapped cells get short public names inside their modules, so that each
+# keeps its instance path once the netlist is flat.
+yosys rename -enumerate -pattern c% A:keep_hierarchy
 yosys setattr -mod -unset keep_hierarchy *
 yosys flatten
 yosys opt_clean -purge
