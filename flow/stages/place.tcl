@@ -30,6 +30,60 @@ set port_buffer sky130_fd_sc_hd__buf_4
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # ------------------------------------------------------------------------------
+# Macro pin buffers
+# ------------------------------------------------------------------------------
+
+# Every SRAM signal pin gets a buffer of its own just outside the macro's
+# halo. The net into the pin is then a few microns long, which keeps the
+# pins' slew and antenna ratio low, and a read output drives only that
+# buffer. The short nets are kept from repair, which would otherwise take
+# the buffers out again.
+set macro_pin_buffer sky130_fd_sc_hd__buf_4
+
+# The point at distance um out from the macro edge nearest the pin
+proc pin_outside {macro pin distance} {
+    set units [[ord::get_db_block] getDefUnits]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $units}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $units}]
+    set edges [list \
+        [list [expr {$x - [$macro xMin] / double($units)}] [expr {[$macro xMin] / double($units) - $distance}] $y] \
+        [list [expr {[$macro xMax] / double($units) - $x}] [expr {[$macro xMax] / double($units) + $distance}] $y] \
+        [list [expr {$y - [$macro yMin] / double($units)}] $x [expr {[$macro yMin] / double($units) - $distance}]] \
+        [list [expr {[$macro yMax] / double($units) - $y}] $x [expr {[$macro yMax] / double($units) + $distance}]]]
+    return [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2]
+}
+set block [ord::get_db_block]
+set pin_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [string match clk* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        lassign [pin_outside $box [$iterm getBBox] [expr {$macro_halo + 2.0}]] x y
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[$iterm isInputSignal]} {
+            insert_buffer -buffer_cell $macro_pin_buffer -load_pins $pin -location [list $x $y] \
+                -buffer_name pin_buffer_$pin_buffers -net_name pin_buffer_${pin_buffers}_in
+            set_dont_touch [get_nets -of_objects $pin]
+        } else {
+            insert_buffer -buffer_cell $macro_pin_buffer -net [get_nets -of_objects $pin] -location [list $x $y] \
+                -buffer_name pin_buffer_$pin_buffers -net_name pin_buffer_${pin_buffers}_out
+            set_dont_touch [get_nets -of_objects $pin]
+        }
+        incr pin_buffers
+    }
+}
+puts "place: $pin_buffers macro pin buffers"
+
+# ------------------------------------------------------------------------------
 # Repair at both corners
 # ------------------------------------------------------------------------------
 
