@@ -7,29 +7,43 @@
 # ------------------------------------------------------------------------------
 
 # The core clock enters in the south gap between two macros. Every sink sees
-# the same four buffer stages after the pin:
-#   trunk     at the pin, in the south channel, driving a straight wire up
-#             the gap to a spine across the band's centre
-#   tap       one per column of the band, 8 in all, on the spine
-#   branch    a buffer for each group of up to 192 sinks, behind a clone of
-#             the group's clock gate where the sinks are gated
-#   leaf      one buffer per cluster of up to 24 nearby sinks
-# At ss a stage costs 0.35 to 0.8 ns, and the tree builder's binary H-tree
+# the same five cells after the pin:
+#   trunk     one for each spine buffer, side by side at the pin in the
+#             south channel, each driving its own wire up the gap
+#   spine     one for each quarter of the band, 4 in all
+#   tap       one for each group of up to 12 branches in half a column of
+#             the band
+#   branch    a buffer for each group of up to 10 nearby leaves
+#   leaf      a buffer for a cluster of up to 16 free-running sinks, or a
+#             clone of the clock gate for a cluster of up to 8 of its
+#             gated sinks
+# At ss a stage costs 0.35 to 1.0 ns, and the tree builder's binary H-tree
 # needed ten stages here (4.1 ns), so the tree is made wide and shallow.
-# Each clock gate is cloned once for every group of its registers and drives
-# only the branch buffer beside it, because the gate's own output is weak.
-set trunk_buffer   sky130_fd_sc_hd__clkbuf_16
+# Cloning each gate at the leaves keeps gated and free sinks at the same
+# depth, and puts the gate's weak output on a short net. The trunk's long
+# wires are driven by buf_16, which is faster than clkbuf_16 at such loads.
+set trunk_buffer   sky130_fd_sc_hd__buf_16
+set spine_buffer   sky130_fd_sc_hd__buf_16
 set tap_buffer     sky130_fd_sc_hd__clkbuf_16
 set branch_buffer  sky130_fd_sc_hd__clkbuf_16
 set leaf_buffer    sky130_fd_sc_hd__clkbuf_8
 set gate_cell      sky130_fd_sc_hd__sdlclkp_4
 
 set tap_columns    8
+set tap_rows       2
+set spine_count    4
 
-# Groups and leaves are cut by halving along the longer side, so each one is
-# compact. A leaf of 24 sinks is about 80 fF.
-set leaf_size          24
-set branch_size        192
+# Leaves and branches are cut by halving along the longer side until each
+# holds few enough members within a span (width plus height). A leaf of 16
+# sinks within 100 um is about 50 fF, which keeps the sink slew at tt under
+# 150 ps. A gate clone drives less than a clock buffer, so it takes fewer.
+set leaf_size          16
+set gated_leaf_size    8
+set leaf_span          100.0
+set gated_leaf_span    80.0
+set branch_size        10
+set branch_span        400.0
+set tap_size           12
 
 # clk_ring has 286 flops timed at 100 ns. Its tree comes from the tree
 # builder below one root buffer at its pin. The builder skips a net whose
@@ -92,12 +106,6 @@ proc pin_location {iterm} {
 # Construction helpers
 # ------------------------------------------------------------------------------
 
-proc region_of {iterm} {
-    lassign $::region_grid x0 width
-    lassign [pin_location $iterm] x y
-    return [expr {min($::tap_columns - 1, max(0, int(($x - $x0) / $width)))}]
-}
-
 # A net takes its driver's name with a suffix, because a Verilog netlist
 # cannot declare a net and a cell of one name.
 proc new_net {name} {
@@ -117,24 +125,30 @@ proc new_cell {master_name name location} {
 
 proc new_buffer {master_name name location input output} {
     set inst [new_cell $master_name $name $location]
-    [$inst findITerm A] connect $input
+    if {$input ne "NULL"} {
+        [$inst findITerm A] connect $input
+    }
     [$inst findITerm X] connect $output
     return $inst
 }
 
-# Members are {x y sink} lists. The set is halved at the median of its
-# longer side until no part holds more than size members.
-proc bisect {members size} {
-    if {[llength $members] <= $size} {
-        return [list $members]
-    }
+# Members are {x y item} lists. The set is cut across its longer side,
+# in proportion to the number of parts it needs, until no part holds more
+# than size members or spans more than span.
+proc bisect {members size {span 1e9}} {
     set xs [lsort -real [lmap member $members {lindex $member 0}]]
     set ys [lsort -real [lmap member $members {lindex $member 1}]]
-    set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $members] <= 1 || ([llength $members] <= $size && $width + $height <= $span)} {
+        return [list $members]
+    }
+    set index [expr {$width >= $height ? 0 : 1}]
     set members [lsort -real -index $index $members]
-    set half [expr {[llength $members] / 2}]
-    return [concat [bisect [lrange $members 0 [expr {$half - 1}]] $size] \
-                   [bisect [lrange $members $half end] $size]]
+    set parts [expr {max(2, int(ceil([llength $members] / double($size))))}]
+    set half [expr {int(round([llength $members] * ($parts / 2) / double($parts)))}]
+    return [concat [bisect [lrange $members 0 [expr {$half - 1}]] $size $span] \
+                   [bisect [lrange $members $half end] $size $span]]
 }
 
 proc centroid {members} {
@@ -147,20 +161,29 @@ proc centroid {members} {
     return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
 }
 
-proc build_leaves {prefix members driver_net} {
+proc move_sinks {members net} {
+    foreach member $members {
+        set sink [lindex $member 2]
+        $sink disconnect
+        $sink connect $net
+    }
+}
+
+# Members are {x y input} lists of the cells below. Each returned member is
+# the new buffer's {x y input}.
+proc build_level {prefix members size master {span 1e9}} {
+    set level {}
     set count 0
-    foreach group [bisect $members $::leaf_size] {
-        set name ${prefix}_leaf_$count
+    foreach group [bisect $members $size $span] {
+        set centre [centroid $group]
+        set name ${prefix}_$count
         set net [new_net $name]
-        new_buffer $::leaf_buffer $name [centroid $group] $driver_net $net
-        foreach member $group {
-            set sink [lindex $member 2]
-            $sink disconnect
-            $sink connect $net
-        }
+        set buffer [new_buffer $master $name $centre NULL $net]
+        move_sinks $group $net
+        lappend level [concat $centre [list [$buffer findITerm A]]]
         incr count
     }
-    return $count
+    return $level
 }
 
 # ------------------------------------------------------------------------------
@@ -173,88 +196,54 @@ proc build_core_clock {port} {
     set pin [$block findBTerm $port]
     set pin_box [$pin getBBox]
     set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-    set band_centre [expr {($south_top + $north_bottom) / 2.0}]
 
     # Sinks: every flop and macro clock pin on the port's net or behind one
     # of its clock gates
     set port_net [$pin getNet]
-    set free_sinks {}
+    set groups [dict create free {}]
     set gates {}
     foreach iterm [$port_net getITerms] {
         set inst [$iterm getInst]
         if {[string match *lclkp* [[$inst getMaster] getName]]} {
             lappend gates $inst
+            set members {}
+            foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[$sink isInputSignal]} {
+                    lappend members [concat [pin_location $sink] [list $sink]]
+                }
+            }
+            dict set groups $inst $members
         } else {
-            lappend free_sinks $iterm
+            dict lappend groups free [concat [pin_location $iterm] [list $iterm]]
         }
     }
 
-    # Trunk
-    set trunk [new_net ${port}_trunk_0]
-    new_buffer $::trunk_buffer ${port}_trunk_0 [list $pin_x [expr {($core_y0 + $south_low) / 2.0}]] $port_net $trunk
-    set trunk_nets [list $port [$trunk getName]]
-
-    # Taps on the spine at the centres of the columns
-    set column_width [expr {($core_x1 - $core_x0) / $::tap_columns}]
-    set taps [dict create]
-    for {set column 0} {$column < $::tap_columns} {incr column} {
-        set name ${port}_tap_$column
-        set x [expr {$core_x0 + ($column + 0.5) * $column_width}]
-        set net [new_net $name]
-        new_buffer $::tap_buffer $name [list $x $band_centre] $trunk $net
-        dict set taps $column $net
-    }
-
-    # Each sink belongs to the column that holds it.
-    set ::region_grid [list $core_x0 $column_width]
-
-    set groups [dict create]
-    foreach sink $free_sinks {
-        dict lappend groups [list free [region_of $sink]] $sink
-    }
-    foreach gate $gates {
-        set gated_net [[$gate findITerm GCLK] getNet]
-        foreach iterm [$gated_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                dict lappend groups [list $gate [region_of $iterm]] $iterm
-            }
-        }
-    }
-
-    # Branches: a buffer for free-running sinks, a gate clone for gated ones,
-    # each at the centroid of its group
-    set leaves 0
-    set branches 0
-    dict for {key group} $groups {
-        lassign $key owner region
-        set tap_net [dict get $taps $region]
-        set members {}
-        foreach sink $group {
-            lappend members [concat [pin_location $sink] [list $sink]]
-        }
-        set part 0
-        foreach part_members [bisect $members $::branch_size] {
-            set centre [centroid $part_members]
-            set suffix ${region}_$part
+    # Leaves: a buffer for free-running sinks, a gate clone for gated ones,
+    # each at the centroid of its cluster
+    set leaves {}
+    dict for {owner members} $groups {
+        set count 0
+        set size [expr {$owner eq "free" ? $::leaf_size : $::gated_leaf_size}]
+        set span [expr {$owner eq "free" ? $::leaf_span : $::gated_leaf_span}]
+        foreach cluster [bisect $members $size $span] {
+            set centre [centroid $cluster]
             if {$owner eq "free"} {
-                set name ${port}_branch_$suffix
+                set name ${port}_leaf_$count
                 set net [new_net $name]
-                new_buffer $::branch_buffer $name $centre $tap_net $net
+                set leaf [new_buffer $::leaf_buffer $name $centre NULL $net]
+                set input [$leaf findITerm A]
             } else {
-                set base [string map {.u_cell {}} [$owner getName]]
-                set gated [new_net ${base}_clone_$suffix]
-                set clone [new_cell $::gate_cell ${base}_clone_$suffix $centre]
-                [$clone findITerm CLK] connect $tap_net
-                [$clone findITerm GATE] connect [[$owner findITerm GATE] getNet]
-                [$clone findITerm SCE] connect [[$owner findITerm SCE] getNet]
-                [$clone findITerm GCLK] connect $gated
-                set name ${base}_branch_$suffix
+                set name [string map {.u_cell {}} [$owner getName]]_clone_$count
                 set net [new_net $name]
-                new_buffer $::branch_buffer $name $centre $gated $net
+                set leaf [new_cell $::gate_cell $name $centre]
+                [$leaf findITerm GATE] connect [[$owner findITerm GATE] getNet]
+                [$leaf findITerm SCE] connect [[$owner findITerm SCE] getNet]
+                [$leaf findITerm GCLK] connect $net
+                set input [$leaf findITerm CLK]
             }
-            incr branches
-            incr part
-            incr leaves [build_leaves $name $part_members $net]
+            move_sinks $cluster $net
+            lappend leaves [concat $centre [list $input]]
+            incr count
         }
     }
 
@@ -264,11 +253,57 @@ proc build_core_clock {port} {
         odb::dbInst_destroy $gate
         odb::dbNet_destroy $gated_net
     }
-    puts "clock: $port has [dict size $taps] taps, $branches branches and $leaves leaves"
-    set ::tap_nets {}
-    foreach net [dict values $taps] {
-        lappend ::tap_nets [$net getName]
+
+    # Taps: a grid of columns and rows over the core, split at the band's
+    # centre. Each tap's leaves are halved into branches.
+    set band_centre [expr {($south_top + $north_bottom) / 2.0}]
+    set column_width [expr {($core_x1 - $core_x0) / $::tap_columns}]
+    set cells [dict create]
+    foreach leaf $leaves {
+        lassign $leaf x y
+        set column [expr {min($::tap_columns - 1, max(0, int(($x - $core_x0) / $column_width)))}]
+        set row [expr {$::tap_rows == 1 ? 0 : ($y < $band_centre ? 0 : 1)}]
+        dict lappend cells [list $column $row] $leaf
     }
+    set branches {}
+    set taps {}
+    set ::tap_nets {}
+    foreach key [lsort [dict keys $cells]] {
+        lassign $key column row
+        set cell_branches [build_level ${port}_branch_${column}_$row [dict get $cells $key] \
+            $::branch_size $::branch_buffer $::branch_span]
+        set branches [concat $branches $cell_branches]
+        foreach tap [build_level ${port}_tap_${column}_$row $cell_branches $::tap_size $::tap_buffer] {
+            lappend taps [concat $tap [list $column]]
+            lappend ::tap_nets [[[[[lindex $tap 2] getInst] findITerm X] getNet] getName]
+        }
+    }
+    set ::branch_nets [lmap branch $branches {[[[[lindex $branch 2] getInst] findITerm X] getNet] getName}]
+
+    # Spine buffers: one for each group of columns
+    set spine_groups [dict create]
+    foreach tap $taps {
+        dict lappend spine_groups [expr {[lindex $tap 3] * $::spine_count / $::tap_columns}] [lrange $tap 0 2]
+    }
+    set spines {}
+    dict for {group members} $spine_groups {
+        set spines [concat $spines [build_level ${port}_spine_$group $members [llength $members] $::spine_buffer]]
+    }
+
+    # Trunks: one for each spine buffer, side by side at the pin
+    set trunk_nets [list $port]
+    set count 0
+    foreach spine $spines {
+        set trunk [new_net ${port}_trunk_$count]
+        set location [list [expr {$pin_x + 6.0 * ($count - ([llength $spines] - 1) / 2.0)}] [expr {($core_y0 + $south_low) / 2.0}]]
+        new_buffer $::trunk_buffer ${port}_trunk_$count $location $port_net $trunk
+        [lindex $spine 2] connect $trunk
+        lappend trunk_nets [$trunk getName] [[[[[lindex $spine 2] getInst] findITerm X] getNet] getName]
+        incr count
+    }
+
+    set clones [llength [lsearch -all -glob [lmap leaf $leaves {[[lindex $leaf 2] getInst] getName}] *_clone_*]]
+    puts "clock: $port has [llength $spines] spine buffers, [llength $taps] taps, [llength $branches] branches and [llength $leaves] leaves, $clones of them gate clones"
     return $trunk_nets
 }
 
@@ -296,49 +331,58 @@ proc build_ring_clock {port} {
 }
 
 # ------------------------------------------------------------------------------
-# Branch balancing
+# Balancing
 # ------------------------------------------------------------------------------
 
-# Branches differ in load, and a gate clone is slower than a buffer, so
-# every branch whose mean latency lies more than a step below the latest
-# gets a chain of delay buffers at its head, as many as the shortfall
-# holds, and the means are measured again.
+# Leaves differ in load, and a gate clone is slower than a buffer, so each
+# leaf whose mean latency lies more than a step below the latest leaf of its
+# branch gets a chain of delay buffers at its input, as many as the
+# shortfall holds. The branches are then balanced the same way against the
+# latest branch of the block.
 set balance_buffer       sky130_fd_sc_hd__clkbuf_2
 set balance_buffer_delay 0.2
 set balance_step         0.15
 set balance_rounds       4
 
-# The branch of a clock net is the cell whose input lies on a tap net.
-proc branch_of {net} {
-    global branch_cache
-    set key [$net getName]
-    if {[info exists branch_cache($key)]} {
-        return $branch_cache($key)
+proc head_input {inst} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
     }
-    set head ""
+    return $input
+}
+
+# The head of a clock net at a level is the cell whose input lies on one of
+# the level's nets.
+proc head_of {net} {
+    global head_cache
+    set key [$net getName]
+    if {[info exists head_cache($key)]} {
+        return $head_cache($key)
+    }
+    set head {}
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
             continue
         }
         set inst [$iterm getInst]
-        set input [$inst findITerm A]
-        if {$input eq "NULL"} {
-            set input [$inst findITerm CLK]
+        set upper [[head_input $inst] getNet]
+        if {$upper eq "NULL"} {
+            break
         }
-        set upper [$input getNet]
-        if {[$upper getName] in $::tap_nets} {
-            set head [$inst getName]
+        if {[dict exists $::level_nets [$upper getName]]} {
+            set head [list [$inst getName] [$upper getName]]
         } else {
-            set head [branch_of $upper]
+            set head [head_of $upper]
         }
     }
-    set branch_cache($key) $head
+    set head_cache($key) $head
     return $head
 }
 
-proc branch_latencies {} {
-    global branch_cache
-    array unset branch_cache
+proc head_latencies {} {
+    global head_cache
+    array unset head_cache
     set sums [dict create]
     set counts [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -351,7 +395,7 @@ proc branch_latencies {} {
             continue
         }
         foreach pin $pins {
-            set head [branch_of [[$inst findITerm $pin] getNet]]
+            set head [head_of [[$inst findITerm $pin] getNet]]
             if {$head eq ""} {
                 continue
             }
@@ -365,45 +409,48 @@ proc branch_latencies {} {
     }
     set means {}
     dict for {head sum} $sums {
-        lappend means [list $head [expr {$sum / [dict get $counts $head]}]]
+        lappend means [concat $head [expr {$sum / [dict get $counts $head]}]]
     }
-    return [lsort -real -index 1 $means]
+    return [lsort -real -index 2 $means]
 }
 
-proc balance_branches {} {
+proc balance_level {level nets scope} {
     set block [ord::get_db_block]
+    set ::level_nets [dict create]
+    foreach net $nets {
+        dict set ::level_nets $net 1
+    }
     set added 0
     for {set round 0} {$round < $::balance_rounds} {incr round} {
-        set means [branch_latencies]
-        set latest [lindex $means end 1]
-        puts [format "clock: round %d, branch means from %.3f ns (%s) to %.3f ns (%s)" $round \
-            [lindex $means 0 1] [lindex $means 0 0] $latest [lindex $means end 0]]
-        if {$round == 0} {
-            foreach branch [lrange $means end-4 end] {
-                puts [format "clock:   late branch %s %.3f ns" {*}$branch]
+        set means [head_latencies]
+        set latest [dict create]
+        foreach head $means {
+            lassign $head name upper mean
+            set key [expr {$scope eq "global" ? "all" : $upper}]
+            if {![dict exists $latest $key] || $mean > [dict get $latest $key]} {
+                dict set latest $key $mean
             }
         }
+        puts [format "clock: %s round %d, means from %.3f ns (%s) to %.3f ns (%s)" $level $round \
+            [lindex $means 0 2] [lindex $means 0 0] [lindex $means end 2] [lindex $means end 0]]
         set changed 0
-        foreach branch $means {
-            lassign $branch head_name mean
-            set shortfall [expr {$latest - $mean}]
+        foreach head $means {
+            lassign $head name upper mean
+            set key [expr {$scope eq "global" ? "all" : $upper}]
+            set shortfall [expr {[dict get $latest $key] - $mean}]
             if {$shortfall <= $::balance_step} {
                 continue
             }
             set count [expr {max(1, int($shortfall / $::balance_buffer_delay))}]
-            set head [$block findInst $head_name]
-            set input [$head findITerm A]
-            if {$input eq "NULL"} {
-                set input [$head findITerm CLK]
-            }
+            set input [head_input [$block findInst $name]]
             set location [pin_location $input]
             for {set index 0} {$index < $count} {incr index} {
-                set name clk_balance_$added
-                set net [new_net $name]
-                set upper [$input getNet]
+                set buffer_name clk_balance_${level}_$added
+                set net [new_net $buffer_name]
+                set above [$input getNet]
                 $input disconnect
                 $input connect $net
-                set buffer [new_buffer $::balance_buffer $name $location $upper $net]
+                set buffer [new_buffer $::balance_buffer $buffer_name $location $above $net]
                 set input [$buffer findITerm A]
                 incr added
             }
@@ -414,5 +461,10 @@ proc balance_branches {} {
         }
         estimate_parasitics -placement
     }
-    puts "clock: $added balance buffers"
+    puts "clock: $added balance buffers at the $level level"
+}
+
+proc balance_branches {} {
+    balance_level leaf $::branch_nets branch
+    balance_level branch $::tap_nets global
 }
