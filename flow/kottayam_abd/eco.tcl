@@ -3,7 +3,10 @@
 # ==============================================================================
 
 # No functional change order is defined for this block. The routed database
-# gets a hold repair round with this margin.
+# gets one repair round with these margins, taken on extracted parasitics.
+set eco_slew_margin  10
+set eco_cap_margin   10
+set eco_setup_margin 0.02
 set eco_hold_margin  0.03
 
 set fill_cells {

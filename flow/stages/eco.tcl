@@ -34,16 +34,17 @@ read_spef $build/eco/5_3_fill.spef
 
 set setup_wns [sta::worst_slack -corner ss -max]
 set hold_wns  [expr {min([sta::worst_slack -corner ff -min], [sta::worst_slack -corner ss -min])}]
-puts [format "eco: routed setup WNS %.3f ns, hold WNS %.3f ns" $setup_wns $hold_wns]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+puts [format "eco: routed setup WNS %.3f ns, hold WNS %.3f ns, %d slew and %d capacitance misses" \
+    $setup_wns $hold_wns $slew_misses $cap_misses]
 
-# Hold misses are mended here by buffers. A setup miss that placement, tree
-# and routing repair left is a logic depth problem and is reported, not
-# patched: repair_timing on a routed database could not rebuild the routes
-# of the nets it sized (RSZ-0074).
-if {$hold_wns < 0.0} {
+# One round mends what extraction shows: slew and load first, then setup,
+# then hold. Only new and resized cells move, and only their nets are
+# routed again.
+if {$setup_wns < 0.0 || $hold_wns < 0.0 || $slew_misses > 0 || $cap_misses > 0} {
     set block [ord::get_db_block]
 
-    # Cells keep their place unless repair adds or resizes them.
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -57,9 +58,26 @@ if {$hold_wns < 0.0} {
         }
     }
     global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    if {[sta::worst_slack -corner ss -max] < 0.0} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+    }
     repair_timing -hold -hold_margin $eco_hold_margin
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 
     # Nets of every new, resized or moved cell lose their wires and are
     # routed again.
@@ -85,8 +103,40 @@ if {$hold_wns < 0.0} {
     puts "eco: $touched nets unrouted"
 
     global_route -end_incremental
-    detailed_route -droute_end_iter 64 -verbose 1 \
-        -output_drc $build/reports/eco_drc.rpt
+
+    # The router can stop on a pin of an untouched net that has lost its
+    # access point beside a new cell (DRT-1231). That net loses its wires
+    # too, and the route is run again.
+    for {set attempt 0} {1} {incr attempt} {
+        set route [list detailed_route -droute_end_iter 64 -verbose 1 \
+            -output_drc $build/reports/eco_drc.rpt]
+        set failed [catch {tee -variable route_log $route} message]
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        if {$attempt >= 3 || $pins eq ""} {
+            error "eco: detailed route failed: $message"
+        }
+        global_route -start_incremental
+        foreach {match pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "eco: $pin has no access point, [$net getName] unrouted"
+        }
+        global_route -end_incremental
+    }
+    if {[check_antennas] > 0} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+        detailed_route -droute_end_iter 64 -verbose 1 \
+            -output_drc $build/reports/eco_drc.rpt
+        check_antennas
+    }
 
     filler_placement $fill_cells
     global_connect
