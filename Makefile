@@ -137,6 +137,20 @@ ci: model-test function ci-flow early
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/3_1_global.odb
 
 # ------------------------------------------------------------------------------
+# Equivalence proofs of surviving mutants
+# ------------------------------------------------------------------------------
+
+.PHONY: proofs proofs-bad
+
+PROOF_DIR := build/proofs
+
+proofs:
+	sh tests/proofs/run.sh $(PROOF_DIR)
+
+proofs-bad:
+	sh tests/proofs/run.sh $(PROOF_DIR)-bad bad
+
+# ------------------------------------------------------------------------------
 # Gate-level simulation
 # ------------------------------------------------------------------------------
 

@@ -90,11 +90,11 @@ for one cycle, the most that the request order list holds.
 ==========
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
-control logic. The testbench catches 28 of 30 and 20 of 20. The check's own
-proof replaces one mutant of each draw as equivalent. Both are clock gate
-enables of the estimator held at 1 (at the gate's enable pin, and through
-``choice_valid`` in ``busy``), which only keep the estimator's clock running
-while every register behind it holds its value.
+control logic. On the current RTL the testbench catches 27 of 30 and 20 of
+20 (two of them by a hang), and the check's own proof replaces one more as
+equivalent, a stuck ``scale`` enable of the loop filter. Table 3.1 gives the
+four mutants that the twelve runs did not catch before the best-state tie
+was added, and what answers each.
 
 The testbench runs in Verilator, which is two-state. Registers start at 0
 in the testbench runs and at all ones in the mutant runs, so a lost reset
@@ -103,50 +103,111 @@ estimator and equalizer have their clocks gated, and every gate is closed
 while the core is in reset, so a register without reset behind a gate keeps
 its value through the reset.
 
-Table 3.1 gives the two survivors and why no test at the ports can show
-them.
-
 .. table:: Table 3.1 Surviving mutants
 
-   ========================================= ==================================================================
-   Mutant                                    Status
-   ========================================= ==================================================================
-   abd_equalizer, step[5] stuck at 1 in      proved equivalent outside the check. The compare is for soft
-   the soft-value step compare               value 15 at step 58, whose bit 5 is already 1, so the mutant adds
-                                             a match at step 26 alone. The compare only acts while the
-                                             equalizer is in its step state, where the step counter stays
-                                             within 39 to 77
-   abd_metric, code_valid of lane 1          equivalent by argument, not proved. The lane's gate is closed in
-   never reset                               reset, so a reset during a pass can leave code_valid high. It
-                                             then shifts one stale code into the best-code line at the first
-                                             lane clock edge. The first pass after every reset has parity 0,
-                                             block 0 and sequence 0, and its 16 codes push the stale entry out
-                                             before sequence 1 reads the line and before any metric is written
-                                             (only sequence 2 passes write)
-   ========================================= ==================================================================
+   ============================================ ================================================================
+   Mutant                                       Answer
+   ============================================ ================================================================
+   4: abd_metric, code_valid of lane 1 never    equivalent by argument, not proved. The core_reset run cuts
+   reset                                        searches while codes leave the lanes
+   6: estimator clock gate, enable stuck at 1   proved equivalent (estimator_gate)
+   22: abd_freq_loop, tie clause of the best    caught by the threshold run, whose third segment makes two
+   state stuck at 0                             states tie at the best metric against the butterfly order
+   23: abd_equalizer, energy table written      equivalent by argument. The energy_table proof does not close
+   from setup count 3 instead of 7              yet (section 3.2)
+   ============================================ ================================================================
 
-The equalizer's proof runs on the module alone in SymbiYosys (smtbmc with
-yices, k-induction of depth 4, abd_freq_loop included). It assumes reset in
-the first cycle and asserts two properties: in the step state the counter
-lies within 39 to 77, and whenever a soft value is written the compare with
-step[5] forced to 1 agrees with the true compare for soft value 15. Both
-pass. Moving the upper bound to 76, or taking soft value 21 (step 64, bit 5
-clear), makes the induction fail, as it must. The harness is not kept with
-the RTL, so the proof has to be repeated on any change to the equalizer's
-sequencer.
+3.1 Best-state tie
+------------------
 
-The core_reset run makes sure that one core reset falls while codes leave
-the lanes. After the mid-search cut it restarts the segment four times and
-resets the core 1,000, 1,014, 1,028 and 1,042 cycles after the request.
-Codes leave the lanes in 16 consecutive cycles of every 56-cycle pass, so one
-of the four cuts falls while code_valid is high. The segment then runs to
-its report, which is checked word by word. The mutant passes this, as the
-argument above expects, and so does a copy of the RTL in which code_valid,
-code_index and code_write of every lane have no reset.
+The best state of a step is searched in the butterfly order 0, 4, 1, 2, 5,
+3, 6, 7, and a contender of equal metric replaces the best only when its
+state is smaller (specification, section 4.7). The order and the state
+number disagree when the tie is between a state of butterflies 1 to 3 and a
+larger state of butterflies 4 or 5 met earlier, for example states 7 and
+10. Without the tie clause the frequency loop then takes the branch
+reference of the larger state.
 
-The clock gate enables are not visible at the ports, and the testbench
-reaches no signal inside the design, so no run checks them. A mutant that
-only keeps a gate open is left to the check's proof.
+Equal metrics need a channel with more than one strong tap, so the segment
+carries one burst (TS2, lag 85, 16 dB) with a second path one symbol late at
+0.7 of its amplitude. The case generator takes the model's path metrics and
+phase before a decided step, tries every 8-bit value of that step's sample,
+and keeps the first that gives two best states in disagreeing order with
+different phase errors. It sets that sample alone and checks in the model
+that the tie is there. The report is then exact in the design as built,
+while the mutant changes the frequency word and six of the nine soft-value
+words, which fails the run.
+
+3.2 Proofs
+----------
+
+The proofs run in SymbiYosys (smtbmc with yices, k-induction) with ``make
+proofs``, which fails on any proof that does not pass. A proof still running
+after 300 s is stopped and fails. Each harness compares the module as built
+with a copy taken from the RTL file when the proof runs, in which a
+parameter applies the mutant. The copy is made by replacing one exact text, and the run stops when
+the RTL no longer holds it. Both copies power up alike, the reset is
+asserted before the first clock edge, the inputs are otherwise free, and
+every output is compared in every cycle. Table 3.2 gives them.
+
+.. table:: Table 3.2 Equivalence proofs
+
+   ================ ====================================================== ========== ========
+   Proof            Harness                                                Clock      Time
+   ================ ====================================================== ========== ========
+   estimator_gate   abd_channel_est behind its clock gate, enable as in    gated,     pass,
+                    the top level, against a copy with the gate's          modelled   11-17 s
+                    GATE pin tied to 1
+   energy_table     abd_equalizer with abd_freq_loop, against a copy       one clock  fails
+                    whose energy table is written from setup count 3
+   ================ ====================================================== ========== ========
+
+The estimator proof models the gate cell as a latch that is open while the
+clock is low (multiclock mode), so the design copy sees only the edges that
+the enable lets through. With the gate open, every register but the scaling
+register holds its value in an idle cycle, because the result bus decode,
+the choice and the tap registers all wait for an enable that is low. The
+scaling register loads every cycle, but the scale_start cycle is clocked in
+both copies and loads it again before the taps turn, so it agrees whenever
+it is read. These are the induction's strengthening invariants, together
+with the one-hot tap control and the scale step count.
+
+The equalizer proof needs no clock gate, because the gate's enable is
+``equalizer_start`` or the module's own ``busy``, which the proof compares.
+The mutant writes 18 entries instead of 16 into the shift register, and the
+two extra ones are shifted out before setup ends, so the table is the same
+from the first step on. The invariants allow the table to differ only while
+the equalizer is idle or in its first setup, and there only in the entries
+not yet written since count 7. Stage k behind the table's read port may
+differ until phase k of the first step. Undefined values (a read past the
+end of a vector) are set to 0 in both copies, and the harness assumes a
+sequence number other than 3, which the estimator never chooses. The proof
+does not close. The induction finds a core reset in mid-step, after which
+``margin_select`` stays high for one idle cycle while the invariants let the
+branch terms differ, and the base case takes more than a minute at depth 2.
+Until it closes, this mutant rests on that argument and ``make proofs``
+fails.
+
+The estimator proof was seen to fail on a bad input with ``make
+proofs-bad``. With ``scale_start`` left out of ``busy``, the gate closes in
+the cycle that starts the scaling, and the base case reaches a difference in
+the tap control five steps after reset. The bad input of the equalizer proof
+(writes from count 9, one entry short) only ran into the time limit.
+
+3.3 Lane code_valid
+-------------------
+
+The lane mutant stays a survivor. A reset during a pass can leave
+code_valid high, so at the first lane clock edge after the reset one stale
+code enters the best-code line. The first pass after every reset has parity
+0, block 0 and sequence 0, and its 16 codes push the stale entry out before
+sequence 1 reads the line and before any metric is written (only sequence 2
+passes write). The core_reset run restarts a segment four times and resets
+the core 1,000, 1,014, 1,028 and 1,042 cycles after the request. Codes leave
+the lanes in 16 consecutive cycles of every 56-cycle pass, so one of the
+cuts falls while code_valid is high, and the segment then runs to an exact
+report. A proof would need the pass order after reset from abd_search_ctrl
+as an assumption on abd_metric, and none is made.
 
 4. Coverage
 ===========

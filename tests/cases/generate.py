@@ -58,6 +58,7 @@ class Carrier:
     skip: int = 0
     stop: int = None
     samples: np.ndarray = None
+    fixed: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -121,6 +122,8 @@ def synthesize(rng, carrier_index, carrier):
 
     real = np.clip(np.round(samples.real), -128, 127).astype(int)
     imag = np.clip(np.round(samples.imag), -128, 127).astype(int)
+    for index, (i, q) in carrier.fixed.items():
+        real[index], imag[index] = i, q
     strobes = {slot.start: slot.number for slot in carrier.slots}
     words = []
     stop = total if carrier.stop is None else carrier.stop
@@ -379,7 +382,8 @@ def case_threshold(hypotheses):
         if searched_slot(probe, request).burst is not None:
             peaks[request.carrier] = model.decode_header(request.words[0])["metric"]
     config.threshold = [peaks[0], peaks[1], peaks[2] + 1, peaks[3] + 1]
-    return [build_segment(np.random.RandomState(rng_seed + 1), config, carriers), threshold_tie(hypotheses)]
+    return [build_segment(np.random.RandomState(rng_seed + 1), config, carriers), threshold_tie(hypotheses),
+            threshold_state_tie(hypotheses)]
 
 
 def first_peak_row(metric):
@@ -414,6 +418,87 @@ def threshold_tie(hypotheses):
                 config.threshold = [peak + 1] * 4
                 return build_segment(np.random.RandomState(seed), config, carriers)
     raise RuntimeError("no seed makes hypotheses 0 and 1 tie on the peak code")
+
+
+BUTTERFLY_ORDER = (0, 4, 1, 2, 5, 3, 6, 7)
+
+
+def butterfly_first(states):
+    """State that the best-state search meets first among the given ones."""
+    return min(states, key=lambda state: BUTTERFLY_ORDER.index(state >> 1))
+
+
+def best_state_ties(request, n):
+    """8-bit samples y(n) that leave two best states at step n with different phase
+    errors, the smaller one later in the butterfly order, as (I, Q, states)."""
+    trace = request.info["equalizer"]
+    reference = trace["reference"]
+    previous = trace["steps"][n - 40]["metrics"]
+    theta = trace["steps"][n - 39]["theta"]
+    metrics = [model.signed_metric(value - previous[0]) for value in previous]
+
+    values = np.arange(-128, 128, dtype=np.int64)
+    sample_i, sample_q = (grid.ravel() for grid in np.meshgrid(values, values, indexing="ij"))
+    z_i, z_q = model.times_j(*model.rotate_array(sample_i, sample_q, np.full(sample_i.shape, theta)), -n)
+
+    new_metrics = np.zeros((16, len(sample_i)), dtype=np.int64)
+    decisions = np.zeros((16, len(sample_i)), dtype=np.int64)
+    for state in range(16):
+        candidate = []
+        for v in range(2):
+            r = reference[(state >> 1) + 8 * v, state & 1]
+            candidate.append(metrics[(state >> 1) + 8 * v] + 2 * (z_i * r[0] + z_q * r[1])
+                             - (r[0] * r[0] + r[1] * r[1]))
+        decisions[state] = candidate[1] > candidate[0]
+        new_metrics[state] = np.where(decisions[state] == 1, candidate[1], candidate[0])
+    top = new_metrics == new_metrics.max(axis=0)
+
+    ties = []
+    for index in np.flatnonzero(top.sum(axis=0) >= 2):
+        states = [int(state) for state in np.flatnonzero(top[:, index])]
+        errors = []
+        for state in (min(states), butterfly_first(states)):
+            r = reference[(state >> 1) + 8 * int(decisions[state, index]), state & 1]
+            errors.append(int(z_q[index]) * r[0] - int(z_i[index]) * r[1])
+        if min(states) != butterfly_first(states) and errors[0] != errors[1]:
+            ties.append((int(sample_i[index]), int(sample_q[index]), states))
+    return ties
+
+
+def threshold_state_tie(hypotheses):
+    # A second path one symbol late gives the trellis a strong outer tap. One
+    # data sample is then set so that two states share the best metric, the
+    # smaller one later in the butterfly order, and their branch references
+    # give different phase errors, so the tie rule of the best state moves the
+    # frequency loop.
+    sigma = 4.0
+    for seed in range(1705, 1805):
+        rng = np.random.RandomState(seed)
+        config = model.Config(hypotheses=hypotheses)
+        slots = frame_slots(0, 4)
+        slots[0].burst = Burst(lag=int(rng.randint(0, 300)), sequence=int(rng.randint(0, 3)),
+                               doppler=lane_doppler(config, 1), amplitude=amplitude_for(16, sigma),
+                               bits=random_bits(rng, 36), phase=float(rng.uniform(0, 2 * np.pi)),
+                               path_delay=2, path_gain=0.7 * np.exp(1j * rng.uniform(0, 2 * np.pi)))
+        carriers = {0: Carrier(sigma, slots)}
+        probe = build_segment(np.random.RandomState(seed), config, carriers).requests[0]
+        if not probe.info["detect"]:
+            continue
+        lag = probe.info["peak_lag"]
+        for n in range(43, 78):
+            ties = best_state_ties(probe, n)
+            if not ties:
+                continue
+            sample_i, sample_q, states = ties[0]
+            carriers[0].fixed = {2 * (slots[0].start + 8) + lag + 2 * n: (sample_i, sample_q)}
+            segment = build_segment(np.random.RandomState(seed), config, carriers)
+            request = segment.requests[0]
+            metrics = request.info["equalizer"]["steps"][n - 39]["metrics"]
+            relative = [model.signed_metric(value - metrics[0]) for value in metrics]
+            best = [state for state in range(16) if relative[state] == max(relative)]
+            if request.info["detect"] and request.info["peak_lag"] == lag and best == states:
+                return segment
+    raise RuntimeError("no seed gives a best-state tie against the butterfly order")
 
 
 def case_mask(hypotheses):
