@@ -200,9 +200,13 @@ decision path, or |M(8) − M(0)| for bit 76. It is negative for a bit of 1.
 ------------------
 
 The loop starts from θ(39) = ((L + 78) × F(h*)) mod 2^20 and
-G(39) = F(h*). After the add-compare-select of step n, the best state s* is
+G(39) = F(h*). A frequency word is a signed 16-bit value, so G(39) always
+fits the saturated 16-bit G. θ(39) is formed by shift and add over the nine
+bits of L + 78 during the equalizer's setup. After the add-compare-select of step n, the best state s* is
 found by taking states 0 to 15 in turn and replacing the best when the new
-metric minus the best, as a signed 26-bit value, is above 0. With v* the
+metric minus the best, as a signed 26-bit value, is above 0, so among equal
+metrics the smallest state wins, whatever order the hardware forms the
+states in. With v* the
 decision into s*, r* = r(p(v*), s*[0]) and the phase error is
 e = z_Q r*_I − z_I r*_Q. Then
 
@@ -291,31 +295,45 @@ error, and takes 31 cycles a step (table 6.3).
    peak picking, 84 x ceil(H/2) words                 about 180
    estimation passes, 3 x 45                          about 140
    taps                                               8
-   equalization, 2 passes of 39 steps of 31 cycles    2,510
+   equalization, 2 passes of 39 steps of 31 cycles    2,418
+   equalizer setup and traceback                      about 90
    report, 11 words                                   12
    total against 8,000                                about 6,520
    ================================================== ========
+
+The equalizer runs its 39 steps twice. The first pass stores the decisions
+and traces the decision path back. The second pass starts again from the
+same θ(39), G(39) and zero metrics, so it repeats the first step for step,
+and keeps the margin |D| of each step on that path, which gives the soft
+values without storing the margins of every state. G(78) is the same in
+both passes.
 
 A winning estimation pass is loaded into the tap registers in the cycle after
 its last tap, and the taps are then scaled in six steps as a ring through one
 scaling register.
 
 Every register-to-register path of the equalizer and the frequency loop is
-held to about 8.5 ns at ss, so a step is a chain of short stages. The
+held to about 8.5 ns of logic at ss, which leaves the rest of the 12.307 ns
+period for clock-to-output, setup, wires, 0.35 ns of uncertainty and the 5%
+derates, so a step is a chain of short stages. The branch metric is formed
+from the tap correlations t(i) = z_I g_I(i) + z_Q g_Q(i), i = 0 to 4, as
+BM(s, u) = 2 Σ A(bit i of the branch) t(i) − |r(s, u)|², with the bits of
+section 4.6. The
 multiply-add has three: the operands, including z and the branch reference,
 are registered first, the two products a cycle later, and the sum with the
 rounding constant a cycle after that. Each add of the branch terms takes at
-most two operands. The sums that hold for a whole step (±2c(1) ± 2c(2) and
-±2c(4) ± 2c(0)) are formed once, so the correlations are taken in the order
-c(0), c(4), c(1), c(2), c(3). The branch reference of every pair is formed
+most two operands. The sums that hold for a whole step (±2t(1) ± 2t(2) and
+±2t(4) ± 2t(0)) are formed once, so the correlations are taken in the order
+t(0), t(4), t(1), t(2), t(3). The branch reference of every pair is formed
 before the pair is compared with the best state, so that the comparison
 only selects it. The loop filter registers the shifted error, then
 G(n) + ((64e) >>> ki_shift), then the saturated G(n + 1) with the increment
 2G(n + 1) + ((64e) >>> kp_shift), so that the oscillator advance is a single
 add. The 27-bit integral add is an ``abd_prefix_adder`` instance.
 
-The add-compare-select takes the registered old metrics and branch terms
-and forms the new metrics in one cycle. They are written to the metric
+The add-compare-select of a butterfly takes the registered old metrics and
+branch terms and forms the new metrics in one cycle, and the metric
+recursion closes once a step. They are written to the metric
 registers from its output register a cycle later, so a butterfly whose old
 metrics are read in slot j writes its new ones at the end of slot j + 2. In
 the butterfly order 0, 4, 1, 2, 5, 3, 6, 7 only the new M(3) would be
@@ -329,9 +347,9 @@ register. Table 6.3 gives the phases of a step.
    ========= ==========================================================
    0         oscillator advance to θ(n) (section 4.7)
    1, 2      rotation operands (I' then Q'), sums in phases 3 and 4
-   5 to 9    tap correlation operands (c0, c4, c1, c2, c3), sums in
+   5 to 9    tap correlation operands (t0, t4, t1, t2, t3), sums in
              phases 7 to 11
-   9, 11     sums of a step (c0 with c4, then c1 with c2)
+   9, 11     sums of a step (t0 with t4, then t1 with t2)
    11 to 18  energy table reads, one butterfly a cycle
    12 to 19  partial branch terms
    13 to 20  branch terms and old metric reads
@@ -393,37 +411,57 @@ domain, bypassed in scan mode.
 8.1 Clock tree
 --------------
 
-The core clock reaches 8,009 sinks (flip-flop clock pins and the 20 macro
-clock pins) from a pin in the south gap. A buffer stage costs 0.35 to
-0.8 ns at ss, and the tree builder's binary H-tree needed ten stages here,
-so the tree is built by the flow's own script with four buffer stages after
-the pin. Table 8.2 gives the stages.
+The core clock reaches about 8,800 sinks (flip-flop clock pins and the 20
+macro clock pins) from a pin in the south gap, and the farthest sink lies
+about 3.3 mm of route away. A stage costs 0.2 to 0.75 ns at ss, and the
+tree builder's binary H-tree needed ten stages here, so the flow's own
+script builds a wide tree of five cells after the pin. Table 8.2 gives the
+levels, with each level's delay measured at ss on the placed trial of run
+route-3 (clock_tree_check.tcl and the level report of the tree stage).
 
-.. table:: Table 8.2 Core clock stages
+.. table:: Table 8.2 Core clock levels
 
-   ========= ========================================== ===================
-   Stage     Placement                                  Fanout
-   ========= ========================================== ===================
-   trunk     south channel, at the pin                  8 taps
-   tap       on a spine across the band's centre,       about 8 branches
-             one per eighth of the core width
-   branch    centroid of up to 192 sinks                up to 8 leaves
-   leaf      centroid of up to 24 sinks                 up to 24 sinks
-   ========= ========================================== ===================
+   ======= ================================================ ============ ===================
+   Level   Cell and grouping                                Fanout       Delay at ss, ns
+   ======= ================================================ ============ ===================
+   trunk   buf_16, four side by side at the pin, one for   1 spine      0.37 to 0.63
+           each spine
+   spine   buf_16 at the centroid of its taps, one for     4 to 8 taps  0.66 to 0.74
+           each quarter of the band
+   tap     clkbuf_16 for each group of up to 12 branches   3 to 11      0.57 to 0.74
+           in half a column of the band
+   branch  clkbuf_16 for up to 10 leaves within 400 um     1 to 10      0.22 to 0.49
+   leaf    clkbuf_8 for up to 16 free sinks within         1 to 16      0.19 to 0.41
+           100 um, or a clone of the clock gate
+           (sdlclkp_4) for up to 8 gated sinks within      1 to 8       0.29 to 0.49
+           80 um
+   ======= ================================================ ============ ===================
 
-The trunk runs straight up the gap and along the spine on met3 and met4 at
-twice the width and spacing. Each clock gate is cloned once for every branch
-of its registers and placed beside the branch buffer, which it drives, so
-gated and free-running registers see the same depth. Sinks are grouped by
-halving each set at the median of its longer side. Chains of clkbuf_2 at
-the branch heads then bring every branch mean to within 0.15 ns of the
-latest. clk_ring has one root buffer at its pin and a tree from the tree
-builder, because its 286 flops are timed at 100 ns.
+The sizes follow from the sink spread and the ss delays of the cells. The
+band is 2.8 mm wide and about 1 mm high, and a buf_16 or clkbuf_16 driving
+about 0.2 pF (1 mm of met3 or met4) takes about 0.45 ns at ss, against
+1.0 ns at 0.8 pF, so no net above the leaves carries more than about
+1.5 mm of wire. A leaf of 16 sinks within 100 um (width plus height) is
+about 50 fF, and a gate clone, which drives less than clkbuf_8, takes 8
+sinks within 80 um, which keeps every clock pin's slew at tt under 150 ps.
+Groups are cut across their longer side in proportion to the parts they
+need. Cloning each gate at the leaves gives gated and free sinks the same
+depth.
+
+The trunks run up the gap on met3 and met4 at twice the width and spacing,
+and so do the spine and tap nets. Chains of clkbuf_2 at the inputs of early
+leaves bring every leaf within 0.15 ns of the latest leaf of its branch,
+and chains at the branch inputs bring every branch mean within 0.15 ns of
+the latest branch. The clock pins are taken as driven by a clkbuf_16 leaf
+of the chip's tree, and insertion delay counts from the pin. clk_ring has
+one root buffer at its pin and a tree from the tree builder, because its
+286 flops are timed at 100 ns.
 
 8.2 Scan
 --------
 
-Every flip-flop is a scan flop, and the five clock gates take scan_en on
+Every flip-flop is a scan flop, and the five clock gates (three lanes at
+H = 3, the estimator and the equalizer) take scan_en on
 their test enable. Eight chains are stitched by location after global
 placement: seven of 1,137 to 1,142 flops on clk, in vertical stripes of the
 core, and one of 286 flops on clk_ring. Each chain runs north through the
