@@ -57,3 +57,51 @@ covers it. R14 to R16 came from a second reading of the plan.
          segment, collided with a shift on the same edge and               of the segment                                          the first edge)
          lost the first bit from ring_in
    ===== ======================================================= ========= ======================================================= ===========================================
+
+2. Review of the pipelined equalizer
+=====================================
+
+The equalizer and frequency loop were pipelined after the first layout
+(path metrics of 26 bits, a 31-cycle step), and the estimator's tap scaling
+became a ring through one scaling register. The changed specification was
+read against the requirements alone, by a reader who had no part in the
+change, who worked the largest branch metrics, the frequency loop across
+the new stages and the cycle budget through it. Table 2.1 lists the
+findings, the fix now in the specification and what covers each.
+
+.. table:: Table 2.1 Findings on the pipelined equalizer
+
+   ===== ======================================================= ========= ======================================================= ===========================================
+   Item  Finding                                                 Severity  Fix                                                     Covered by
+   ===== ======================================================= ========= ======================================================= ===========================================
+   E1    The equalization row of the cycle budget read 2,510,    error     The row gives 2 x 39 x 31 = 2,418, and setup and        bench workload run (search time 6,521
+         which 2 x 39 x 31 = 2,418 does not give                           traceback take a row of their own                       cycles, within 8,000)
+   E2    The unit table promised cell counts that it did not     error     Synthesized and placed counts by unit are given         synthesis and placement reports of run
+         hold                                                                                                                      route-3
+   E3    Five clock gates were counted without H: four lanes     error     The count names H = 3: three lanes, the estimator and   scan shift simulation of every chain
+         would make six                                                    the equalizer
+   E4    The best-state search scans states 0 to 15, but the     ambiguity The tie goes to the smallest state, whatever order the  bench run threshold (states 7 and 10 tie at
+         hardware folds the pairs in butterfly order, so a tie             hardware forms the states in                            the best metric)
+         between states 2 and 8 could pick 8
+   E5    The two equalizer passes were not defined, nor which    ambiguity Section 6.2 says that the second pass repeats the first every bench run (soft values and frequency
+         gives G(78) and the margins                                       from the same start and keeps the margins on the traced field bit-exact with the model)
+                                                                           path
+   E6    The branch metric lies between −2,293,270 and 65,522,   note      None: 26 bits hold a margin of at most 8 λ =            the derivation in section 4.6; no bench
+         the spread reaches 7 λ after step 45 and the largest              18,870,336, and the final difference and the soft       case reaches the bound, so no run shows the
+         margin 8 λ at step 46                                             values are exact                                        margin
+   E7    Where the sign turns sit against rounding changes z     ambiguity The formulas of sections 4.1 and 4.6 fix the order:     every bench run (bit-exact with the model)
+         (180 against 181) and the taps (T(−512) = −12, −T(512)            rotation and T() round first, the turn follows
+         = −13)
+   E8    The width of F and the forming of θ(39) were not given  ambiguity F is a signed 16-bit word, and θ(39) is formed by shift bench runs doppler and workload (every
+                                                                           and add during setup                                    hypothesis chosen at least once)
+   E9    The names c(i) of the tap correlations clashed with the ambiguity The correlations are t(i), defined with the branch      none needed (text)
+         symbols c(n), and BM was never written in them                    metric in section 6.2
+   E10   "One-cycle loop" could be read as the whole recursion   ambiguity The add-compare-select of a butterfly is one cycle, and sign-off slack (every add-compare-select
+                                                                           the recursion closes once a step                        path within the period)
+   ===== ======================================================= ========= ======================================================= ===========================================
+
+The same reading confirmed the phase order of a step: the phase error of
+step n reaches the rotation of step n + 1, and no stage reads a value before
+it is written. It confirmed that only M(3) needs the holding register in the
+butterfly order 0, 4, 1, 2, 5, 3, 6, 7. Its suggestion of directed unit tests
+of the branch metric at full scale was not taken up.

@@ -169,18 +169,18 @@ state s' has the predecessors p(v) = floor(s'/2) + 8v, v = 0, 1, with
 candidates C(v) = M(p(v)) + BM(p(v), s'[0]) modulo 2^26. D = C(1) − C(0),
 taken modulo 2^26 as a signed 26-bit value. The decision v is 1 when D > 0,
 else 0, except at steps 39 to 42, where v is the known sync bit b(n − 2) of
-sequence q*. The new metric is C(v), and |D| is kept as the step's margin.
+sequence q*. The new metric is C(v), and \|D\| is kept as the step's margin.
 
 The width follows from the bound of the branch metric. The parts of z lie
 within ±181 (section 4.1). The parts of H lie within ±7,421 (section 4.2),
 and T maps that to ±181, so the parts of r lie within 5 × 181 = 905. Because
-BM = |z|² − |z − r|², it lies between −2 × 181 × 905 × 2 − 2 × 905² =
+BM = \|z\|² − \|z − r\|², it lies between −2 × 181 × 905 × 2 − 2 × 905² =
 −2,293,270 and 2 × 181² = 65,522, a range λ of 2,358,792. All metrics start
 equal, and after k forced steps each is a sum of k branch metrics, so their
 spread is at most 4λ after step 42 and at most (n − 38)λ after steps 43 to
 45. From step 46 on, the four steps before are decided by the larger
 candidate and every state is reached from the best state of four steps
-earlier, so the spread stays within 4λ. |D| is at most the spread before the
+earlier, so the spread stays within 4λ. \|D\| is at most the spread before the
 step plus λ, which is largest at step 46 with 8λ = 18,870,336. The best-state
 and final comparisons see at most 7λ. Modulo comparison is exact while
 2^(w − 1) exceeds every such difference, and 2^24 < 8λ < 2^25 gives w = 26.
@@ -193,8 +193,8 @@ is traced back from f. Bit n − 2 of the burst, for n = 43 to 77, is the
 decision v at step n on that path, and bit 76 is f[3].
 
 The soft value of data bit n (41 to 76) has the magnitude
-min(D' >>> 8, 126) + 1, where D' is the margin |D| at step n + 2 on the
-decision path, or |M(8) − M(0)| for bit 76. It is negative for a bit of 1.
+min(D' >>> 8, 126) + 1, where D' is the margin \|D\| at step n + 2 on the
+decision path, or \|M(8) − M(0)\| for bit 76. It is negative for a bit of 1.
 
 4.7 Frequency loop
 ------------------
@@ -304,7 +304,7 @@ error, and takes 31 cycles a step (table 6.3).
 The equalizer runs its 39 steps twice. The first pass stores the decisions
 and traces the decision path back. The second pass starts again from the
 same θ(39), G(39) and zero metrics, so it repeats the first step for step,
-and keeps the margin |D| of each step on that path, which gives the soft
+and keeps the margin \|D\| of each step on that path, which gives the soft
 values without storing the margins of every state. G(78) is the same in
 both passes.
 
@@ -317,7 +317,7 @@ held to about 8.5 ns of logic at ss, which leaves the rest of the 12.307 ns
 period for clock-to-output, setup, wires, 0.35 ns of uncertainty and the 5%
 derates, so a step is a chain of short stages. The branch metric is formed
 from the tap correlations t(i) = z_I g_I(i) + z_Q g_Q(i), i = 0 to 4, as
-BM(s, u) = 2 Σ A(bit i of the branch) t(i) − |r(s, u)|², with the bits of
+BM(s, u) = 2 Σ A(bit i of the branch) t(i) − (r_I² + r_Q²), with the bits of
 section 4.6. The
 multiply-add has three: the operands, including z and the branch reference,
 are registered first, the two products a cycle later, and the sum with the
@@ -421,21 +421,19 @@ route-3 (clock_tree_check.tcl and the level report of the tree stage).
 
 .. table:: Table 8.2 Core clock levels
 
-   ======= ================================================ ============ ===================
-   Level   Cell and grouping                                Fanout       Delay at ss, ns
-   ======= ================================================ ============ ===================
-   trunk   buf_16, four side by side at the pin, one for   1 spine      0.37 to 0.63
-           each spine
-   spine   buf_16 at the centroid of its taps, one for     4 to 8 taps  0.66 to 0.74
-           each quarter of the band
-   tap     clkbuf_16 for each group of up to 12 branches   3 to 11      0.57 to 0.74
-           in half a column of the band
-   branch  clkbuf_16 for up to 10 leaves within 400 um     1 to 10      0.22 to 0.49
-   leaf    clkbuf_8 for up to 16 free sinks within         1 to 16      0.19 to 0.41
-           100 um, or a clone of the clock gate
-           (sdlclkp_4) for up to 8 gated sinks within      1 to 8       0.29 to 0.49
-           80 um
-   ======= ================================================ ============ ===================
+   ======= ========================================================== ============ ============
+   Level   Cell and grouping                                          Fanout       Delay, ns
+   ======= ========================================================== ============ ============
+   trunk   buf_16, four side by side at the pin, one for each spine   1 spine      0.37 to 0.63
+   spine   buf_16 at the centroid of its taps, one for each quarter   4 to 8 taps  0.66 to 0.74
+           of the band
+   tap     clkbuf_16 for each group of up to 12 branches in half a    3 to 11      0.57 to 0.74
+           column of the band
+   branch  clkbuf_16 for up to 10 leaves within 400 um                1 to 10      0.22 to 0.49
+   leaf    clkbuf_8 for up to 16 free sinks within 100 um             1 to 16      0.19 to 0.41
+   clone   sdlclkp_4, a copy of the clock gate, for up to 8 gated     1 to 8       0.29 to 0.49
+           sinks within 80 um
+   ======= ========================================================== ============ ============
 
 The sizes follow from the sink spread and the ss delays of the cells. The
 band is 2.8 mm wide and about 1 mm high, and a buf_16 or clkbuf_16 driving
