@@ -218,8 +218,7 @@ The frequency field of the report is G(78).
 5. Units
 ========
 
-Each unit is one module in its own file. Table 5.1 lists them with the cell
-counts of the first synthesis (the runs record gives the run).
+Each unit is one module in its own file. Table 5.1 lists them.
 
 .. table:: Table 5.1 Units
 
@@ -246,6 +245,50 @@ counts of the first synthesis (the runs record gives the run).
 
 Every lane, the estimator and the equalizer has its own clock gate, an
 ``abd_clock_gate`` instance whose test enable is ``scan_en``.
+
+Table 5.2 gives the standard cells of each unit at H = 3, before the
+pipelining of the estimator and equalizer (run route-2, whose synthesis
+mapped those two with a delay-oriented script that buffered and sized) and
+after it (run route-3, every unit mapped for area). Taps, endcaps and fill
+are not counted. Placed counts by unit exist for route-3 alone, because
+route-2's netlist kept no unit in the names of its combinational cells, and
+route-2's synthesis flattened the units from abd_report down into the top
+level, whose 9,024 cells hold them.
+
+.. table:: Table 5.2 Standard cells by unit
+
+   ========================== ============ ============ ============ ==========
+   Unit                       route-2      route-3      route-3      Flops
+                              synthesized  synthesized  placed       route-3
+   ========================== ============ ============ ============ ==========
+   three lanes                27,169       25,842       25,842       3,284
+   abd_equalizer with loop    23,778       14,633       14,643       2,987
+   abd_channel_est            4,272        2,240        2,240        515
+   abd_report                 ―            3,059        3,059        765
+   abd_sample_in              ―            1,633        1,633        354
+   abd_ring                   ―            1,177        1,178        446
+   abd_search_ctrl            ―            842          843          276
+   abd_sample_buffer          ―            470          510          274
+   abd_peak_picker            ―            478          478          93
+   abd_metric_buffer          ―            180          190          73
+   other units, top level     9,024        58           63           4
+   repair, port and macro     ―            ―            5,133        ―
+   pin buffers
+   total                      64,243       50,612       55,757       9,071
+   ========================== ============ ============ ============ ==========
+
+The requirements plan about 39,000 placed cells. The measured figure of
+run route-3 is 55,757, and the specification takes it as the block's size
+(the ceiling of 78,000 stands). The lanes take 46% of it: each lane holds
+16 complex accumulators and the correlator's start and result lines (about
+1,100 flops) and four 8 x 10 signed products, and the lanes are kept apart
+so that each keeps its own copy of the broadcast sample register. The
+equalizer takes 26%: its 2,987 flops hold the 16 path metrics of 26 bits,
+the 560 decision bits of the traceback, the branch energy table and the
+registers of the pipelined multiply-add and branch terms. Repair adds
+4,263 cells on placed wires together with the port buffers, and every SRAM
+signal pin has a buffer of its own (870). No function was cut and no cell was added
+to reach a count.
 
 6. Sample path and cycle budget
 ===============================
