@@ -132,7 +132,19 @@ if {$setup_wns < 0.0 || $hold_wns < 0.0 || $slew_misses > 0 || $cap_misses > 0} 
         global_route -end_incremental
     }
     if {[check_antennas] > 0} {
+        # Diodes may join the short nets of the macro pin buffers, which are kept
+        # from repair, so those nets are opened to antenna repair alone.
+        set kept_nets {}
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net isDoNotTouch]} {
+                $net setDoNotTouch 0
+                lappend kept_nets $net
+            }
+        }
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+        foreach net $kept_nets {
+            $net setDoNotTouch 1
+        }
         detailed_route -droute_end_iter 64 -verbose 1 \
             -output_drc $build/reports/eco_drc.rpt
         check_antennas

@@ -74,7 +74,19 @@ estimate_parasitics -global_routing
 # ------------------------------------------------------------------------------
 
 set diode_cell sky130_fd_sc_hd__diode_2
+# Diodes may join the short nets of the macro pin buffers, which are kept
+# from repair, so those nets are opened to antenna repair alone.
+set kept_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend kept_nets $net
+    }
+}
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+foreach net $kept_nets {
+    $net setDoNotTouch 1
+}
 check_antennas
 estimate_parasitics -global_routing
 
