@@ -230,7 +230,7 @@ clock-check:
 # the end if any did.
 signoff: eco gds views
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB) || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory clock-check CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD_DIR)/views/$(DESIGN).ss.spef || failed="$$failed clock"; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD_DIR)/views/$(DESIGN).v || failed="$$failed scan-sim"; \
