@@ -7,10 +7,6 @@
 # ------------------------------------------------------------------------------
 
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
-
-# The chip's clock tree drives the clock pins from a leaf of its own, taken
-# as the kit's strongest clock buffer. Insertion delay counts from the pin.
-set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_16 -pin X [get_ports {clk clk_ring}]
 set_load 0.025 [all_outputs]
 
 # ------------------------------------------------------------------------------

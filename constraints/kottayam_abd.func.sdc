@@ -30,6 +30,10 @@ set_case_analysis 0 [get_ports scan_en]
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] kottayam_abd.common.sdc]
+
+# The chip's clock tree drives the clock pins from a leaf of its own, taken
+# as a clkbuf_8. Insertion delay counts from the pin.
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk clk_ring}]
 source /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------------------

@@ -41,12 +41,13 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 # Ports outside the functional budgets
 # ------------------------------------------------------------------------------
 
-# The chip's clock tree drives the clock pins from a strong leaf, as the
-# SDC assumes; reset pins are driven like every other input
+# The chip's clock tree drives the clock pins from a clkbuf_8 leaf in
+# functional mode, as the SDC assumes; reset pins are driven like every
+# other input
 [[timing.port]]
 name   = "clk*"
 modes  = ["func"]
-driver = "sky130_fd_sc_hd__clkbuf_16"
+driver = "sky130_fd_sc_hd__clkbuf_8"
 
 [[timing.port]]
 name   = "rst_*"
