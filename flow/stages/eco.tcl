@@ -36,13 +36,14 @@ set setup_wns [sta::worst_slack -corner ss -max]
 set hold_wns  [expr {min([sta::worst_slack -corner ff -min], [sta::worst_slack -corner ss -min])}]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
-puts [format "eco: routed setup WNS %.3f ns, hold WNS %.3f ns, %d slew and %d capacitance misses" \
-    $setup_wns $hold_wns $slew_misses $cap_misses]
+set antenna_nets [check_antennas]
+puts [format "eco: routed setup WNS %.3f ns, hold WNS %.3f ns, %d slew and %d capacitance misses, %d antenna nets" \
+    $setup_wns $hold_wns $slew_misses $cap_misses $antenna_nets]
 
 # One round mends what extraction shows: slew and load first, then setup,
-# then hold. Only new and resized cells move, and only their nets are
-# routed again.
-if {$setup_wns < 0.0 || $hold_wns < 0.0 || $slew_misses > 0 || $cap_misses > 0} {
+# then hold, then antennas. Only new and resized cells move, and only their
+# nets are routed again.
+if {$setup_wns < 0.0 || $hold_wns < 0.0 || $slew_misses > 0 || $cap_misses > 0 || $antenna_nets > 0} {
     set block [ord::get_db_block]
 
     set before [dict create]
