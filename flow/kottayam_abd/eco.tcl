@@ -9,6 +9,13 @@ set eco_cap_margin   10
 set eco_setup_margin 0.02
 set eco_hold_margin  0.03
 
+# Routing can pull some clock leaves earlier than the tree's balance. Those
+# more than the target below the latest sink get clkbuf_2 delay buffers
+# (about 0.18 ns each at ss), which keeps the skew within its 0.6 ns limit.
+set eco_skew_target     0.5
+set eco_balance_buffer  sky130_fd_sc_hd__clkbuf_2
+set eco_balance_delay   0.18
+
 set fill_cells {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3

@@ -29,6 +29,49 @@ set_estimate_rc
 read_spef $build/eco/5_3_fill.spef
 
 # ------------------------------------------------------------------------------
+# Core clock skew
+# ------------------------------------------------------------------------------
+
+# Each leaf of the core clock (a leaf buffer or a gate clone) with the
+# earliest and latest arrival at ss of the sinks it drives
+proc core_leaves {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match clk_leaf_* $name] && ![string match *_clock_gate_clone_* $name]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} {
+            set output [$inst findITerm GCLK]
+        }
+        set arrivals {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                lappend arrivals [get_property $pin arrival_max_rise]
+            }
+        }
+        if {$arrivals ne ""} {
+            set arrivals [lsort -real $arrivals]
+            lappend leaves [list $inst [lindex $arrivals 0] [lindex $arrivals end]]
+        }
+    }
+    return $leaves
+}
+
+proc core_skew {leaves} {
+    set earliest [lindex [lsort -real -index 1 $leaves] 0 1]
+    set latest [lindex [lsort -real -index 2 $leaves] end 2]
+    return [list $earliest $latest]
+}
+
+set leaves [core_leaves]
+lassign [core_skew $leaves] earliest latest
+set skew [expr {$latest - $earliest}]
+puts [format "eco: routed core clock from %.3f to %.3f ns at ss, skew %.3f ns" $earliest $latest $skew]
+
+# ------------------------------------------------------------------------------
 # Violations left by routing
 # ------------------------------------------------------------------------------
 
@@ -43,13 +86,52 @@ puts [format "eco: routed setup WNS %.3f ns, hold WNS %.3f ns, %d slew and %d ca
 # One round mends what extraction shows: slew and load first, then setup,
 # then hold, then antennas. Only new and resized cells move, and only their
 # nets are routed again.
-if {$setup_wns < 0.0 || $hold_wns < 0.0 || $slew_misses > 0 || $cap_misses > 0 || $antenna_nets > 0} {
+if {$setup_wns < 0.0 || $hold_wns < 0.0 || $slew_misses > 0 || $cap_misses > 0 || $antenna_nets > 0
+    || $skew > $eco_skew_target} {
     set block [ord::get_db_block]
 
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
+
+    # Routing leaves some leaves earlier than the tree's balance gave. Each
+    # leaf whose earliest sink lies more than the target below the latest
+    # sink gets delay buffers at its input, as many as keep its own latest
+    # sink no later than the block's.
+    set added 0
+    foreach leaf $leaves {
+        lassign $leaf inst first last
+        set count [expr {int(($latest - $eco_skew_target - $first) / $eco_balance_delay) + 1}]
+        set count [expr {min($count, int(($latest - $last) / $eco_balance_delay))}]
+        if {$first >= $latest - $eco_skew_target || $count < 1} {
+            continue
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        set box [$input getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        for {set index 0} {$index < $count} {incr index} {
+            set name clk_balance_eco_$added
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_balance_buffer] $name]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set above [$input getNet]
+            $input disconnect
+            $input connect $net
+            [$buffer findITerm A] connect $above
+            [$buffer findITerm X] connect $net
+            set input [$buffer findITerm A]
+            incr added
+        }
+    }
+    puts "eco: $added delay buffers at early clock leaves"
+    global_connect
 
     # remove_fillers leaves the decaps, which filler_placement named
     # FILLER_ too and which the legalizer cannot move, so all go.
@@ -173,4 +255,7 @@ write_db $build/6_final.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 puts [format "eco: final setup WNS %.3f ns, hold WNS %.3f ns" \
     [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
+lassign [core_skew [core_leaves]] earliest latest
+puts [format "eco: final core clock from %.3f to %.3f ns at ss, skew %.3f ns" \
+    $earliest $latest [expr {$latest - $earliest}]]
 write_stage_report final func
