@@ -4,9 +4,12 @@
 
 # No functional change order is defined for this block. The routed database
 # gets one repair round with these margins, taken on extracted parasitics.
-set eco_slew_margin  10
-set eco_cap_margin   10
-set eco_setup_margin 0.02
+# The sign-off's extraction with the kit's rules read the trial layout of
+# route-3 up to 0.2 ns slower, and its slews up to a quarter higher, than
+# the platform's rules here, so the margins cover that.
+set eco_slew_margin  40
+set eco_cap_margin   30
+set eco_setup_margin 0.3
 set eco_hold_margin  0.03
 
 # Routing can pull some clock leaves earlier than the tree's balance. Those

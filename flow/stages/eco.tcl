@@ -86,7 +86,7 @@ puts [format "eco: routed setup WNS %.3f ns, hold WNS %.3f ns, %d slew and %d ca
 # One round mends what extraction shows: slew and load first, then setup,
 # then hold, then antennas. Only new and resized cells move, and only their
 # nets are routed again.
-if {$setup_wns < 0.0 || $hold_wns < 0.0 || $slew_misses > 0 || $cap_misses > 0 || $antenna_nets > 0
+if {$setup_wns < $eco_setup_margin || $hold_wns < 0.0 || $slew_misses > 0 || $cap_misses > 0 || $antenna_nets > 0
     || $skew > $eco_skew_target} {
     set block [ord::get_db_block]
 
@@ -142,7 +142,7 @@ if {$setup_wns < 0.0 || $hold_wns < 0.0 || $slew_misses > 0 || $cap_misses > 0 |
     }
     global_route -start_incremental
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-    if {[sta::worst_slack -corner ss -max] < 0.0} {
+    if {[sta::worst_slack -corner ss -max] < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     }
     repair_timing -hold -hold_margin $eco_hold_margin
