@@ -5,8 +5,9 @@
 # No functional change order is defined for this block. The routed database
 # gets one repair round with these margins, taken on extracted parasitics.
 # The sign-off's extraction with the kit's rules read the trial layout of
-# route-3 up to 0.2 ns slower, and its slews up to a quarter higher, than
-# the platform's rules here, so the margins cover that.
+# route-3 0.2 ns slower on its worst path than the platform's rules here,
+# and found 85 pins over the 1.5 ns slew limit at ss where these found 3,
+# so the margins cover that.
 set eco_slew_margin  40
 set eco_cap_margin   30
 set eco_setup_margin 0.3

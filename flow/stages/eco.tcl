@@ -147,6 +147,10 @@ if {$setup_wns < $eco_setup_margin || $hold_wns < 0.0 || $slew_misses > 0 || $ca
     }
     repair_timing -hold -hold_margin $eco_hold_margin
 
+    # Setup and hold repair can leave a sized or moved driver over the
+    # limits again, so slew and load get a last pass.
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
