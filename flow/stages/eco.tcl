@@ -95,6 +95,15 @@ if {$setup_wns < $eco_setup_margin || $hold_wns < 0.0 || $slew_misses > 0 || $ca
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
 
+    # remove_fillers leaves the decaps, which filler_placement named
+    # FILLER_ too and which the legalizer cannot move, so all go.
+    foreach inst [$block getInsts] {
+        if {[string match FILLER_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    global_route -start_incremental
+
     # Routing leaves some leaves earlier than the tree's balance gave. Each
     # leaf whose earliest sink lies more than the target below the latest
     # sink gets delay buffers at its input, as many as keep its own latest
@@ -133,14 +142,6 @@ if {$setup_wns < $eco_setup_margin || $hold_wns < 0.0 || $slew_misses > 0 || $ca
     puts "eco: $added delay buffers at early clock leaves"
     global_connect
 
-    # remove_fillers leaves the decaps, which filler_placement named
-    # FILLER_ too and which the legalizer cannot move, so all go.
-    foreach inst [$block getInsts] {
-        if {[string match FILLER_* [$inst getName]]} {
-            odb::dbInst_destroy $inst
-        }
-    }
-    global_route -start_incremental
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     if {[sta::worst_slack -corner ss -max] < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
@@ -239,6 +240,18 @@ if {$setup_wns < $eco_setup_margin || $hold_wns < 0.0 || $slew_misses > 0 || $ca
 
     filler_placement $fill_cells
     global_connect
+
+    # Every signal net with a load must have wires again.
+    set open {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend open [$net getName]
+        }
+    }
+    if {$open ne ""} {
+        error "eco: [llength $open] nets left without wires, first [lrange $open 0 4]"
+    }
 }
 
 # A Verilog netlist cannot declare a net and a cell of one name, which a
