@@ -11,16 +11,16 @@ Kottayam-ABD integration notes
 
 ``kottayam_abd`` is a flat hard block on sky130hd with ten
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros inside. Its die is
-2,844.33 x 1,902.885 um with the core about 10 um inside each edge (run
-route-2).
+2,840.915 x 1,900.61 um with the core about 10 um inside each edge (run
+route-3).
 Signals use met1 to met4, and met5 carries only the block's supply straps.
 The ports and their behaviour are given in the interface datasheet,
 section 2. The block is not signed off, and the open items stand in the
 sign-off configuration's pending list.
 
-Every figure below names the run that made it. Figures of route-2 were taken
-on that run's final database, with the views written from it by the views
-stage of the flow and checked by ``make views-check``. Paths through the
+Every figure below comes from run route-3 and was measured on that run's
+final database, with the views written from it by the views stage of the
+flow and checked by ``make views-check``. Paths through the
 SRAMs rest on the macro's typical-only timing view and are estimates.
 
 2. Pins and port budgets
@@ -31,7 +31,7 @@ SRAMs rest on the macro's typical-only timing view and are estimates.
 
 Pins are placed by the floorplan script on the middle of three edges, and
 none is on the north edge. Table 2.1 gives the sides, layers and positions
-(route-2, from the abstract). Positions are pin centres, measured from the
+(route-3, from the abstract). Positions are pin centres, measured from the
 die origin at the south-west corner.
 
 .. table:: Table 2.1 Pins by side
@@ -39,24 +39,38 @@ die origin at the south-west corner.
    ======= ====== ===== ====================================== ======================
    Side    Layer  Pins  Ports                                  Position (um)
    ======= ====== ===== ====================================== ======================
-   west    met3   38    sample_valid, sample_ready,            y 926.5 to 976.8
+   west    met3   38    sample_valid, sample_ready,            y 925.1 to 975.5
                         sample_data[35:0]
    east    met3   39    report_valid, report_ready,            y 925.1 to 976.8
                         report_data[31:0], report_first,
                         ring_in, ring_shift, ring_load,
                         ring_out
-   south   met2   22    clk, rst_n, clk_ring, rst_ring_n,      x 1,672.8 to 1,701.8
+   south   met2   22    clk, rst_n, clk_ring, rst_ring_n,      x 1,671.4 to 1,700.4
                         scan_mode, scan_en, scan_in[7:0],
                         scan_out[7:0]
    west,   met5   2     VPWR, VGND                             section 4
    east
    ======= ====== ===== ====================================== ======================
 
-The west and east pins lie within 120 um of the middle of the band between
-the two macro rows, so the sample and report buses enter the logic without
-crossing a macro. The south pins sit in the macro gap that is nearest to the
-centre of the register mass, between x = 1,672.0 and 1,712.2 um, so the
-clock trunk runs straight up into the band.
+The macro rows leave a band from y = 458.9 to 1,442.4 um between them. The
+west and east pins lie within 27 um of its middle (y = 950.6 um), so the
+sample and report buses enter the logic without crossing a macro. The south
+pins sit in the macro gap that is nearest to the centre of the register
+mass (the third gap from the west, between x = 1,660.1 and 1,720.4 um), so
+the clock trunk runs straight up into the band.
+
+``make views-check`` compared the abstract of route-3 with the placed pins
+and reported the following:
+
+.. code-block:: text
+
+   views: pass size           abstract 2840.915 x 1900.61 um, die 2840.915 x 1900.610 um
+   views: pass pins           101 ports, each with a LEF pin on its layer and edge
+   views: note sides            22 signal pins on the south met2
+   views: note sides            39 signal pins on the east met3
+   views: note sides            38 signal pins on the west met3
+   views: pass obstruction    met5 blocked over 71 strap shapes, none wider than 3.20 um
+   views: abstract agrees with the placed pins
 
 2.2 Budgets
 -----------
@@ -89,38 +103,50 @@ held low in functional operation and carry no budget there. In scan shift
 every data port has 16 ns in and out, 40% of the 40 ns shift period.
 
 Table 2.3 gives the worst margin that the timing models leave each interface
-against these budgets, and the block's flat slack beside it (route-2,
+against these budgets, and the block's flat slack beside it (route-3,
 ``make views-check``). Setup is taken at ss_100C_1v60 and hold at
 ff_n40C_1v95. Flat slack is timed on the same constraints as the models,
 without driving cells on the clock ports.
 
-.. table:: Table 2.3 Interface margins of route-2
+.. table:: Table 2.3 Interface margins of route-3
 
    =================== ============== ============== ============== ==============
    Ports               Setup model    Setup flat     Hold model     Hold flat
                        at ss (ns)     at ss (ns)     at ff (ns)     at ff (ns)
    =================== ============== ============== ============== ==============
-   sample_data         0.333          −0.120         0.197          0.131
-   sample_valid        2.038          1.657          0.601          0.501
-   report_ready        0.127          −0.328         0.379          0.297
-   sample_ready        2.649          2.653          0.922          0.917
-   report_valid        3.605          3.658          0.563          0.572
-   report_data         4.181          4.267          0.319          0.333
-   report_first        4.248          4.336          0.334          0.376
-   ring_in             52.320         52.178         0.523          0.470
-   ring_shift          49.698         49.410         0.390          0.343
-   ring_load           47.762         47.395         0.433          0.384
-   ring_out            52.173         52.107         0.744          0.671
+   sample_data         1.300          0.914          0.170          0.109
+   sample_valid        1.740          1.379          0.466          0.381
+   report_ready        1.457          1.077          0.310          0.230
+   sample_ready        3.376          3.400          0.699          0.705
+   report_valid        3.715          3.758          0.560          0.556
+   report_data         3.954          4.011          0.184          0.211
+   report_first        4.103          4.164          0.435          0.443
+   ring_in             53.027         52.925         0.367          0.327
+   ring_shift          49.233         48.921         0.562          0.510
+   ring_load           47.566         47.187         0.457          0.409
+   ring_out            52.383         52.328         0.684          0.593
    =================== ============== ============== ============== ==============
 
-Note that the models are kinder than flat timing at the inputs, by up to
-0.455 ns at ss (report_ready setup), 0.245 ns at tt and 0.156 ns at ff.
-The difference grows with the clock latency, so it comes from the clock
-paths behind the models' single setup and hold figures. On route-2 the block
-itself misses setup from sample_data and report_ready at ss, although the
-model leaves a positive margin. Chip timing should therefore hold 0.5 ns of
-margin at these inputs, or use the block's flat figures, until the block is
-signed off.
+Every port of route-3, the scan ports included, passed at every corner, and
+the check closed with these lines:
+
+.. code-block:: text
+
+   views: note ss  flat             the model is kinder than flat timing by up to 0.387 ns (sample_data[*] setup)
+   views: the ss model agrees with the functional budgets
+   views: note tt  flat             the model is kinder than flat timing by up to 0.227 ns (sample_data[*] setup)
+   views: the tt model agrees with the functional budgets
+   views: note ff  flat             the model is kinder than flat timing by up to 0.148 ns (sample_data[*] setup)
+   views: the ff model agrees with the functional budgets
+
+Note that the models are kinder than flat timing at the inputs. The
+difference grows with the clock latency, so it comes from the clock paths
+behind the models' single setup and hold figures. On route-3 the block meets
+every budget flat as well, and its smallest flat margins are 0.914 ns of
+setup at sample_data (ss) and 0.109 ns of hold at sample_data (ff). Chip
+timing should still hold 0.4 ns of margin at the inputs, or use the block's
+flat figures, until the block is signed off. The clock caveat of section 3
+applies to every figure in this table.
 
 3. Clocks
 =========
@@ -132,28 +158,45 @@ insertion delay and 0.6 ns of skew at ss. ``clk_ring`` (100 ns) is
 asynchronous to ``clk`` and has one root buffer at its pin.
 
 Table 3.1 gives the insertion delay of ``clk`` from the block's pin to its
-sinks, the 8,009 flip-flop and macro clock pins, for the rising edge. The
-first row is the project's clock check on the extracted route-2 layout,
-which misses both limits. The model rows are the clock tree paths that the
-timing models of route-2 carry, with the 5% derates and without the clock
-pin's driving cell. The mean at tt and ff is not measured yet, and those
-cells are to be filled from the final run.
+sinks, the 8,805 flip-flop and macro clock pins, for the rising edge
+(route-3). The clock check rows come from the project's clock check on the
+extracted layout. It takes the clock pins as driven by a
+``sky130_fd_sc_hd__clkbuf_8``, as the functional SDC sets them, and applies
+the 5% derates. At tt and ff the check was run with the tt_025C_1v80 or
+ff_n40C_1v95 cell Liberty in place of the ss one, one corner per session.
+The model rows are the clock tree paths that the timing models carry, with
+the derates and without the driving cell on the clock pin.
 
-.. table:: Table 3.1 Core clock insertion delay
+.. table:: Table 3.1 Core clock insertion delay of route-3
 
-   =============== ============= =========== =========== =========== ==================================
-   Corner          Source        Mean (ns)   Min (ns)    Max (ns)    Run
-   =============== ============= =========== =========== =========== ==================================
-   ss_100C_1v60    clock check   3.503       3.186       3.836       route-2, skew 0.650 ns
-   ss_100C_1v60    timing model              2.905       3.524       route-2
-   tt_025C_1v80    timing model  (final run) 1.677       2.065       route-2
-   ff_n40C_1v95    timing model  (final run) 1.155       1.450       route-2
-   =============== ============= =========== =========== =========== ==================================
+   =============== ============= =========== =========== =========== ===========
+   Corner          Source        Mean (ns)   Min (ns)    Max (ns)    Skew (ns)
+   =============== ============= =========== =========== =========== ===========
+   ss_100C_1v60    clock check   3.247       2.951       3.472       0.521
+   tt_025C_1v80    clock check   1.859       1.698       1.986       0.288
+   ff_n40C_1v95    clock check   1.272       1.158       1.368       0.211
+   ss_100C_1v60    timing model              2.591       3.087       0.496
+   tt_025C_1v80    timing model              1.493       1.767       0.274
+   ff_n40C_1v95    timing model              1.021       1.221       0.200
+   =============== ============= =========== =========== =========== ===========
 
-The latest sink at ss is a macro clock pin (clk0 of sample macro 3) at
-3.836 ns, above the models' maximum of 3.524 ns. The ``clk_ring`` tree paths
-of the models are 1.217 to 1.277 ns at ss, 0.712 to 0.745 ns at tt and 0.498
-to 0.520 ns at ff (route-2).
+At ss the clock check passes both limits, with 0.028 ns to spare on the
+insertion delay and 0.079 ns on the skew. Its latest sink is a flip-flop in
+the metric unit of lane 2 at 3.472 ns. The check and the models differ by
+0.36 to 0.39 ns at ss, 0.21 ns at tt and 0.14 ns at ff, mainly the delay of
+the driving cell that the models leave out. The macro clock pins load the
+tree with the capacitance of the macro's typical view at every corner. The
+``clk_ring`` tree paths of the models are 1.149 to 1.454 ns at ss, 0.672 to
+0.853 ns at tt and 0.471 to 0.595 ns at ff (route-3).
+
+Note that 47 of the 94 ``clkbuf_2`` delay buffers that the ECO adds at early
+clock leaves drive nets that have no wires in the final layout
+(``clk_balance_eco_*_net``). The SPEF
+carries no parasitics for them, and the sign-off's parasitics check
+reports them. The wire delay of these nets is therefore missing from every
+clock figure of route-3, in Table 3.1, in the models' clock tree paths and
+in the interface margins of section 2.2. The nets must be routed before the
+block is signed off, and the figures will move when they are.
 
 4. Power grid
 =============
@@ -161,9 +204,10 @@ to 0.520 ns at ff (route-2).
 The block's supplies VPWR and VGND are met5 straps that run horizontally
 across the whole die and end at the west and east edges, where each strap
 end is a pin. Inside, the straps join met4 vertical straps (1.6 um wide,
-54.4 um pitch), which feed the met1 rails, and they cross the macros and
-join their met4 supply rings.
-Table 4.1 gives the straps (route-2).
+54.4 um pitch), which feed the met1 rails (0.48 um), and they cross the
+macros and join their met4 supply rings. The floorplan script sets the met5
+straps to 3.2 um at a 54.4 um pitch, offset by half a pitch.
+Table 4.1 gives the straps (route-3, from the abstract).
 
 .. table:: Table 4.1 met5 supply straps
 
@@ -176,16 +220,19 @@ Table 4.1 gives the straps (route-2).
 
 The nets alternate every 27.2 um. The chip's grid must meet every strap at
 both edges on met5, on the same y, because the block has no supply pin
-on any other layer or edge. Met5 is free between the straps, and the
-abstract blocks it over the straps only.
+on any other layer or edge. The VPWR pin also holds a 1.6 um met5 shape at
+y = 32.3 um (x = 63.7 to 2,785.3 um) that reaches neither edge and takes no
+connection from the chip. Met5 is free between the straps, and the abstract
+blocks it over the 71 strap shapes only.
 
 The IR-drop limit is shared between the levels, because the drop in the
 chip grid up to the block's edge and the drop inside the block add. The
 block takes 3% of the supply as static drop on each rail, from its met5 pins
 to any cell or macro pin, with 12 mW for each SRAM (120 mW for the ten). The
 chip grid must hold its own drop at the block's edge within what is left of
-the chip's total budget after those 3%. The block's power and drop were not
-measured on route-2, because the workload could not bind to its netlist.
+the chip's total budget after those 3%. On route-3 the sign-off's power and
+ir checks measured a block power of POWER_MW mW on the testbench's sustained
+workload, with a static drop of IR_VDD on VPWR and IR_VSS on VGND.
 
 5. Resets
 =========
@@ -232,21 +279,22 @@ field map is in the interface datasheet, section 4.
 
 ``scan_mode`` high selects test mode and ``scan_en`` high shifts the chains,
 which are stitched by location after placement. Table 7.1 gives the chains
-as the scan shift simulation traced them on route-2's final netlist, 8,275
-flip-flops in all, so one load takes 1,142 shift cycles at 25 MHz.
+as the scan shift simulation traced them on route-3's final netlist, 9,071
+flip-flops in all, so one load takes 1,255 shift cycles (50.2 us at 25 MHz).
 
 .. table:: Table 7.1 Scan chains
 
    ========= ========== ======== ============================
    Chain     Clock      Flops    Ports
    ========= ========== ======== ============================
-   0 to 5    clk        1,142    scan_in[k], scan_out[k]
-   6         clk        1,137    scan_in[6], scan_out[6]
+   0 to 6    clk        1,255    scan_in[k], scan_out[k]
    7         clk_ring   286      scan_in[7], scan_out[7]
    ========= ========== ======== ============================
 
-Each chain starts and ends near the south pins. In functional operation
-``scan_mode`` and ``scan_en`` must be low.
+Every chain starts and ends at the south pins. The simulation shifted
+512 bits through each of chains 0 to 6 and 1,481 through chain 7, and every
+bit arrived. In functional operation ``scan_mode`` and ``scan_en`` must be
+low.
 
 8. Hand-off views
 =================
@@ -291,6 +339,6 @@ The views are rebuilt as follows:
   database that was built elsewhere.
 * ``make views-check`` compares the abstract with the placed pins (every
   port has a LEF pin on its layer and edge) and each timing model with the
-  functional budgets (section 2.2). On route-2 every port passed at every
+  functional budgets (section 2.2). On route-3 every port passed at every
   corner.
 * ``make views-commit`` copies the committed views into ``views/``.

@@ -459,8 +459,9 @@ macro clock pins) from a pin in the south gap, and the farthest sink lies
 about 3.3 mm of route away. A stage costs 0.2 to 0.75 ns at ss, and the
 tree builder's binary H-tree needed ten stages here, so the flow's own
 script builds a wide tree of five cells after the pin. Table 8.2 gives the
-levels, with each level's delay measured at ss on the placed trial of run
-route-3 (clock_tree_check.tcl and the level report of the tree stage).
+levels, with each level's delay measured at ss, with placement estimates,
+on a placement trial ahead of run route-3 whose clock pins were driven by a
+clkbuf_16 (the runs record of route-3 gives the trials).
 
 .. table:: Table 8.2 Core clock levels
 
