@@ -231,8 +231,9 @@ block takes 3% of the supply as static drop on each rail, from its met5 pins
 to any cell or macro pin, with 12 mW for each SRAM (120 mW for the ten). The
 chip grid must hold its own drop at the block's edge within what is left of
 the chip's total budget after those 3%. On route-3 the sign-off's power and
-ir checks measured a block power of POWER_MW mW on the testbench's sustained
-workload, with a static drop of IR_VDD on VPWR and IR_VSS on VGND.
+ir checks measured a block power of 183 mW on the testbench's sustained
+workload, with a static drop of 1.87 mV (0.10%) on VPWR and 1.90 mV
+(0.11%) on VGND.
 
 5. Resets
 =========

@@ -32,6 +32,11 @@ figures of route-2, extracted with the kit's rules, are in its record.
    route-2    clock tree    69,818      -0.451     -40.92    0.052     n/a      n/a        598,554
    route-2    global route  74,210      -1.115     -215.9    0.052     0        n/a        618,914
    route-2    final         74,672      -0.389     -15.67    0.051     0        0          620,070
+   route-3    global place  54,683      -0.329     -1.402    0.121     n/a      n/a        564,805
+   route-3    placed        55,757      -0.098     -0.253    0.155     n/a      n/a        575,383
+   route-3    clock tree    58,303      0.049      0.000     0.055     n/a      n/a        619,578
+   route-3    global route  66,116      0.014      0.000     0.054     0        n/a        639,178
+   route-3    final         66,580      0.243      0.000     0.041     0        0          644,020
    ========== ============= =========== ========== ========= ========= ======== ========== ============
 
 2. Records
@@ -50,3 +55,10 @@ figures of route-2, extracted with the kit's rules, are in its record.
   `route-2.png <route-2.png>`_, the sign-off console output
   `route-2-signoff.txt <route-2-signoff.txt>`_, and signoff.csv holds the
   figures that ``signoff run --record`` wrote from it.
+* route-3: `route-3.rst <route-3.rst>`_, the pipelined RTL, the placement
+  along the data flow, the new clock tree and the ECO repairs, built with
+  ``make signoff`` from a clean checkout. Its pictures are
+  `route-3.png <route-3.png>`_ (routed) and
+  `route-3_global.png <route-3_global.png>`_ (global placement by unit,
+  scripts/unit_map.py), and its sign-off console output is
+  `route-3-signoff.txt <route-3-signoff.txt>`_.
