@@ -149,8 +149,13 @@ empty = sorted(cell.name for cell in stream.each_cell() if cell.is_empty())
 if empty:
     fail(f"{len(empty)} cells are empty in the stream: {' '.join(empty[:10])}")
 
+# Without the write time in its header, a rebuild of the same layout gives
+# the same file, so the release notes' checksum identifies the layout.
 os.makedirs(os.path.dirname(os.path.abspath(out)), exist_ok=True)
-stream.write(out)
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+stream.write(out, options)
 
 # ------------------------------------------------------------------------------
 # Written GDS against the DEF
