@@ -211,6 +211,18 @@ views-commit: views
 	@mkdir -p views
 	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED)) views/
 
+# The release notes list the rebuilt netlists, GDS and SPEF, which are not
+# committed, with their sizes and checksums. RUN names the build.
+RELEASE_RUN      ?= $(shell git rev-parse --short HEAD)
+RELEASE_MANIFEST ?= runs/release-manifest.rst
+RELEASE_FILES    := $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).pg.v $(BUILD_DIR)/6_final.gds \
+                    $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN).$(corner).spef) \
+                    $(addprefix $(VIEW_DIR)/,$(COMMITTED))
+
+.PHONY: release-manifest
+release-manifest:
+	python3 scripts/release_manifest.py $(RELEASE_MANIFEST) "$(RELEASE_RUN)" $(RELEASE_FILES)
+
 views-check: views
 	@failed=""; \
 	$(OPENROAD) scripts/check_lef_pins.tcl || failed="$$failed lef"; \
