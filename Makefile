@@ -240,7 +240,7 @@ views-check: views
 FINAL_DB := $(BUILD_DIR)/6_final.odb
 
 clock-check:
-	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) $(OPENROAD) scripts/clock_tree_check.tcl
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$(CHECK_CORNER) $(OPENROAD) scripts/clock_tree_check.tcl
 
 # Every check runs even when an earlier one fails, and the target fails at
 # the end if any did.

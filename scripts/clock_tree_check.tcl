@@ -3,7 +3,9 @@
 # ==============================================================================
 
 # openroad -exit -no_init scripts/clock_tree_check.tcl, with CHECK_DB set and,
-# for a routed database, CHECK_SPEF. Exits 1 above either limit.
+# for a routed database, CHECK_SPEF. Exits 1 above either limit. With
+# CHECK_CORNER set to tt or ff, the figures of that corner are printed and
+# the limits, which hold at ss, are not applied.
 
 source flow/$::env(DESIGN)/setup.tcl
 source flow/lib/kit.tcl
@@ -19,11 +21,26 @@ if {![file exists $database]} {
 }
 
 # ------------------------------------------------------------------------------
-# Slow corner only
+# One corner
 # ------------------------------------------------------------------------------
 
+set corner_libs {
+    ss  sky130_fd_sc_hd__ss_100C_1v60
+    tt  sky130_fd_sc_hd__tt_025C_1v80
+    ff  sky130_fd_sc_hd__ff_n40C_1v95
+}
+set corner ss
+if {[info exists ::env(CHECK_CORNER)] && $::env(CHECK_CORNER) ne ""} {
+    set corner $::env(CHECK_CORNER)
+}
+if {![dict exists $corner_libs $corner]} {
+    puts "clock: FAIL no corner $corner"
+    exit 1
+}
+set corner_name [string range [dict get $corner_libs $corner] 17 end]
+
 read_db $database
-read_liberty $cell_lib/[dict get $corners ss]
+read_liberty $cell_lib/[dict get $corner_libs $corner].lib
 foreach macro [installed_macros] {
     read_liberty $::env(BUILD_DIR)/setup/lib/$macro.lib
 }
@@ -90,7 +107,7 @@ foreach pin $sinks {
 # ------------------------------------------------------------------------------
 
 puts "clock: database $database"
-puts "clock: parasitics $parasitics, corner ss_100C_1v60"
+puts "clock: parasitics $parasitics, corner $corner_name"
 puts "clock: $count sinks of $clock_name, $missing without a propagated arrival"
 if {$count == 0 || $missing > 0} {
     puts "clock: FAIL sinks without a built tree"
@@ -102,6 +119,10 @@ puts [format "clock: insertion delay %.3f ns (limit %.1f) at %s" $insertion $ins
 puts [format "clock: earliest sink   %.3f ns at %s" [lindex $earliest 0] [lindex $earliest 1]]
 puts [format "clock: mean latency    %.3f ns" [expr {$total / $count}]]
 puts [format "clock: skew            %.3f ns (limit %.1f)" $skew $skew_limit]
+if {$corner ne "ss"} {
+    puts "clock: limits hold at ss only, none applied at $corner_name"
+    exit 0
+}
 if {$insertion > $insertion_limit || $skew > $skew_limit} {
     puts "clock: FAIL"
     exit 1
