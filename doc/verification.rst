@@ -108,8 +108,8 @@ its value through the reset.
    ============================================ ================================================================
    Mutant                                       Answer
    ============================================ ================================================================
-   4: abd_metric, code_valid of lane 1 never    equivalent by argument, not proved. The core_reset run cuts
-   reset                                        searches while codes leave the lanes
+   4: abd_metric, code_valid of lane 1 never    proved equivalent (lane_code_valid). The core_reset run also
+   reset                                        cuts searches while codes leave the lanes
    6: estimator clock gate, enable stuck at 1   proved equivalent (estimator_gate)
    22: abd_freq_loop, tie clause of the best    caught by the threshold run, whose third segment makes two
    state stuck at 0                             states tie at the best metric against the butterfly order
@@ -160,6 +160,9 @@ every output is compared in every cycle. Table 3.2 gives them.
                     GATE pin tied to 1
    energy_table     abd_equalizer with abd_freq_loop, against a copy       one clock  pass,
                     whose energy table is written from setup count 3                  78-103 s
+   lane_code_valid  abd_search_ctrl driving the gate and correlator of     gated,     pass,
+                    lane 1, with two abd_metric copies, one of which       modelled   2-4 s
+                    keeps code_valid through reset
    ================ ====================================================== ========== ========
 
 The estimator proof models the gate cell as a latch that is open while the
@@ -206,17 +209,37 @@ read later; the run does not go on to an output.
 3.3 Lane code_valid
 -------------------
 
-The lane mutant stays a survivor. A reset during a pass can leave
-code_valid high, so at the first lane clock edge after the reset one stale
-code enters the best-code line. The first pass after every reset has parity
-0, block 0 and sequence 0, and its 16 codes push the stale entry out before
-sequence 1 reads the line and before any metric is written (only sequence 2
-passes write). The core_reset run restarts a segment four times and resets
-the core 1,000, 1,014, 1,028 and 1,042 cycles after the request. Codes leave
-the lanes in 16 consecutive cycles of every 56-cycle pass, so one of the
-cuts falls while code_valid is high, and the segment then runs to an exact
-report. A proof would need the pass order after reset from abd_search_ctrl
-as an assumption on abd_metric, and none is made.
+A reset during a pass can leave code_valid high, so at the first lane
+clock edge after the reset one stale code enters the best-code line. The
+first pass after every reset has parity 0, block 0 and sequence 0, and its
+16 codes push the stale entry out before sequence 1 reads the line and
+before any metric is written (only sequence 2 passes write). The
+core_reset run restarts a segment four times and resets the core 1,000,
+1,014, 1,028 and 1,042 cycles after the request. Codes leave the lanes in
+16 consecutive cycles of every 56-cycle pass, so one of the cuts falls
+while code_valid is high, and the segment then runs to an exact report.
+
+The lane_code_valid proof takes the pass order from abd_search_ctrl itself
+instead of assuming it. Lane 1's clock gate is modelled as in the estimator
+proof, and the correlator takes free samples in place of the oscillator and
+rotator, so the sums are free. The mutant copy's code_valid may also be
+high at power-up. Every input is free, scan_en included, and no assumption
+is made on the environment. The induction counts the codes that the design
+copy pushed since the last reset. Below 16, the search must be idle, in
+setup, or in the first pass at pass time t (cycle t of sequence 0, or 56
+plus the cycle of sequence 1), and every pass flag from the address
+register to code_valid, and the correlator's end line, must hold the value
+that its delay behind the address register gives at t. Results reach code_valid at t = 51 to 66, all of
+sequence 0 and none with a write. The lines must agree in the entries
+pushed since the reset, and code_valid must agree from the first pass on.
+At 16 both copies agree in every register. The proof closes at depth 4.
+
+The bad input raises every sequence number by one where it leaves the
+address register, so the first pass after reset compares its codes against
+the stale line, and the metric words then differ. The base case fails
+while the search is still idle after reset, on the search invariant,
+because the address register already holds sequence 1. The run does not go
+on to an output, which lies more than 100 steps deep.
 
 4. Coverage
 ===========

@@ -94,6 +94,39 @@ fi
 cd "$root"
 prove energy_table
 
+# ------------------------------------------------------------------------------
+# Lane code_valid held through reset
+# ------------------------------------------------------------------------------
+
+mkdir -p "$out/lane_code_valid"
+cd "$out/lane_code_valid"
+cp "$rtl/abd_pkg.sv" "$rtl/abd_search_ctrl.sv" "$rtl/abd_correlator.sv" "$rtl/abd_clock_gate.sv" \
+   "$here/proof_cells.sv" "$here/lane_code_valid.sv" "$here/lane_code_valid.sby" .
+cp "$rtl/abd_metric.sv" abd_metric_proof.sv
+edit abd_metric_proof.sv "module abd_metric" "module abd_metric_proof"
+edit abd_metric_proof.sv "  import abd_pkg::*;" "  import abd_pkg::*;
+#(
+  parameter bit CLEAR_VALID = 1'b1
+)"
+edit abd_metric_proof.sv "      code_valid    <= 1'b0;" "      if (CLEAR_VALID) begin
+        code_valid    <= 1'b0;
+      end"
+
+# The harness repeats the lane clock gate of the top level
+grep -qF ".enable      (lane_clock_enable[h])," "$rtl/kottayam_abd.sv" \
+    || { echo "proofs: lane clock enable changed in kottayam_abd.sv"; exit 1; }
+
+# Sequence numbers one higher make the first pass after reset compare its
+# codes against the line, which changes the metric words. The base case
+# fails while the search is still idle after reset, because the address
+# register already holds sequence 1.
+if [ "$mode" = bad ]; then
+    edit abd_search_ctrl.sv "      address_sequence      <= sequence_number;" \
+        "      address_sequence      <= sequence_number + 2'd1;"
+fi
+cd "$root"
+prove lane_code_valid
+
 if [ -n "$failed" ]; then
     echo "proofs: failed ($mode):$failed"
     exit 1
