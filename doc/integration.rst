@@ -12,21 +12,17 @@ Kottayam-ABD integration notes
 ``kottayam_abd`` is a flat hard block on sky130hd with ten
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros inside. Its die is
 2,840.915 x 1,900.61 um with the core about 10 um inside each edge (run
-route-3).
+route-5).
 Signals use met1 to met4, and met5 carries only the block's supply straps.
 The ports and their behaviour are given in the interface datasheet,
-section 2. The block is not signed off, and the open items stand in the
-sign-off configuration's pending list.
+section 2. The block is signed off: run route-5 ended with SIGNOFF PASS, and release
+1.0 is cut from it (section 9).
 
-The clock figures of section 3 come from run route-4 and the others from
-run route-3, each measured on that run's final database, with the views
-written from it by the views stage of the flow and checked by ``make
-views-check``. Route-4 keeps route-3's floorplan, pins and grid, and its
-abstract is the same file. Its view check passed at every corner, with the
-models kinder than flat timing by up to 0.402 ns at ss, 0.215 ns at tt and
-0.133 ns at ff (sample_data setup); the margins of Table 2.3 were not
-tabulated again for it. Paths through the
-SRAMs rest on the macro's typical-only timing view and are estimates.
+Every figure in these notes comes from run route-5, measured on its final
+database with the views written from it by the views stage of the flow and
+checked by ``make views-check``. Route-5 keeps route-3's floorplan, pins and
+grid, and its abstract is the same file. Paths through the SRAMs rest on the
+macro's typical-only timing view and are estimates.
 
 2. Pins and port budgets
 ========================
@@ -36,7 +32,7 @@ SRAMs rest on the macro's typical-only timing view and are estimates.
 
 Pins are placed by the floorplan script on the middle of three edges, and
 none is on the north edge. Table 2.1 gives the sides, layers and positions
-(route-3, from the abstract). Positions are pin centres, measured from the
+(route-5, from the abstract). Positions are pin centres, measured from the
 die origin at the south-west corner.
 
 .. table:: Table 2.1 Pins by side
@@ -64,7 +60,7 @@ pins sit in the macro gap that is nearest to the centre of the register
 mass (the third gap from the west, between x = 1,660.1 and 1,720.4 um), so
 the clock trunk runs straight up into the band.
 
-``make views-check`` compared the abstract of route-3 with the placed pins
+``make views-check`` compared the abstract of route-5 with the placed pins
 and reported the following:
 
 .. code-block:: text
@@ -108,50 +104,50 @@ held low in functional operation and carry no budget there. In scan shift
 every data port has 16 ns in and out, 40% of the 40 ns shift period.
 
 Table 2.3 gives the worst margin that the timing models leave each interface
-against these budgets, and the block's flat slack beside it (route-3,
+against these budgets, and the block's flat slack beside it (route-5,
 ``make views-check``). Setup is taken at ss_100C_1v60 and hold at
 ff_n40C_1v95. Flat slack is timed on the same constraints as the models,
 without driving cells on the clock ports.
 
-.. table:: Table 2.3 Interface margins of route-3
+.. table:: Table 2.3 Interface margins of route-5
 
    =================== ============== ============== ============== ==============
    Ports               Setup model    Setup flat     Hold model     Hold flat
                        at ss (ns)     at ss (ns)     at ff (ns)     at ff (ns)
    =================== ============== ============== ============== ==============
-   sample_data         1.300          0.914          0.170          0.109
-   sample_valid        1.740          1.379          0.466          0.381
-   report_ready        1.457          1.077          0.310          0.230
-   sample_ready        3.376          3.400          0.699          0.705
-   report_valid        3.715          3.758          0.560          0.556
-   report_data         3.954          4.011          0.184          0.211
-   report_first        4.103          4.164          0.435          0.443
-   ring_in             53.027         52.925         0.367          0.327
-   ring_shift          49.233         48.921         0.562          0.510
-   ring_load           47.566         47.187         0.457          0.409
-   ring_out            52.383         52.328         0.684          0.593
+   sample_data         1.112          0.708          0.161          0.105
+   sample_valid        1.614          1.236          0.446          0.368
+   report_ready        1.278          0.899          0.373          0.303
+   sample_ready        3.326          3.339          0.644          0.655
+   report_valid        3.855          3.898          0.483          0.481
+   report_data         3.854          3.895          0.217          0.237
+   report_first        3.978          4.025          0.452          0.456
+   ring_in             52.980         52.873         0.356          0.317
+   ring_shift          49.015         48.690         0.533          0.483
+   ring_load           47.699         47.325         0.438          0.391
+   ring_out            52.327         52.271         0.639          0.562
    =================== ============== ============== ============== ==============
 
-Every port of route-3, the scan ports included, passed at every corner, and
+Every port of route-5, the scan ports included, passed at every corner, and
 the check closed with these lines:
 
 .. code-block:: text
 
-   views: note ss  flat             the model is kinder than flat timing by up to 0.387 ns (sample_data[*] setup)
+   views: note ss  flat             the model is kinder than flat timing by up to 0.404 ns (sample_data[*] setup)
    views: the ss model agrees with the functional budgets
-   views: note tt  flat             the model is kinder than flat timing by up to 0.227 ns (sample_data[*] setup)
+   views: note tt  flat             the model is kinder than flat timing by up to 0.216 ns (sample_data[*] setup)
    views: the tt model agrees with the functional budgets
-   views: note ff  flat             the model is kinder than flat timing by up to 0.148 ns (sample_data[*] setup)
+   views: note ff  flat             the model is kinder than flat timing by up to 0.134 ns (sample_data[*] setup)
    views: the ff model agrees with the functional budgets
 
 Note that the models are kinder than flat timing at the inputs. The
 difference grows with the clock latency, so it comes from the clock paths
-behind the models' single setup and hold figures. On route-3 the block meets
-every budget flat as well, and its smallest flat margins are 0.914 ns of
-setup at sample_data (ss) and 0.109 ns of hold at sample_data (ff). Chip
-timing should still hold 0.4 ns of margin at the inputs, or use the block's
-flat figures, until the block is signed off. The clock caveat of section 3
-applies to every figure in this table.
+behind the models' single setup and hold figures. The block meets every
+budget flat as well, and its smallest flat margins are 0.708 ns of setup at
+sample_data (ss) and 0.105 ns of hold at sample_data (ff). Chip timing
+should hold 0.4 ns of margin at the inputs against the models, or use the
+block's flat figures. The clock caveat of section 3 applies to every figure
+in this table.
 
 3. Clocks
 =========
@@ -164,37 +160,37 @@ asynchronous to ``clk`` and has one root buffer at its pin.
 
 Table 3.1 gives the insertion delay of ``clk`` from the block's pin to its
 sinks, the 8,805 flip-flop and macro clock pins, for the rising edge
-(route-4). The clock check rows come from the project's clock check on the
+(route-5). The clock check rows come from the project's clock check on the
 extracted layout, with the SPEF of the views, which the kit's rules give for
-each corner. It takes the clock pins as driven by a
+each corner (``make clock-check``, with ``CHECK_CORNER`` set to tt or ff for
+those rows). It takes the clock pins as driven by a
 ``sky130_fd_sc_hd__clkbuf_8``, as the functional SDC sets them, and applies
-the 5% derates. At tt and ff the check was run with the tt_025C_1v80 or
-ff_n40C_1v95 cell Liberty in place of the ss one, one corner per session.
+the 5% derates, with the corner's cell Liberty, one corner per session.
 The model rows are the clock tree paths that the timing models carry, with
 the derates and without the driving cell on the clock pin.
 
-.. table:: Table 3.1 Core clock insertion delay of route-4
+.. table:: Table 3.1 Core clock insertion delay of route-5
 
    =============== ============= =========== =========== =========== ===========
    Corner          Source        Mean (ns)   Min (ns)    Max (ns)    Skew (ns)
    =============== ============= =========== =========== =========== ===========
-   ss_100C_1v60    clock check   3.107       2.840       3.314       0.474
-   tt_025C_1v80    clock check   1.736       1.604       1.852       0.248
-   ff_n40C_1v95    clock check   1.148       1.057       1.223       0.166
-   ss_100C_1v60    timing model              2.486       2.937       0.451
-   tt_025C_1v80    timing model              1.403       1.640       0.237
-   ff_n40C_1v95    timing model              0.925       1.083       0.158
+   ss_100C_1v60    clock check   3.118       2.874       3.334       0.460
+   tt_025C_1v80    clock check   1.743       1.613       1.862       0.249
+   ff_n40C_1v95    clock check   1.152       1.066       1.230       0.164
+   ss_100C_1v60    timing model              2.515       2.952       0.437
+   tt_025C_1v80    timing model              1.411       1.648       0.237
+   ff_n40C_1v95    timing model              0.933       1.089       0.156
    =============== ============= =========== =========== =========== ===========
 
-At ss the clock check passes both limits, with 0.186 ns to spare on the
-insertion delay and 0.126 ns on the skew. Its latest sink is an energy
-table flip-flop of the equalizer at 3.314 ns, and its earliest a capture
-flip-flop of the sample buffer. The check and the models differ by 0.35 to
-0.38 ns at ss, 0.20 to 0.21 ns at tt and 0.13 to 0.14 ns at ff, mainly the delay of the
-driving cell that the models leave out. The macro clock pins load the tree
-with the capacitance of the macro's typical view at every corner. The
-``clk_ring`` tree paths of the models are 1.196 to 1.476 ns at ss, 0.689 to
-0.848 ns at tt and 0.470 to 0.572 ns at ff (route-4).
+At ss the clock check passes both limits, with 0.166 ns to spare on the
+insertion delay and 0.140 ns on the skew. Its latest sink is an energy
+table flip-flop of the equalizer at 3.334 ns, and its earliest the clk0
+pin of a sample buffer macro at 2.874 ns. The check and the models differ
+by 0.36 to 0.38 ns at ss, 0.20 to 0.21 ns at tt and 0.13 to 0.14 ns at ff,
+mainly the delay of the driving cell that the models leave out. The macro
+clock pins load the tree with the capacitance of the macro's typical view
+at every corner. The ``clk_ring`` tree paths of the models are 1.189 to
+1.484 ns at ss, 0.684 to 0.852 ns at tt and 0.467 to 0.574 ns at ff.
 
 4. Power grid
 =============
@@ -205,7 +201,7 @@ end is a pin. Inside, the straps join met4 vertical straps (1.6 um wide,
 54.4 um pitch), which feed the met1 rails (0.48 um), and they cross the
 macros and join their met4 supply rings. The floorplan script sets the met5
 straps to 3.2 um at a 54.4 um pitch, offset by half a pitch.
-Table 4.1 gives the straps (route-3, from the abstract).
+Table 4.1 gives the straps (route-5, from the abstract).
 
 .. table:: Table 4.1 met5 supply straps
 
@@ -228,10 +224,11 @@ chip grid up to the block's edge and the drop inside the block add. The
 block takes 3% of the supply as static drop on each rail, from its met5 pins
 to any cell or macro pin, with 12 mW for each SRAM (120 mW for the ten). The
 chip grid must hold its own drop at the block's edge within what is left of
-the chip's total budget after those 3%. On route-3 the sign-off's power and
-ir checks measured a block power of 183 mW on the testbench's sustained
-workload, with a static drop of 1.87 mV (0.10%) on VPWR and 1.90 mV
-(0.11%) on VGND.
+the chip's total budget after those 3%. On route-5 the sign-off's power and
+ir checks measured a block power of 181.7 mW at tt on the testbench's
+sustained workload, with a static drop of 1.87 mV (0.104%) on VPWR and
+1.90 mV (0.106%) on VGND, both at SRAM pins of the sample buffer. These
+figures take the SRAMs at 12 mW each and are estimates.
 
 5. Resets
 =========
@@ -278,7 +275,7 @@ field map is in the interface datasheet, section 4.
 
 ``scan_mode`` high selects test mode and ``scan_en`` high shifts the chains,
 which are stitched by location after placement. Table 7.1 gives the chains
-as the scan shift simulation traced them on route-3's final netlist, 9,071
+as the scan shift simulation traced them on route-5's final netlist, 9,071
 flip-flops in all, so one load takes 1,255 shift cycles (50.2 us at 25 MHz).
 
 .. table:: Table 7.1 Scan chains
@@ -322,8 +319,8 @@ committed in ``views/``, and the sign-off compares them with a fresh build.
    ``kottayam_abd.ff.lib``        timing model at ff_n40C_1v95                     yes
    ============================== ================================================ =========
 
-The platform's extraction rules hold one process corner, so the three SPEF
-files are equal. Each timing model is written in an OpenROAD session of its
+Each SPEF file is extracted with the kit's OpenRCX rules of its corner.
+Each timing model is written in an OpenROAD session of its
 own, because with several corners loaded the fast model takes the slow
 clock-to-output delays and hides hold misses at the top. The models are
 written from the functional SDC without the driving cell on the clock ports,
@@ -338,6 +335,17 @@ The views are rebuilt as follows:
   database that was built elsewhere.
 * ``make views-check`` compares the abstract with the placed pins (every
   port has a LEF pin on its layer and edge) and each timing model with the
-  functional budgets (section 2.2). On route-3 every port passed at every
+  functional budgets (section 2.2). On route-5 every port passed at every
   corner.
 * ``make views-commit`` copies the committed views into ``views/``.
+
+9. Release
+==========
+
+Release 1.0 is the tag ``v1.0``. Its design inputs are those of run
+route-5, which rebuilt the block from a clean checkout and signed it off,
+and the tag adds only the run records and documents. A clean checkout of the
+tag with build/ an empty link rebuilds every view with ``make signoff``.
+The release notes (Kottayam-ABD release 1.0) list each rebuilt file with
+its size and SHA-256, and say which of them a rebuild reproduces bit for
+bit.

@@ -42,6 +42,10 @@ figures of route-2, extracted with the kit's rules, are in its record.
    route-4    clock tree    57,904      0.057      0.000     0.056     n/a      n/a        617,671
    route-4    global route  65,551      -0.009     -0.009    0.054     0        n/a        636,850
    route-4    final         66,255      0.261      0.000     0.034     0        0          643,158
+   route-5    placed        55,757      -0.098     -0.253    0.155     n/a      n/a        575,383
+   route-5    clock tree    57,904      0.057      0.000     0.056     n/a      n/a        617,671
+   route-5    global route  65,843      -0.009     -0.009    0.054     0        n/a        637,580
+   route-5    final         66,445      0.256      0.000     0.040     0        0          643,567
    ========== ============= =========== ========== ========= ========= ======== ========== ============
 
 2. Records
@@ -73,3 +77,11 @@ figures of route-2, extracted with the kit's rules, are in its record.
   checkout. Its picture is `route-4.png <route-4.png>`_
   (scripts/layout_png.py on the final GDS), and its sign-off console output
   is `route-4-signoff.txt <route-4-signoff.txt>`_.
+* route-5: `route-5.rst <route-5.rst>`_, the fill mended beside the and2_0
+  cells, built with ``make views`` and ``make signoff`` from a clean
+  checkout, the first SIGNOFF PASS. Its picture is
+  `route-5.png <route-5.png>`_, its sign-off console output
+  `route-5-signoff.txt <route-5-signoff.txt>`_, and the release run's
+  `release-1.0-signoff.txt <release-1.0-signoff.txt>`_. The file table of
+  the release notes is release-manifest.rst, which ``make
+  release-manifest`` writes.
