@@ -137,7 +137,7 @@ function:
 early: global
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_1_global.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
-ci: model-test function ci-flow early
+ci: model-test equalizer-test function ci-flow early
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/3_1_global.odb
 
 # ------------------------------------------------------------------------------
@@ -153,6 +153,22 @@ proofs:
 
 proofs-bad:
 	sh tests/proofs/run.sh $(PROOF_DIR)-bad bad
+
+# ------------------------------------------------------------------------------
+# Equalizer at the path metric bound
+# ------------------------------------------------------------------------------
+
+.PHONY: equalizer-test equalizer-test-bad
+
+EQUALIZER_DIR      := build/equalizer
+EQUALIZER_BAD_BITS ?= 23
+
+equalizer-test:
+	sh tests/equalizer/run.sh $(EQUALIZER_DIR)/bound
+
+# Passes only when the bench fails on a copy with narrower path metrics
+equalizer-test-bad:
+	sh tests/equalizer/run.sh $(EQUALIZER_DIR)/bits-$(EQUALIZER_BAD_BITS) $(EQUALIZER_BAD_BITS)
 
 # ------------------------------------------------------------------------------
 # Gate-level simulation

@@ -185,7 +185,11 @@ step plus λ, which is largest at step 46 with 8λ = 18,870,336. The best-state
 and final comparisons see at most 7λ. Modulo comparison is exact while
 2^(w − 1) exceeds every such difference, and 2^24 < 8λ < 2^25 gives w = 26.
 Every difference is then the true one, so decisions, margins, soft values and
-the frequency loop are the same as with any wider metric.
+the frequency loop are the same as with any wider metric. The bound is not
+tight. The two predecessors of a state differ only in bit n − 2, so \|D\|
+is at most the five branch differences in which that bit takes part, below
+2^23, and 24 bits would already be exact. The 26-bit width keeps two bits
+of margin over that.
 
 After step 77 the final state f is 0 or 8 (the three tail bits are 0): 8 when
 M(8) − M(0), as a signed 26-bit value, is above 0, else 0. The decision path

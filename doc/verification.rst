@@ -86,6 +86,52 @@ for one cycle, the most that the request order list holds.
                   on each side of a retire with every carrier holding two requests
    ============== ==============================================================================
 
+2.1 Path metric bound
+---------------------
+
+A separate testbench (tests/equalizer, ``make equalizer-test``, in CI) drives
+abd_equalizer and its frequency loop alone with every tap part at ±181
+(channel taps at ±7,421) and every sample at a corner of the 8-bit range, so
+every branch metric lies at an end of its range. At step 43 the two
+candidates of a state differ only in bit 41 and bits 37 to 40 are forced, so
+D there is a sum of five branch differences that no decision has chosen. The
+vector generator searches every corner choice of taps, sequence, state and
+samples of steps 39 to 43 for the largest D of each sign, and fills steps 44
+to 77 with corner samples in a fixed pseudo-random order. For both vectors
+the testbench compares D and the decision of every state at every step of
+both passes, the phase, loop word, best state and phase error of every step,
+M(8) − M(0), the final state, the soft values and the frequency word with the
+model, which gives the same results with 26-bit and with unbounded metrics
+(``make model-test``). ``make equalizer-test-bad`` runs a copy with narrower
+metrics (``EQUALIZER_BAD_BITS``, 23 by default) and passes only when the
+testbench fails on it. Table 2.2 gives the results.
+
+.. table:: Table 2.2 Path metric bound
+
+   ============= ======== =======================================================
+   Metric bits   Result   Largest \|D\| seen
+   ============= ======== =======================================================
+   26            pass     5,641,408 at step 43 (0.168 of 2^25, 0.30 of 8λ)
+   25, 24        pass     5,641,408 at step 43
+   23            fail     2,712 differences, 28 of them in soft values and the
+                          frequency word
+   ============= ======== =======================================================
+
+The largest \|D\| is printed by both ``make model-test`` and ``make
+equalizer-test``, and the largest spread of the metrics is 6,901,892. The
+bound of 8λ in the specification (section 4.6) cannot be reached. The two
+predecessors of a state differ only in bit n − 2, and the metric of each is
+at least that of the other's surviving path with that bit changed, because
+that path also ends in it and a metric is the largest over all paths into
+its state. \|D\| is therefore at most the five branch differences in which
+bit n − 2 takes part, 5 × 1,310,440 = 6,552,200 with the ranges of section
+4.6, and two metrics differ by at most 7,862,640 by the same argument over
+the four bits of the state. Both lie below 2^23, so every comparison is
+exact from 24 bits on, and no input can make a 25-bit copy fail. ``make
+equalizer-test-bad EQUALIZER_BAD_BITS=25`` and ``=24`` therefore end with
+``the 25-bit copy was not seen to fail`` (or 24), and the default of 23 is
+the widest at which the testbench is seen to fail.
+
 3. Mutants
 ==========
 

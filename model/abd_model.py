@@ -254,7 +254,14 @@ class Config:
 # Search of one window
 # ============================================================================
 
-def equalize(window, lag, taps, sequence, frequency, kp_shift, ki_shift):
+def equalize(window, lag, taps, sequence, frequency, kp_shift, ki_shift, width=METRIC_BITS):
+    # width None keeps the path metrics as unbounded integers
+    def wrap(value):
+        return value if width is None else value % (1 << width)
+
+    def metric_difference(value):
+        return value if width is None else signed(value, width)
+
     scaled = [((25 * re + 512) >> 10, (25 * im + 512) >> 10) for re, im in taps]
     g = [times_j(*scaled[i], 2 - i) for i in range(5)]
 
@@ -287,8 +294,8 @@ def equalize(window, lag, taps, sequence, frequency, kp_shift, ki_shift):
                 previous = (state >> 1) + 8 * v
                 r = reference[previous, state & 1]
                 branch = 2 * (z[0] * r[0] + z[1] * r[1]) - (r[0] * r[0] + r[1] * r[1])
-                candidate.append((metrics[previous] + branch) % METRIC_MODULUS)
-            difference = signed_metric(candidate[1] - candidate[0])
+                candidate.append(wrap(metrics[previous] + branch))
+            difference = metric_difference(candidate[1] - candidate[0])
             if 39 <= n <= 42:
                 v = SYNC[sequence][n - 2]
             else:
@@ -303,7 +310,7 @@ def equalize(window, lag, taps, sequence, frequency, kp_shift, ki_shift):
         # frequency loop
         best = 0
         for state in range(1, 16):
-            if signed_metric(metrics[state] - metrics[best]) > 0:
+            if metric_difference(metrics[state] - metrics[best]) > 0:
                 best = state
         v_best = step_decisions[best]
         r_best = reference[(best >> 1) + 8 * v_best, best & 1]
@@ -317,7 +324,7 @@ def equalize(window, lag, taps, sequence, frequency, kp_shift, ki_shift):
         theta = (theta + 2 * loop_frequency + ((64 * error) >> kp_shift)) % PHASE_MODULUS
 
     # traceback
-    final_difference = signed_metric(metrics[8] - metrics[0])
+    final_difference = metric_difference(metrics[8] - metrics[0])
     final_state = 8 if final_difference > 0 else 0
     bits = {76: final_state >> 3}
     path = {}

@@ -13,9 +13,11 @@ import numpy as np
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.join(os.path.dirname(HERE), "tests", "cases"))
+sys.path.insert(0, os.path.join(os.path.dirname(HERE), "tests", "equalizer"))
 
 import abd_model as model  # noqa: E402
 import generate  # noqa: E402
+import metric_bound  # noqa: E402
 
 TESTS = []
 DEFAULT_THRESHOLD = 144
@@ -330,6 +332,32 @@ def case_files_match_model():
             assert len(segment) == entry & 0xFFFF, name
             words += segment
         assert words == expected, name
+
+
+# ============================================================================
+# Path metric bound
+# ============================================================================
+
+# The 26-bit equalizer must give the same decisions, margins, soft values,
+# final state and loop words as unbounded metrics. The vectors also change a
+# 23-bit equalizer, so they reach above 2^22, but leave 24 and 25 bits alone.
+@test
+def path_metric_bound():
+    half = 1 << (model.METRIC_BITS - 1)
+    reached = []
+    for vector, result, wide in metric_bound.vectors():
+        name = vector["name"]
+        assert metric_bound.same_outcome(result, wide), name
+        for width in (25, 24):
+            assert metric_bound.same_outcome(metric_bound.outcome(vector, width), wide), (name, width)
+        assert not metric_bound.same_outcome(metric_bound.outcome(vector, 23), wide), name
+        largest, step = metric_bound.largest_difference(vector["differences"])
+        reached.append((largest, step, name, metric_bound.largest_spread(wide["trace"])))
+    largest, step, name, spread = max(reached)
+    print("      largest |D| %d (%s vector, step %d) = %.4f of 2^25, spec bound 8 lambda %d = %.4f of 2^25"
+          % (largest, name, step, largest / half, 8 * metric_bound.LAMBDA, 8 * metric_bound.LAMBDA / half))
+    print("      largest metric spread %d = %.4f of 2^25" % (spread, spread / half))
+    assert largest > 1 << 22
 
 
 def main():
