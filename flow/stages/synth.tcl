@@ -63,12 +63,18 @@ yosys synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone
 yosys splitnets
 yosys rename -wire {t:$_*DFF*}
 
+# splitnets adds the bit wires in an order that differs from run to run,
+# and every later pass and ABC follow the object order. Sorting by name
+# after each pass that adds objects makes the netlist repeat.
+yosys sort
+
 # ------------------------------------------------------------------------------
 # Mapping
 # ------------------------------------------------------------------------------
 
 yosys dfflibmap -liberty $liberty {*}$dont_use
 yosys opt
+yosys sort
 
 yosys setundef -zero
 
@@ -85,6 +91,7 @@ foreach pattern $fast_modules {
 }
 yosys abc -D $clock_period_ps -liberty $liberty {*}$dont_use {*}$area_selection
 yosys opt_clean -purge
+yosys sort
 
 yosys tee -q -o $reports/synth_cells.rpt stat -liberty $liberty
 
@@ -102,6 +109,7 @@ yosys hilomap -singleton -hicell [lindex $tie_cell 0] [lindex $tie_cell 1] \
     -locell [lindex $tie_cell 0] [lindex $tie_cell 2]
 yosys insbuf -buf sky130_fd_sc_hd__buf_4 A X
 yosys opt_clean -purge
+yosys sort
 
 yosys tee -q -o $reports/synth_check.rpt check -mapped -assert
 yosys tee -q -a $reports/synth_cells.rpt stat -liberty $liberty
