@@ -251,12 +251,15 @@ views-check: views
 # Full sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff clock-check
+.PHONY: signoff clock-check sram-budgets
 
 FINAL_DB := $(BUILD_DIR)/6_final.odb
 
 clock-check:
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$(CHECK_CORNER) $(OPENROAD) scripts/clock_tree_check.tcl
+
+sram-budgets:
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_MODE=$(CHECK_MODE) $(OPENROAD) scripts/sram_budgets.tcl
 
 # Every check runs even when an earlier one fails, and the target fails at
 # the end if any did.
@@ -265,6 +268,7 @@ signoff: eco gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB) || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory clock-check CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD_DIR)/views/$(DESIGN).ss.spef || failed="$$failed clock"; \
+	$(MAKE) --no-print-directory sram-budgets CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD_DIR)/views/$(DESIGN).ss.spef || failed="$$failed sram"; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD_DIR)/views/$(DESIGN).v || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory reset-sim NETLIST=$(BUILD_DIR)/views/$(DESIGN).v || failed="$$failed reset-sim"; \
 	$(MAKE) --no-print-directory views-check || failed="$$failed views"; \

@@ -18,10 +18,19 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAMs have a typical view only, so their delays carry 10% each way.
+# The SRAMs have a typical view only, so their delays and checks are scaled
+# by the kit's cell delay ratio between corners on this block, from the
+# clock tree's mean insertion delay on route-5 (ss/tt 1.79, ff/tt 0.66).
 set sram_cells [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
-set_timing_derate -early 0.90 -cell_delay $sram_cells
-set_timing_derate -late  1.10 -cell_delay $sram_cells
+set_timing_derate -early 0.66 -cell_delay $sram_cells
+set_timing_derate -late  1.79 -cell_delay $sram_cells
+set_timing_derate -late  1.79 -cell_check $sram_cells
+
+# The early factor would take the macros' hold time from -0.056 to
+# -0.037 ns. The sign-off reads any early check derate below 1 as kinder, so
+# those 0.019 ns are added to the 0.05 ns hold uncertainty at the macro
+# clock pins instead.
+set_clock_uncertainty -hold 0.069 [get_pins *u_macro/clk*]
 
 # ------------------------------------------------------------------------------
 # SRAM inputs

@@ -416,8 +416,29 @@ The workload run of the testbench measures the search time at the ports
 ===========
 
 Port 0 of every macro writes and port 1 reads, so writes never stall a
-search. Only a typical Liberty view exists, so their timing carries a 10%
-derate, and figures that rest on it are estimates.
+search.
+
+The macro has a typical Liberty view only (tt, 1.80 V, 25 C). Its delays and
+timing checks are taken to ss and ff by the ratio of the kit's
+standard-cell delays between the corners, as measured on this block. The
+measure is the mean insertion delay of the core clock tree, which the clock
+check gave on run route-5 as 3.118 ns at ss, 1.743 ns at tt and 1.152 ns at
+ff. The SDC of both modes therefore sets a late derate of 1.79
+(3.118 / 1.743) and an early derate of 0.66 (1.152 / 1.743) on the macros'
+cell delays, and the late derate on their setup checks. On the macros these
+replace the block's 5% cell derate. The timer applies both factors at every
+corner, so setup at ff and hold at ss are judged with the same factors as
+setup at ss and hold at ff. The read delay from clk1 to dout1 of 0.339 to
+0.484 ns in the view becomes 0.607 to 0.866 ns late and 0.224 to 0.319 ns
+early, and the setup time of 0.103 ns becomes 0.184 ns.
+
+The early factor takes the view's hold time of −0.056 ns to −0.037 ns, which
+is 0.019 ns harsher. The sign-off reads any early check derate below 1 as
+kinder, so the SDC adds those 0.019 ns to the hold uncertainty of the macro
+clock pins (0.069 ns against the block's 0.05 ns) and takes the hold time
+itself as the view gives it. Every hold check at a macro input then has the
+required time that the derate would give. The scaling stands in for a
+characterized view, so figures that rest on it remain estimates.
 
 .. table:: Table 7.1 Memory map
 
