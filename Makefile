@@ -239,6 +239,11 @@ RELEASE_FILES    := $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).pg.v $(BUILD_D
 release-manifest:
 	python3 scripts/release_manifest.py $(RELEASE_MANIFEST) "$(RELEASE_RUN)" $(RELEASE_FILES)
 
+# Two builds of one commit repeat when their lists are equal.
+.PHONY: stage-digests
+stage-digests:
+	sh scripts/stage_digests.sh $(BUILD_DIR) $(BUILD_DIR)/stage-digests.txt
+
 views-check: views
 	@failed=""; \
 	$(OPENROAD) scripts/check_lef_pins.tcl || failed="$$failed lef"; \

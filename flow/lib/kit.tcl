@@ -65,6 +65,17 @@ proc extract_corner {corner spef} {
     if {![file exists $spef]} {
         error "extract: nothing was extracted at $corner"
     }
+
+    # The header's date is cleared, so that one layout gives one file.
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    if {![regsub -line {^\*DATE .*$} $text {*DATE ""} text]} {
+        error "extract: $spef has no date line"
+    }
+    set channel [open $spef w]
+    puts -nonewline $channel $text
+    close $channel
 }
 
 # A routed stage's extracted parasitics for every loaded corner. Repair
