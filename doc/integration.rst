@@ -103,51 +103,83 @@ synchronizers is bounded to 12.307 ns. ``scan_mode`` and ``scan_en`` must be
 held low in functional operation and carry no budget there. In scan shift
 every data port has 16 ns in and out, 40% of the 40 ns shift period.
 
-Table 2.3 gives the worst margin that the timing models leave each interface
-against these budgets, and the block's flat slack beside it (route-5,
+2.3 Timing models
+-----------------
+
+The timing models count every arc from the block's pins. The chip drives
+each input from a cell of its own and times that cell's delay itself: a
+``sky130_fd_sc_hd__buf_2`` on every data input, as the budgets assume, and a
+``sky130_fd_sc_hd__clkbuf_8`` leaf of its tree on ``clk`` and ``clk_ring``
+(section 3). The models are written with the edge that these cells give the
+pins and without their delay. The chip's registers that launch the block's
+inputs and capture its outputs are balanced to the mean arrival of section
+2.2, and the chip's own derates apply to them.
+
+The setup and hold constraints of the inputs carry the block's derates,
+because no cell derate of the chip reaches a constraint arc. The
+clock-to-output delays are nominal, and the chip derates them like the arcs
+of any other cell, with the 5% that the specification sets at every level,
+late for setup and early for hold. Note that write_timing_model times the
+block with the SDC's derates set aside. The views stage therefore times the
+setup and hold paths of every input again, with the derates and without, and
+adds the difference to the written constraint. The figure without derates
+must equal the written one, or the stage stops. The difference is largest
+on the setup of sample_data[32], with 0.398 ns at ss, 0.212 ns at tt and
+0.131 ns at ff.
+
+Table 2.3 gives the worst margin that the models leave each interface
+against the budgets, with the chip's drivers and registers applied as above,
+and the block's flat slack beside it (route-5 database, views rewritten,
 ``make views-check``). Setup is taken at ss_100C_1v60 and hold at
-ff_n40C_1v95. Flat slack is timed on the same constraints as the models,
-without driving cells on the clock ports.
+ff_n40C_1v95. Flat slack is timed on the functional SDC of the views, with
+its driving cells. The last column gives the largest amount by which a model
+margin exceeds the flat slack of the same port, at any of the three corners.
 
-.. table:: Table 2.3 Interface margins of route-5
+.. table:: Table 2.3 Interface margins, route-5 database, views rewritten
 
-   =================== ============== ============== ============== ==============
-   Ports               Setup model    Setup flat     Hold model     Hold flat
-                       at ss (ns)     at ss (ns)     at ff (ns)     at ff (ns)
-   =================== ============== ============== ============== ==============
-   sample_data         1.112          0.708          0.161          0.105
-   sample_valid        1.614          1.236          0.446          0.368
-   report_ready        1.278          0.899          0.373          0.303
-   sample_ready        3.326          3.339          0.644          0.655
-   report_valid        3.855          3.898          0.483          0.481
-   report_data         3.854          3.895          0.217          0.237
-   report_first        3.978          4.025          0.452          0.456
-   ring_in             52.980         52.873         0.356          0.317
-   ring_shift          49.015         48.690         0.533          0.483
-   ring_load           47.699         47.325         0.438          0.391
-   ring_out            52.327         52.271         0.639          0.562
-   =================== ============== ============== ============== ==============
+   =================== ============ ============ ============ ============ ============
+   Ports               Setup model  Setup flat   Hold model   Hold flat    Model over
+                       at ss (ns)   at ss (ns)   at ff (ns)   at ff (ns)   flat (ns)
+   =================== ============ ============ ============ ============ ============
+   sample_data         0.683        0.686        0.097        0.097        +0.006
+   sample_valid        1.203        1.214        0.366        0.360        +0.013
+   report_ready        0.878        0.877        0.295        0.295        +0.001
+   sample_ready        3.050        3.339        0.544        0.655        -0.106
+   report_valid        3.605        3.898        0.369        0.481        -0.107
+   report_data         3.604        3.895        0.125        0.237        -0.106
+   report_first        3.735        4.025        0.344        0.456        -0.106
+   ring_in             52.853       52.849       0.309        0.309        +0.003
+   ring_shift          48.669       48.666       0.475        0.475        +0.003
+   ring_load           47.296       47.301       0.389        0.383        +0.011
+   ring_out            52.122       52.271       0.502        0.562        -0.055
+   =================== ============ ============ ============ ============ ============
 
-Every port of route-5, the scan ports included, passed at every corner, and
-the check closed with these lines:
+``make views-check`` compares every port at ss, tt and ff, and it fails when
+a model margin exceeds the flat slack of its port by more than 0.020 ns. It
+places the chip's edge at each pin where flat timing has it, at the first
+cells behind the pin less the wire delay that the model carries to them.
+Every port of the rewritten views passed, the scan ports included, and the
+check closed with these lines:
 
 .. code-block:: text
 
-   views: note ss  flat             the model is kinder than flat timing by up to 0.404 ns (sample_data[*] setup)
-   views: the ss model agrees with the functional budgets
-   views: note tt  flat             the model is kinder than flat timing by up to 0.216 ns (sample_data[*] setup)
-   views: the tt model agrees with the functional budgets
-   views: note ff  flat             the model is kinder than flat timing by up to 0.134 ns (sample_data[*] setup)
-   views: the ff model agrees with the functional budgets
+   views: note ss  flat             the model's margins exceed flat timing by at most 0.013 ns (sample_valid hold), limit 0.020 ns
+   views: the ss model agrees with flat timing and the functional budgets
+   views: note tt  flat             the model's margins exceed flat timing by at most 0.009 ns (sample_valid hold), limit 0.020 ns
+   views: the tt model agrees with flat timing and the functional budgets
+   views: note ff  flat             the model's margins exceed flat timing by at most 0.006 ns (ring_load hold), limit 0.020 ns
+   views: the ff model agrees with flat timing and the functional budgets
 
-Note that the models are kinder than flat timing at the inputs. The
-difference grows with the clock latency, so it comes from the clock paths
-behind the models' single setup and hold figures. The block meets every
-budget flat as well, and its smallest flat margins are 0.708 ns of setup at
-sample_data (ss) and 0.105 ns of hold at sample_data (ff). Chip timing
-should hold 0.4 ns of margin at the inputs against the models, or use the
-block's flat figures. The clock caveat of section 3 applies to every figure
-in this table.
+At the inputs the models follow flat timing within 0.013 ns. The largest
+excess is at the two inputs with the longest wire to their first buffer,
+because the model drives that wire from an edge at the pin and flat timing
+drives it from the buf_2. At the outputs the models lie 0.29 ns below flat
+timing at ss and 0.11 ns below it at ff. Flat timing captures an output at
+the reference register's late clock arrival for setup and at its early
+arrival for hold, while the models take the chip's capturing register at its
+early arrival for setup and its late arrival for hold. The smallest margins
+are 0.683 ns of setup at sample_data (ss) and 0.097 ns of hold at sample_data
+(ff). The clock caveat of section 3 applies to every figure in this table.
 
 3. Clocks
 =========
@@ -158,6 +190,10 @@ insertion delay must balance with theirs. The block's limits are 3.5 ns of
 insertion delay and 0.6 ns of skew at ss. ``clk_ring`` (100 ns) is
 asynchronous to ``clk`` and has one root buffer at its pin.
 
+The chip drives both clock pins from a ``sky130_fd_sc_hd__clkbuf_8`` leaf of
+its tree. The leaf's delay and derates belong to the chip's tree, and the
+timing models count their clock arcs from the pin with the leaf's edge.
+
 Table 3.1 gives the insertion delay of ``clk`` from the block's pin to its
 sinks, the 8,805 flip-flop and macro clock pins, for the rising edge
 (route-5). The clock check rows come from the project's clock check on the
@@ -166,8 +202,9 @@ each corner (``make clock-check``, with ``CHECK_CORNER`` set to tt or ff for
 those rows). It takes the clock pins as driven by a
 ``sky130_fd_sc_hd__clkbuf_8``, as the functional SDC sets them, and applies
 the 5% derates, with the corner's cell Liberty, one corner per session.
-The model rows are the clock tree paths that the timing models carry, with
-the derates and without the driving cell on the clock pin.
+The model rows are the clock tree paths that the timing models carry (route-5
+database, views rewritten). They are nominal and start at the pin with the
+leaf's edge, without the leaf's delay.
 
 .. table:: Table 3.1 Core clock insertion delay of route-5
 
@@ -177,20 +214,21 @@ the derates and without the driving cell on the clock pin.
    ss_100C_1v60    clock check   3.118       2.874       3.334       0.460
    tt_025C_1v80    clock check   1.743       1.613       1.862       0.249
    ff_n40C_1v95    clock check   1.152       1.066       1.230       0.164
-   ss_100C_1v60    timing model              2.515       2.952       0.437
-   tt_025C_1v80    timing model              1.411       1.648       0.237
-   ff_n40C_1v95    timing model              0.933       1.089       0.156
+   ss_100C_1v60    timing model              2.598       3.036       0.438
+   tt_025C_1v80    timing model              1.448       1.685       0.237
+   ff_n40C_1v95    timing model              0.950       1.107       0.157
    =============== ============= =========== =========== =========== ===========
 
 At ss the clock check passes both limits, with 0.166 ns to spare on the
 insertion delay and 0.140 ns on the skew. Its latest sink is an energy
 table flip-flop of the equalizer at 3.334 ns, and its earliest the clk0
 pin of a sample buffer macro at 2.874 ns. The check and the models differ
-by 0.36 to 0.38 ns at ss, 0.20 to 0.21 ns at tt and 0.13 to 0.14 ns at ff,
-mainly the delay of the driving cell that the models leave out. The macro
-clock pins load the tree with the capacitance of the macro's typical view
-at every corner. The ``clk_ring`` tree paths of the models are 1.189 to
-1.484 ns at ss, 0.684 to 0.852 ns at tt and 0.467 to 0.574 ns at ff.
+by 0.28 to 0.30 ns at ss, 0.17 to 0.18 ns at tt and 0.12 ns at ff. The
+difference is the leaf's delay, which the models leave to the chip, and the
+5% late derate of the check's arrivals. The macro clock pins load the tree
+with the capacitance of the macro's typical view at every corner. The
+``clk_ring`` tree paths of the models are 1.280 to 1.574 ns at ss, 0.722 to
+0.890 ns at tt and 0.485 to 0.591 ns at ff.
 
 4. Power grid
 =============

@@ -1,5 +1,5 @@
 # ==============================================================================
-# check_port_timing.tcl  timing model ports against the functional budgets
+# check_port_timing.tcl  timing model ports against flat timing
 # ==============================================================================
 
 source flow/$::env(DESIGN)/setup.tcl
@@ -9,6 +9,7 @@ set views $build/views
 set corner $::env(CORNER)
 set corner_names {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95}
 set corner_name [dict get $corner_names $corner]
+set kinder_limit 0.020
 
 set failures 0
 proc result {ok item detail} {
@@ -22,8 +23,8 @@ proc result {ok item detail} {
 # Timing model
 # ------------------------------------------------------------------------------
 
-# Arcs by port: {{port type} {related value}}, the worse of rise and fall.
-# A table is read at the SDC's load on every output.
+# Arcs by port: {{port type} {related name rise value fall value}}. A delay
+# table is read at the SDC's load on every output.
 set load_pf 0.025
 proc table_value {indices values} {
     set indices [split [string map {" " ""} $indices] ,]
@@ -52,7 +53,7 @@ set arcs {}
 set port ""
 set type ""
 set related ""
-set table ""
+set edge ""
 set indices ""
 foreach line $lines {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
@@ -62,21 +63,15 @@ foreach line $lines {
         set type ""
     } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
     } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
-    } elseif {[regexp {^\s*(\w+)\((\w+)\)\s*\{} $line -> table]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|\w+_transition)\(\w+\)\s*\{} $line -> table]} {
+        set edge [expr {[string match *_transition $table] ? "" : [string match *rise* $table] ? "rise" : "fall"}]
     } elseif {[regexp {index_1\("([^"]*)"\)} $line -> indices]} {
     } elseif {[regexp {^\s*values\("([^"]*)"\)} $line -> values]} {
-        set value [table_value $indices $values]
+        if {$edge ne ""} {
+            dict set arcs [list $port $type] related $related
+            dict set arcs [list $port $type] $edge [table_value $indices $values]
+        }
         set indices ""
-        # Registers take the rising clock edge, so only the rising tree
-        # paths are kept.
-        if {[string match *_clock_tree_path $type] && $table ne "cell_rise"} {
-            continue
-        }
-        set key [list $port $type]
-        if {[dict exists $arcs $key]} {
-            set value [expr {max($value, [lindex [dict get $arcs $key] 1])}]
-        }
-        dict set arcs $key [list $related $value]
     }
 }
 
@@ -91,16 +86,19 @@ foreach macro [installed_macros] {
 }
 read_spef $views/$design.$corner.spef
 
-# The model was written without driving cells on the clock ports, and flat
-# timing is taken the same way, so that both count the same clock latency.
-read_sdc $build/timing_model.sdc
+# The functional SDC of the views drives every input from the chip's cells,
+# so flat timing is the block's own, as signed off.
+set sdc_file $views/$design.func.sdc
+read_sdc $sdc_file
+sta::find_timing
 
-# Budgets: {port {min|max {clock value reference}}}
-set channel [open $build/timing_model.sdc]
+# Budgets: {port {min|max {direction clock value reference}}}
+set channel [open $sdc_file]
 set sdc [read $channel]
 close $channel
 set budgets {}
 set uncertainty {}
+set derates {}
 foreach line [split $sdc \n] {
     if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*-reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(.+)\}\]$} \
             $line -> direction value clock side reference ports]} {
@@ -109,26 +107,112 @@ foreach line [split $sdc \n] {
         }
     } elseif {[regexp {^set_clock_uncertainty -(setup|hold) (\S+) (\S+)$} $line -> side value clock]} {
         dict set uncertainty $clock $side $value
+    } elseif {[regexp {^set_timing_derate (?:-cell_delay )?-(early|late) (\S+)$} $line -> side value]} {
+        dict set derates $side $value
     }
 }
 
-# The reference register's early and late clock arrival
+# The chip derates the model's delay arcs by the cell derates of every
+# level, which the block's SDC sets globally.
+foreach side {early late} {
+    if {![dict exists $derates $side]} {
+        error "views: no global $side cell derate in $sdc_file"
+    }
+}
+
+# Cells that a port drives
+proc loads {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        if {[get_property $pin direction] eq "input"} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins]} {
+        error "views: $port drives no cell"
+    }
+    return $pins
+}
+
+# Flat figures: slacks, the reference registers' clock arrivals, and the
+# arrival of each input's edges at the cells that it drives
+set flat {}
+set references {}
+set reached {}
+set edges {}
+dict for {name sides} $budgets {
+    set port [get_ports $name]
+    dict set flat $name [list [get_property $port slack_max] [get_property $port slack_min]]
+    dict for {side budget} $sides {
+        set reference [lindex $budget 3]
+        foreach early_late {min max} {
+            dict set references $reference $early_late [get_property [get_pins $reference] arrival_${early_late}_rise]
+        }
+    }
+}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set pin [sta::get_port_pin $port]
+    dict set edges $name [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    foreach load [loads $name] {
+        foreach key {min_rise min_fall max_rise max_fall} {
+            dict set reached $name [get_full_name $load] $key [get_property $load arrival_$key]
+        }
+    }
+}
+
+# The model counts from the pins, with the edge that each driving cell gives
+# its pin, and it carries the wire from each pin to its first cells. Flat
+# timing has no time at a pin, so the pin's arrival is the arrival at those
+# cells less the wire delay that the model sees. OpenSTA can't remove a
+# driving cell, so that delay is timed after the constraints are cleared and
+# read again as the model's.
+sta::clear_sta
+read_spef $views/$design.$corner.spef
+read_sdc $build/timing_model.sdc
+dict for {name slews} $edges {
+    lassign $slews rise fall
+    set_input_transition -rise $rise [get_ports $name]
+    set_input_transition -fall $fall [get_ports $name]
+}
+dict for {name sides} $budgets {
+    lassign [dict get $sides max] direction clock
+    if {$direction eq "input"} {
+        set_input_delay 0.0 -clock $clock [get_ports $name]
+    }
+}
+sta::find_timing
+
+proc pin_arrival {port side edge} {
+    set times {}
+    foreach load [loads $port] {
+        set key ${side}_$edge
+        lappend times [expr {[dict get $::reached $port [get_full_name $load] $key] - [get_property $load arrival_$key]}]
+    }
+    return [tcl::mathfunc::$side {*}$times]
+}
+
 proc latency {reference side} {
-    return [get_property [get_pins $reference] arrival_${side}_rise]
+    return [dict get $::references $reference $side]
 }
 
 # ------------------------------------------------------------------------------
 # Margins
 # ------------------------------------------------------------------------------
 
-# Times count from the clock edge at the block's clock port. An input may
-# arrive until the period less uncertainty and the model's setup time, and
-# must stay until its hold time and the hold uncertainty. An output leaves
-# after the model's clock to output delay and must be valid the output budget
-# before the next edge at the reference register. Each margin is set beside
-# the flat slack of the port.
+# The model's arcs count from its clock pin, which the chip's leaf reaches at
+# the clock's pin arrival. An input reaches its pin at the reference
+# register's clock arrival, late for setup and early for hold, plus the
+# budget and its driver's delay. An output leaves its pin after the model's
+# delay, which the chip derates like any cell arc, late for setup and early
+# for hold. It must be valid the budget before the reference register's early
+# clock arrival in the next cycle, and it must stay until the register's late
+# arrival less the hold budget. Each margin is set beside the flat slack of
+# the port, and it may exceed it by no more than the limit.
 set groups {}
 set missing {}
+set kindest {"" -1e9}
 dict for {name sides} $budgets {
     if {![dict exists $sides max] || ![dict exists $sides min]} {
         lappend missing $name
@@ -139,32 +223,73 @@ dict for {name sides} $budgets {
     set period [get_property [get_clocks $clock] period]
     set setup_uncertainty [dict get $uncertainty $clock setup]
     set hold_uncertainty  [dict get $uncertainty $clock hold]
-    set port [get_ports $name]
-    set flat_setup [get_property $port slack_max]
-    set flat_hold  [get_property $port slack_min]
+    lassign [dict get $flat $name] flat_setup flat_hold
+    set clock_port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    set clock_early [pin_arrival $clock_port min rise]
+    set clock_late  [pin_arrival $clock_port max rise]
 
+    set model_setup ""
+    set model_hold ""
+    set figure ""
     if {$direction eq "input"} {
         if {![dict exists $arcs [list $name setup_rising]] || ![dict exists $arcs [list $name hold_rising]]} {
             lappend missing $name
             continue
         }
-        lassign [dict get $arcs [list $name setup_rising]] related setup
-        lassign [dict get $arcs [list $name hold_rising]] related hold
-        set model_setup [expr {$period - $setup_uncertainty - $setup - ([latency $reference max] + $budget_max)}]
-        set model_hold  [expr {[latency $reference_min min] + $budget_min - $hold - $hold_uncertainty}]
-        set figure $setup
+        set setup_arc [dict get $arcs [list $name setup_rising]]
+        set hold_arc  [dict get $arcs [list $name hold_rising]]
+        set related [dict get $setup_arc related]
+        foreach edge {rise fall} {
+            if {![dict exists $setup_arc $edge] || ![dict exists $hold_arc $edge]} {
+                continue
+            }
+            set setup [dict get $setup_arc $edge]
+            set hold  [dict get $hold_arc $edge]
+            set margin_setup [expr {$clock_early + $period - $setup_uncertainty - $setup - [pin_arrival $name max $edge]}]
+            set margin_hold  [expr {[pin_arrival $name min $edge] - $clock_late - $hold - $hold_uncertainty}]
+            set model_setup [expr {$model_setup eq "" ? $margin_setup : min($model_setup, $margin_setup)}]
+            set model_hold  [expr {$model_hold eq "" ? $margin_hold : min($model_hold, $margin_hold)}]
+            set figure [expr {$figure eq "" ? $setup : max($figure, $setup)}]
+        }
     } else {
         if {![dict exists $arcs [list $name rising_edge]]} {
             lappend missing $name
             continue
         }
-        lassign [dict get $arcs [list $name rising_edge]] related delay
-        set model_setup [expr {$period + [latency $reference min] - $budget_max - $setup_uncertainty - $delay}]
-        set model_hold  [expr {$delay - ([latency $reference_min max] - $budget_min) - $hold_uncertainty}]
-        set figure $delay
+        set delay_arc [dict get $arcs [list $name rising_edge]]
+        set related [dict get $delay_arc related]
+        foreach edge {rise fall} {
+            if {![dict exists $delay_arc $edge]} {
+                continue
+            }
+            set delay [dict get $delay_arc $edge]
+            set margin_setup [expr {[latency $reference min] + $period - $budget_max - $setup_uncertainty
+                                    - ($clock_late + [dict get $derates late] * $delay)}]
+            set margin_hold  [expr {$clock_early + [dict get $derates early] * $delay
+                                    - ([latency $reference_min max] - $budget_min) - $hold_uncertainty}]
+            set model_setup [expr {$model_setup eq "" ? $margin_setup : min($model_setup, $margin_setup)}]
+            set model_hold  [expr {$model_hold eq "" ? $margin_hold : min($model_hold, $margin_hold)}]
+            set figure [expr {$figure eq "" ? $delay : max($figure, $delay)}]
+        }
+    }
+    if {$model_setup eq ""} {
+        lappend missing $name
+        continue
     }
     if {$related ne $clock} {
         result 0 $name "model arc on $related, budget on $clock"
+    }
+
+    set excess -1e9
+    foreach side {setup hold} model [list $model_setup $model_hold] flat_margin [list $flat_setup $flat_hold] {
+        set kinder [expr {$model - $flat_margin}]
+        set excess [expr {max($excess, $kinder)}]
+        if {$kinder > [lindex $kindest 1]} {
+            set kindest [list "$name $side" $kinder]
+        }
+        if {$kinder > $kinder_limit} {
+            result 0 $name [format "%s margin %.3f of the model is kinder than flat %.3f by %.3f ns" $side $model $flat_margin $kinder]
+        }
     }
 
     # Ports of one bus report as a group, with the worst of its bits.
@@ -172,10 +297,10 @@ dict for {name sides} $budgets {
     if {[string match scan_* $name]} {
         set group $name
     }
-    set row [list $direction $clock $budget_max $figure $model_setup $flat_setup $model_hold $flat_hold]
+    set row [list $direction $clock $budget_max $figure $model_setup $flat_setup $model_hold $flat_hold $excess]
     if {[dict exists $groups $group]} {
         set worst [dict get $groups $group]
-        foreach index {3 4 5 6 7} pick {max min min min min} {
+        foreach index {3 4 5 6 7 8} pick {max min min min min max} {
             lset row $index [expr "${pick}([lindex $row $index], [lindex $worst $index])"]
         }
     }
@@ -184,14 +309,8 @@ dict for {name sides} $budgets {
 
 # Setup is held at ss, hold at ss and ff. The typical corner is reported
 # only.
-set kindest {0.0 {}}
 foreach group [lsort [dict keys $groups]] {
-    lassign [dict get $groups $group] direction clock budget figure model_setup flat_setup model_hold flat_hold
-    foreach side {setup hold} model [list $model_setup $model_hold] flat [list $flat_setup $flat_hold] {
-        if {$model - $flat > [lindex $kindest 0]} {
-            set kindest [list [expr {$model - $flat}] "$group $side"]
-        }
-    }
+    lassign [dict get $groups $group] direction clock budget figure model_setup flat_setup model_hold flat_hold excess
     set met 1
     if {$corner eq "ss" && $model_setup < 0} {
         set met 0
@@ -201,19 +320,19 @@ foreach group [lsort [dict keys $groups]] {
     }
     set label [expr {$direction eq "input" ? "setup" : "delay"}]
     result $met $group [format \
-        "%-6s %-8s budget %6.3f  %s %6.3f  setup margin %7.3f (flat %7.3f)  hold margin %7.3f (flat %7.3f)" \
-        $direction $clock $budget $label $figure $model_setup $flat_setup $model_hold $flat_hold]
+        "%-6s %-8s budget %6.3f  %s %6.3f  setup margin %7.3f (flat %7.3f)  hold margin %7.3f (flat %7.3f)  excess %+.3f" \
+        $direction $clock $budget $label $figure $model_setup $flat_setup $model_hold $flat_hold $excess]
 }
-puts [format "views: note %-3s %-16s the model is kinder than flat timing by up to %.3f ns (%s)" \
-    $corner flat [lindex $kindest 0] [lindex $kindest 1]]
+puts [format "views: note %-3s %-16s the model's margins exceed flat timing by at most %.3f ns (%s), limit %.3f ns" \
+    $corner flat [lindex $kindest 1] [lindex $kindest 0] $kinder_limit]
 if {[llength $missing]} {
     result 0 arcs "budgets without a model arc: [join [lsort $missing] {, }]"
 }
 
 foreach clock {clk clk_ring} {
     foreach type {min_clock_tree_path max_clock_tree_path} {
-        if {[dict exists $arcs [list $clock $type]]} {
-            puts [format "views: note %-3s %-16s %s %.3f ns" $corner $clock $type [lindex [dict get $arcs [list $clock $type]] 1]]
+        if {[dict exists $arcs [list $clock $type] rise]} {
+            puts [format "views: note %-3s %-16s %s %.3f ns" $corner $clock $type [dict get $arcs [list $clock $type] rise]]
         }
     }
 }
@@ -222,4 +341,4 @@ if {$failures} {
     puts "views: $failures failures at $corner"
     exit 1
 }
-puts "views: the $corner model agrees with the functional budgets"
+puts "views: the $corner model agrees with flat timing and the functional budgets"

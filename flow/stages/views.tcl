@@ -144,31 +144,20 @@ if {$view eq "sdc"} {
     set sdc $views/$design.$mode.sdc
     write_sdc -no_timestamp $sdc
 
-    # write_timing_model counts a clock port's driving cell into every arc,
-    # which makes hold at the next level look better than flat timing. The
-    # model is written from a copy without the clock ports' driving cells.
+    # The model counts from the block's pins, because the chip times its own
+    # drivers, so it is written from a copy without driving cells. The port
+    # budgets go too, because the model view sets input delays of its own.
     if {$mode eq "func"} {
-        set clock_ports {}
-        foreach clock [all_clocks] {
-            foreach source [get_property $clock sources] {
-                lappend clock_ports [get_full_name $source]
-            }
-        }
-
         set channel [open $sdc]
         set lines [split [read $channel] \n]
         close $channel
         set kept {}
         foreach line $lines {
-            if {[regexp {^set_driving_cell .*\[get_ports \{([^\}]*)\}\]$} $line -> ports]} {
-                if {$ports in $clock_ports} {
-                    continue
+            if {[regexp {^set_(driving_cell|input_delay|output_delay) } $line]} {
+                if {[string index $line end] eq "\\"} {
+                    error "views: a continued line in the written SDC: $line"
                 }
-                foreach port $ports {
-                    if {$port in $clock_ports} {
-                        error "views: $port shares its driving cell line with other ports"
-                    }
-                }
+                continue
             }
             lappend kept $line
         }
@@ -195,9 +184,128 @@ if {$view eq "model"} {
         read_liberty -corner $corner $build/setup/lib/$macro.lib
     }
     read_spef $views/$design.$corner.spef
+
+    # Pin edges of the chip's drivers
+    # The model takes the edge that each driving cell of the functional SDC
+    # gives its pin. An ideal edge at the clock pin times the first clock
+    # buffers about 80 ps early at ss.
+    read_sdc $views/$design.func.sdc
+    sta::find_timing
+    set edges {}
+    foreach port [all_inputs] {
+        set pin [sta::get_port_pin $port]
+        dict set edges [get_full_name $port] [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    }
+
+    # OpenSTA can't remove a driving cell, so the constraints are cleared and
+    # read again without them.
+    sta::clear_sta
+    read_spef $views/$design.$corner.spef
     read_sdc $build/timing_model.sdc
+    dict for {port slews} $edges {
+        lassign $slews rise fall
+        set_input_transition -rise $rise [get_ports $port]
+        set_input_transition -fall $fall [get_ports $port]
+    }
 
     set lib $views/$design.$corner.lib
     write_timing_model -library_name ${design}_$name -cell_name $design $lib
-    mark_generated $lib "/* $design.$corner.lib  timing model at $name, written by make views from 6_final.odb; SRAM arcs from the macro's typical view */"
+
+    # Setup and hold arcs: {port {{related type} {rise|fall value}}}
+    set channel [open $lib]
+    set lines [split [read $channel] \n]
+    close $channel
+    set checks {}
+    foreach line $lines {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> port]} {
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set related ""
+            set type ""
+        } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+        } elseif {[regexp {timing_type\s*:\s*(setup_rising|hold_rising)} $line -> type]} {
+            dict set checks $port [list $related $type] {}
+        } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+        } elseif {[regexp {^\s*values\("([^",]+)"\)} $line -> value] && [dict exists $checks $port [list $related $type]]} {
+            dict set checks $port [list $related $type] $edge $value
+        }
+    }
+
+    # Derate terms
+    # write_timing_model times the block with the SDC's derates moved aside.
+    # The chip derates the clock-to-output delays like any cell arc, but no
+    # derate of the chip reaches a setup or hold arc, so these take the
+    # block's derate term. Every input is timed again the way the tool times
+    # it, from a zero input delay on the arc's clock, with the derates and
+    # without. The figure without them must equal the written one, or the
+    # paths are not the tool's.
+    proc input_figure {port clock type edge} {
+        set side [expr {$type eq "setup_rising" ? "max" : "min"}]
+        set figure ""
+        foreach end [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side \
+                -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set clock_edge [$end target_clk_edge]
+            if {$clock_edge eq "NULL" || [get_name [$clock_edge clock]] ne $clock} {
+                continue
+            }
+            set data  [$end data_arrival_time]
+            set delay [$end target_clk_delay]
+            set value [expr {1e9 * ($side eq "max" ? $data - $delay + [$end margin] : $delay - $data + [$end margin])}]
+            if {$figure eq "" || $value > $figure} {
+                set figure $value
+            }
+        }
+        return $figure
+    }
+
+    dict for {port arcs} $checks {
+        foreach arc [dict keys $arcs] {
+            set_input_delay 0.0 -add_delay -clock [lindex $arc 0] [get_ports $port]
+        }
+    }
+    set derated {}
+    dict for {port arcs} $checks {
+        dict for {arc values} $arcs {
+            dict for {edge value} $values {
+                dict set derated $port $arc $edge [input_figure $port {*}$arc $edge]
+            }
+        }
+    }
+
+    unset_timing_derate
+    set terms {}
+    dict for {port arcs} $checks {
+        dict for {arc values} $arcs {
+            dict for {edge value} $values {
+                set nominal [input_figure $port {*}$arc $edge]
+                set figure [dict get $derated $port $arc $edge]
+                if {$nominal eq "" || $figure eq "" || abs($nominal - $value) > 0.001} {
+                    error "views: $port [lindex $arc 1] $edge is $value ns in the model, but timed again [expr {$nominal eq "" ? "without a path" : "$nominal ns"}]"
+                }
+                set term [expr {$figure - $nominal}]
+                dict set terms $port $arc $edge $term
+                puts [format "views: %-3s %-16s %-12s %-4s %8.3f ns, derate term %+.3f ns" $corner $port [lindex $arc 1] $edge $value $term]
+            }
+        }
+    }
+
+    # Derate terms into the written arcs
+    set kept {}
+    foreach line $lines {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> port]} {
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set related ""
+            set type ""
+        } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+        } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+        } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+        } elseif {[regexp {^(\s*values\(")([^",]+)("\).*)$} $line -> head value tail]
+                  && [dict exists $terms $port [list $related $type] $edge]} {
+            set line $head[format %.5f [expr {$value + [dict get $terms $port [list $related $type] $edge]}]]$tail
+        }
+        lappend kept $line
+    }
+    set channel [open $lib w]
+    puts -nonewline $channel [join $kept \n]
+    close $channel
+    mark_generated $lib "/* $design.$corner.lib  timing model at $name, written by make views from 6_final.odb; setup and hold with the block's derates, delays without; SRAM arcs from the macro's typical view */"
 }
