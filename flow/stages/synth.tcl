@@ -79,11 +79,13 @@ yosys sort
 yosys setundef -zero
 
 # Every unit is mapped for area against the period, and sizing and
-# buffering are left to repair on placed wires. The small adders named in
-# fast_modules are mapped with no delay target, which keeps their parallel
-# prefix at its least depth instead of trading it for area.
+# buffering are left to repair on placed wires. The adders named in
+# fast_modules are mapped gate for gate from their structure. ABC's default
+# script rebuilds them for area: the 26-bit adder then took 7.25 ns at ss
+# alone and put the trellis compare 0.62 ns short after the clock tree,
+# against 2.92 ns for the mapped prefix tree.
 foreach pattern $fast_modules {
-    yosys abc -liberty $liberty {*}$dont_use $pattern
+    yosys abc -liberty $liberty {*}$dont_use -script {+strash;map} $pattern
 }
 set area_selection *
 foreach pattern $fast_modules {
