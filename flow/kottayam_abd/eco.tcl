@@ -12,15 +12,23 @@ set eco_cap_margin   30
 set eco_setup_margin 0.3
 set eco_hold_margin  0.03
 
-# Antenna repair after the reroute, repeated as long as nets stay over the
-# rule. On route-3 one round at a 10% margin left two nets over, each with
-# a diode that the earlier routing had placed for other wires. Repair adds
-# none to a net that has a diode (GRT-0243), and removing those diodes in
-# the stage made repair_antennas crash (signal 11 in setDiodeLoc), so they
-# stay.
+# Antenna rounds after the reroute. Global-route repair adds no diode to a
+# net that has one (GRT-0243), which left two nets over the rule on the
+# rebuild of release 1.0, so each gate pin over the rule gets a diode beside
+# it and its net is routed again. One diode lifts the limit from 400 to
+# 2,774 only, so a longer wire gets as many as its ratio needs with the
+# margin. The stage fails when a pin is still over the rule after the last
+# round.
 set antenna_diode       sky130_fd_sc_hd__diode_2
+set antenna_diode_area  0.4347
 set eco_antenna_rounds  3
 set eco_antenna_margin  30
+
+# ANTENNADIFFSIDEAREARATIO of met1 to met5 in the technology LEF: 400 up to
+# 0.0225 um2 of diode area, then 2609 rising to 11600 at 22.5 um2.
+set antenna_pwl_base    2609.0
+set antenna_pwl_knee    0.0225
+set antenna_pwl_slope   [expr {(11600.0 - 2609.0) / (22.5 - 0.0225)}]
 
 # The kit's deck found 25 npc.2 markers on route-3, each at the left edge of
 # an and2_0 that abutted a decap_12 or an o21ai_0. Those cells are padded by

@@ -11,6 +11,7 @@ set_thread_count $::env(THREADS)
 
 read_db $build/5_3_fill.odb
 set block [ord::get_db_block]
+set eco_diodes 0
 
 # remove_fillers leaves the decaps, which filler_placement named FILLER_ too
 # and which the legalizer cannot move, so all go, and the stage fills again
@@ -184,6 +185,129 @@ proc left_neighbour {name} {
 }
 
 # ------------------------------------------------------------------------------
+# Antenna diodes beside the gates
+# ------------------------------------------------------------------------------
+
+# Gate pins over the antenna rule, each with the number of diodes that
+# lifts its limit above its worst ratio by the margin. On the metal layers
+# the limit is 400 with no diode and grows by the PWL slope for each um2 of
+# diode area above 0.0225 um2.
+proc antenna_gate_pins {report} {
+    file delete $report
+    check_antennas -report_file $report
+    set pins [dict create]
+    if {![file exists $report]} {
+        return $pins
+    }
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> instance pin
+        regexp {ratio:\s+([0-9.]+)$} [string trim $line] -> ratio
+        if {![regexp {Required ratio:\s+([0-9.]+) .*\(VIOLATED\)} $line -> limit]} {
+            continue
+        }
+        set area_now 0.0
+        if {$limit > $::antenna_pwl_base} {
+            set area_now [expr {($limit - $::antenna_pwl_base) / $::antenna_pwl_slope + $::antenna_pwl_knee}]
+        }
+        set target [expr {$ratio * (1.0 + $::eco_antenna_margin / 100.0)}]
+        set area_needed [expr {max($::antenna_pwl_knee, ($target - $::antenna_pwl_base) / $::antenna_pwl_slope + $::antenna_pwl_knee)}]
+        set count [expr {max(1, int(ceil(($area_needed - $area_now) / $::antenna_diode_area)))}]
+        set key [list $instance $pin]
+        if {![dict exists $pins $key] || [dict get $pins $key] < $count} {
+            dict set pins $key $count
+        }
+    }
+    close $channel
+    return $pins
+}
+
+# The diodes are placed at their gate pins and legalized with every other
+# cell locked, and the nets that gain them lose their wires.
+proc add_gate_diodes {pins} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::antenna_diode]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set nets {}
+    dict for {gate_pin count} $pins {
+        lassign $gate_pin instance pin
+        set gate [$block findInst $instance]
+        set iterm [$gate findITerm $pin]
+        set net [$iterm getNet]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        for {set index 0} {$index < $count} {incr index} {
+            set diode [odb::dbInst_create $block $master ANTENNA_eco_[incr ::eco_diodes]]
+            $diode setLocation [[$iterm getBBox] xMin] [[$gate getBBox] yMin]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm DIODE] connect $net
+        }
+        $net setDoNotTouch $kept
+        if {$net ni $nets} {
+            lappend nets $net
+        }
+        puts "eco: $count diodes at $instance/$pin on [$net getName]"
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_connect
+}
+
+# ------------------------------------------------------------------------------
+# Extraction of split clock nets
+# ------------------------------------------------------------------------------
+
+# Writes a copy of a SPEF file in which each listed load pin {instance pin
+# new_instance new_pin} is renamed, so that a routed net whose load was
+# taken over by a buffer keeps its extraction. A pin that the file does not
+# hold stops the stage.
+proc move_spef_loads {source target moves} {
+    set channel [open $source]
+    set text [read $channel]
+    close $channel
+    set map_start [string first "\n*NAME_MAP\n" $text]
+    set map_end [string first "\n\n" $text [expr {$map_start + 1}]]
+    if {$map_start < 0 || $map_end < 0} {
+        error "eco: $source has no name map"
+    }
+    set names [string range $text $map_start $map_end]
+    regexp {\*(\d+) [^\n]*\n$} $names -> last
+    set added {}
+    foreach move $moves {
+        lassign $move instance pin new_instance new_pin
+        if {![regexp -line "^\\*(\\d+) [regsub -all {[][\\.*+?^$(){}|]} $instance {\\&}]\$" $names -> index]} {
+            error "eco: $instance is not in the name map of $source"
+        }
+        set new_index [incr last]
+        append added "*$new_index $new_instance\n"
+        set count [regsub -all "\\*$index:$pin\(?=\\s\)" $text "*$new_index:$new_pin" text]
+        if {$count == 0} {
+            error "eco: $instance/$pin has no entry in $source"
+        }
+    }
+    set map_start [string first "\n*NAME_MAP\n" $text]
+    set text [string replace $text $map_start [expr {$map_start + 10}] "\n*NAME_MAP\n$added"]
+    set channel [open $target w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "eco: [llength $moves] load pins moved in [file tail $target]"
+}
+
+# ------------------------------------------------------------------------------
 # Core clock skew
 # ------------------------------------------------------------------------------
 
@@ -257,6 +381,7 @@ if {$setup_wns < $eco_setup_margin || $hold_wns < 0.0 || $slew_misses > 0 || $ca
     # sink gets delay buffers at its input, as many as keep its own latest
     # sink no later than the block's.
     set added 0
+    set moved_loads {}
     foreach leaf $leaves {
         lassign $leaf inst first last
         set count [expr {int(($latest - $eco_skew_target - $first) / $eco_balance_delay) + 1}]
@@ -268,6 +393,7 @@ if {$setup_wns < $eco_setup_margin || $hold_wns < 0.0 || $slew_misses > 0 || $ca
         if {$input eq "NULL"} {
             set input [$inst findITerm CLK]
         }
+        set leaf_pin [list [$inst getName] [[$input getMTerm] getName]]
         set box [$input getBBox]
         set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
         set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -287,15 +413,25 @@ if {$setup_wns < $eco_setup_margin || $hold_wns < 0.0 || $slew_misses > 0 || $ca
             set input [$buffer findITerm A]
             incr added
         }
+        if {$count > 0} {
+            lappend moved_loads [list {*}$leaf_pin [[$input getInst] getName] A]
+        }
     }
     puts "eco: $added delay buffers at early clock leaves"
     global_connect
 
     # Those edits leave the estimator's record of changed nets open, which
     # repair refuses (EST-0104), so the estimate is made again and the
-    # extraction read over it once more. A net that gained a delay buffer
-    # keeps the extraction of its routed part.
-    read_stage_spef 5_3_fill
+    # extraction read over it once more. The outermost delay buffer of a
+    # leaf stands where the leaf's input stood on the routed net, so the
+    # extraction's entries of that pin are moved to the buffer's input.
+    # The routed net then stays fully annotated and only the short nets
+    # behind the buffer take the estimate.
+    foreach corner [dict keys $corners] {
+        move_spef_loads $build/eco/5_3_fill.$corner.spef \
+            $build/eco/5_3_fill_moved.$corner.spef $moved_loads
+    }
+    read_stage_spef 5_3_fill_moved
 
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     if {[sta::worst_slack -corner ss -max] < $eco_setup_margin} {
@@ -351,30 +487,26 @@ if {$setup_wns < $eco_setup_margin || $hold_wns < 0.0 || $slew_misses > 0 || $ca
     global_route -end_incremental
 
     route_eco
-    # Diodes may join the short nets of the macro pin buffers, which are
-    # kept from repair, so those nets are opened to antenna repair alone. A
-    # repair after detailed routing takes one iteration, and the reroute can
-    # break the rule again, so repair and route repeat.
-    for {set round 0} {$round < $eco_antenna_rounds} {incr round} {
-        set antenna_nets [check_antennas]
-        puts "eco: antenna round $round, $antenna_nets nets over the rule"
-        if {$antenna_nets == 0} {
+
+    # A gate pin that stays over the antenna rule after routing gets a diode
+    # of its own beside it, and its net is routed again. Global-route repair
+    # adds none to a net that has a diode already (GRT-0243), and a diode
+    # elsewhere on the net leaves a gate unprotected whose wire reaches it
+    # only through a higher layer.
+    for {set round 0} {1} {incr round} {
+        set pins [antenna_gate_pins $build/reports/eco_antenna_$round.rpt]
+        puts "eco: antenna round $round, [dict size $pins] gate pins over the rule"
+        if {$pins eq "" || $round == $eco_antenna_rounds} {
             break
         }
-        set kept_nets {}
-        foreach net [$block getNets] {
-            if {[$net isDoNotTouch]} {
-                $net setDoNotTouch 0
-                lappend kept_nets $net
-            }
-        }
-        repair_antennas $antenna_diode -iterations 1 -ratio_margin $eco_antenna_margin
-        foreach net $kept_nets {
-            $net setDoNotTouch 1
-        }
+        global_route -start_incremental
+        add_gate_diodes $pins
+        global_route -end_incremental
         route_eco
     }
-    puts "eco: [check_antennas] nets over the antenna rule after repair"
+    if {$pins ne ""} {
+        error "eco: [dict size $pins] gate pins over the antenna rule after $eco_antenna_rounds rounds, first [lindex [dict keys $pins] 0]"
+    }
 }
 
 filler_placement $fill_cells
