@@ -17,11 +17,14 @@ set eco_hold_margin  0.03
 # rebuild of release 1.0, so each gate pin over the rule gets a diode beside
 # it and its net is routed again. One diode lifts the limit from 400 to
 # 2,774 only, so a longer wire gets as many as its ratio needs with the
-# margin. The stage fails when a pin is still over the rule after the last
-# round.
+# margin. A net that gains diodes is routed again whole and can put another
+# of its pins over the rule: with the diodes of 150 nets removed from
+# route-5's final layout and those nets routed again, the rounds found 128,
+# 14, 1 and 1 pins, the last two on one clock net at 745 and 401. The stage
+# fails when a pin is still over the rule after the last round.
 set antenna_diode       sky130_fd_sc_hd__diode_2
 set antenna_diode_area  0.4347
-set eco_antenna_rounds  3
+set eco_antenna_rounds  5
 set eco_antenna_margin  30
 
 # ANTENNADIFFSIDEAREARATIO of met1 to met5 in the technology LEF: 400 up to
