@@ -26,6 +26,7 @@ ls "$work"/*.tcl | xargs -P 4 -I {} sh -c 'openroad -exit -no_init -threads 1 {}
         echo "$(sha256sum < "$work/$name.def" | cut -c1-64)  $name.odb as DEF"
     done
     for file in "$build"/*.v "$build"/*.gds "$build"/*.def "$build"/eco/*.spef "$build"/views/*; do
+        test -f "$file" || { echo "digests: $file is missing" >&2; exit 1; }
         echo "$(sha256sum < "$file" | cut -c1-64)  ${file#$build/}"
     done
 } > "$out"

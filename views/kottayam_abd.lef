@@ -9,7 +9,7 @@ END UNITS
 MACRO kottayam_abd
   FOREIGN kottayam_abd 0 0 ;
   CLASS BLOCK ;
-  SIZE 2840.915 BY 1900.61 ;
+  SIZE 2842.605 BY 1901.735 ;
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -31,7 +31,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 976.67 2840.915 976.97 ;
+        RECT  2841.805 976.67 2842.605 976.97 ;
     END
   END report_data[0]
   PIN report_data[10]
@@ -39,7 +39,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 950.83 2840.915 951.13 ;
+        RECT  2841.805 950.83 2842.605 951.13 ;
     END
   END report_data[10]
   PIN report_data[11]
@@ -47,7 +47,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 954.91 2840.915 955.21 ;
+        RECT  2841.805 954.91 2842.605 955.21 ;
     END
   END report_data[11]
   PIN report_data[12]
@@ -55,7 +55,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 971.23 2840.915 971.53 ;
+        RECT  2841.805 971.23 2842.605 971.53 ;
     END
   END report_data[12]
   PIN report_data[13]
@@ -63,7 +63,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 946.75 2840.915 947.05 ;
+        RECT  2841.805 946.75 2842.605 947.05 ;
     END
   END report_data[13]
   PIN report_data[14]
@@ -71,7 +71,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 952.19 2840.915 952.49 ;
+        RECT  2841.805 952.19 2842.605 952.49 ;
     END
   END report_data[14]
   PIN report_data[15]
@@ -79,7 +79,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 945.39 2840.915 945.69 ;
+        RECT  2841.805 945.39 2842.605 945.69 ;
     END
   END report_data[15]
   PIN report_data[16]
@@ -87,7 +87,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 944.03 2840.915 944.33 ;
+        RECT  2841.805 944.03 2842.605 944.33 ;
     END
   END report_data[16]
   PIN report_data[17]
@@ -95,7 +95,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 965.79 2840.915 966.09 ;
+        RECT  2841.805 965.79 2842.605 966.09 ;
     END
   END report_data[17]
   PIN report_data[18]
@@ -103,7 +103,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 953.55 2840.915 953.85 ;
+        RECT  2841.805 953.55 2842.605 953.85 ;
     END
   END report_data[18]
   PIN report_data[19]
@@ -111,7 +111,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 941.31 2840.915 941.61 ;
+        RECT  2841.805 941.31 2842.605 941.61 ;
     END
   END report_data[19]
   PIN report_data[1]
@@ -119,7 +119,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 939.95 2840.915 940.25 ;
+        RECT  2841.805 939.95 2842.605 940.25 ;
     END
   END report_data[1]
   PIN report_data[20]
@@ -127,7 +127,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 938.59 2840.915 938.89 ;
+        RECT  2841.805 938.59 2842.605 938.89 ;
     END
   END report_data[20]
   PIN report_data[21]
@@ -135,7 +135,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 967.15 2840.915 967.45 ;
+        RECT  2841.805 967.15 2842.605 967.45 ;
     END
   END report_data[21]
   PIN report_data[22]
@@ -143,7 +143,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 937.23 2840.915 937.53 ;
+        RECT  2841.805 937.23 2842.605 937.53 ;
     END
   END report_data[22]
   PIN report_data[23]
@@ -151,7 +151,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 972.59 2840.915 972.89 ;
+        RECT  2841.805 972.59 2842.605 972.89 ;
     END
   END report_data[23]
   PIN report_data[24]
@@ -159,7 +159,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 934.51 2840.915 934.81 ;
+        RECT  2841.805 934.51 2842.605 934.81 ;
     END
   END report_data[24]
   PIN report_data[25]
@@ -167,7 +167,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 956.27 2840.915 956.57 ;
+        RECT  2841.805 956.27 2842.605 956.57 ;
     END
   END report_data[25]
   PIN report_data[26]
@@ -175,7 +175,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 933.15 2840.915 933.45 ;
+        RECT  2841.805 933.15 2842.605 933.45 ;
     END
   END report_data[26]
   PIN report_data[27]
@@ -183,7 +183,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 931.79 2840.915 932.09 ;
+        RECT  2841.805 931.79 2842.605 932.09 ;
     END
   END report_data[27]
   PIN report_data[28]
@@ -191,7 +191,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 930.43 2840.915 930.73 ;
+        RECT  2841.805 930.43 2842.605 930.73 ;
     END
   END report_data[28]
   PIN report_data[29]
@@ -199,7 +199,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 957.63 2840.915 957.93 ;
+        RECT  2841.805 957.63 2842.605 957.93 ;
     END
   END report_data[29]
   PIN report_data[2]
@@ -207,7 +207,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 968.51 2840.915 968.81 ;
+        RECT  2841.805 968.51 2842.605 968.81 ;
     END
   END report_data[2]
   PIN report_data[30]
@@ -215,7 +215,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 961.71 2840.915 962.01 ;
+        RECT  2841.805 961.71 2842.605 962.01 ;
     END
   END report_data[30]
   PIN report_data[31]
@@ -223,7 +223,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 929.07 2840.915 929.37 ;
+        RECT  2841.805 929.07 2842.605 929.37 ;
     END
   END report_data[31]
   PIN report_data[3]
@@ -231,7 +231,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 958.99 2840.915 959.29 ;
+        RECT  2841.805 958.99 2842.605 959.29 ;
     END
   END report_data[3]
   PIN report_data[4]
@@ -239,7 +239,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 948.11 2840.915 948.41 ;
+        RECT  2841.805 948.11 2842.605 948.41 ;
     END
   END report_data[4]
   PIN report_data[5]
@@ -247,7 +247,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 927.71 2840.915 928.01 ;
+        RECT  2841.805 927.71 2842.605 928.01 ;
     END
   END report_data[5]
   PIN report_data[6]
@@ -255,7 +255,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 964.43 2840.915 964.73 ;
+        RECT  2841.805 964.43 2842.605 964.73 ;
     END
   END report_data[6]
   PIN report_data[7]
@@ -263,7 +263,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 960.35 2840.915 960.65 ;
+        RECT  2841.805 960.35 2842.605 960.65 ;
     END
   END report_data[7]
   PIN report_data[8]
@@ -271,7 +271,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 969.87 2840.915 970.17 ;
+        RECT  2841.805 969.87 2842.605 970.17 ;
     END
   END report_data[8]
   PIN report_data[9]
@@ -279,7 +279,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 926.35 2840.915 926.65 ;
+        RECT  2841.805 926.35 2842.605 926.65 ;
     END
   END report_data[9]
   PIN report_first
@@ -287,7 +287,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 942.67 2840.915 942.97 ;
+        RECT  2841.805 942.67 2842.605 942.97 ;
     END
   END report_first
   PIN report_ready
@@ -295,7 +295,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 975.31 2840.915 975.61 ;
+        RECT  2841.805 975.31 2842.605 975.61 ;
     END
   END report_ready
   PIN report_valid
@@ -303,7 +303,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 924.99 2840.915 925.29 ;
+        RECT  2841.805 924.99 2842.605 925.29 ;
     END
   END report_valid
   PIN ring_in
@@ -311,7 +311,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 949.47 2840.915 949.77 ;
+        RECT  2841.805 949.47 2842.605 949.77 ;
     END
   END ring_in
   PIN ring_load
@@ -319,7 +319,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 973.95 2840.915 974.25 ;
+        RECT  2841.805 973.95 2842.605 974.25 ;
     END
   END ring_load
   PIN ring_out
@@ -327,7 +327,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 963.07 2840.915 963.37 ;
+        RECT  2841.805 963.07 2842.605 963.37 ;
     END
   END ring_out
   PIN ring_shift
@@ -335,7 +335,7 @@ MACRO kottayam_abd
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2840.115 935.87 2840.915 936.17 ;
+        RECT  2841.805 935.87 2842.605 936.17 ;
     END
   END ring_shift
   PIN rst_n
@@ -807,111 +807,111 @@ MACRO kottayam_abd
     USE GROUND ;
     PORT
       LAYER met5 ;
-        RECT  2839.315 1886.08 2840.915 1889.28 ;
+        RECT  2841.005 1886.08 2842.605 1889.28 ;
         RECT  0 1886.08 1.6 1889.28 ;
-        RECT  0 1886.08 2840.915 1889.28 ;
-        RECT  2839.315 1831.68 2840.915 1834.88 ;
+        RECT  0 1886.08 2842.605 1889.28 ;
+        RECT  2841.005 1831.68 2842.605 1834.88 ;
         RECT  0 1831.68 1.6 1834.88 ;
-        RECT  0 1831.68 2840.915 1834.88 ;
-        RECT  2839.315 1777.28 2840.915 1780.48 ;
+        RECT  0 1831.68 2842.605 1834.88 ;
+        RECT  2841.005 1777.28 2842.605 1780.48 ;
         RECT  0 1777.28 1.6 1780.48 ;
-        RECT  0 1777.28 2840.915 1780.48 ;
-        RECT  2839.315 1722.88 2840.915 1726.08 ;
+        RECT  0 1777.28 2842.605 1780.48 ;
+        RECT  2841.005 1722.88 2842.605 1726.08 ;
         RECT  0 1722.88 1.6 1726.08 ;
-        RECT  0 1722.88 2840.915 1726.08 ;
-        RECT  2839.315 1668.48 2840.915 1671.68 ;
+        RECT  0 1722.88 2842.605 1726.08 ;
+        RECT  2841.005 1668.48 2842.605 1671.68 ;
         RECT  0 1668.48 1.6 1671.68 ;
-        RECT  0 1668.48 2840.915 1671.68 ;
-        RECT  2839.315 1614.08 2840.915 1617.28 ;
+        RECT  0 1668.48 2842.605 1671.68 ;
+        RECT  2841.005 1614.08 2842.605 1617.28 ;
         RECT  0 1614.08 1.6 1617.28 ;
-        RECT  0 1614.08 2840.915 1617.28 ;
-        RECT  2839.315 1559.68 2840.915 1562.88 ;
+        RECT  0 1614.08 2842.605 1617.28 ;
+        RECT  2841.005 1559.68 2842.605 1562.88 ;
         RECT  0 1559.68 1.6 1562.88 ;
-        RECT  0 1559.68 2840.915 1562.88 ;
-        RECT  2839.315 1505.28 2840.915 1508.48 ;
+        RECT  0 1559.68 2842.605 1562.88 ;
+        RECT  2841.005 1505.28 2842.605 1508.48 ;
         RECT  0 1505.28 1.6 1508.48 ;
-        RECT  0 1505.28 2840.915 1508.48 ;
-        RECT  2839.315 1450.88 2840.915 1454.08 ;
+        RECT  0 1505.28 2842.605 1508.48 ;
+        RECT  2841.005 1450.88 2842.605 1454.08 ;
         RECT  0 1450.88 1.6 1454.08 ;
-        RECT  0 1450.88 2840.915 1454.08 ;
-        RECT  2839.315 1396.48 2840.915 1399.68 ;
+        RECT  0 1450.88 2842.605 1454.08 ;
+        RECT  2841.005 1396.48 2842.605 1399.68 ;
         RECT  0 1396.48 1.6 1399.68 ;
-        RECT  0 1396.48 2840.915 1399.68 ;
-        RECT  2839.315 1342.08 2840.915 1345.28 ;
+        RECT  0 1396.48 2842.605 1399.68 ;
+        RECT  2841.005 1342.08 2842.605 1345.28 ;
         RECT  0 1342.08 1.6 1345.28 ;
-        RECT  0 1342.08 2840.915 1345.28 ;
-        RECT  2839.315 1287.68 2840.915 1290.88 ;
+        RECT  0 1342.08 2842.605 1345.28 ;
+        RECT  2841.005 1287.68 2842.605 1290.88 ;
         RECT  0 1287.68 1.6 1290.88 ;
-        RECT  0 1287.68 2840.915 1290.88 ;
-        RECT  2839.315 1233.28 2840.915 1236.48 ;
+        RECT  0 1287.68 2842.605 1290.88 ;
+        RECT  2841.005 1233.28 2842.605 1236.48 ;
         RECT  0 1233.28 1.6 1236.48 ;
-        RECT  0 1233.28 2840.915 1236.48 ;
-        RECT  2839.315 1178.88 2840.915 1182.08 ;
+        RECT  0 1233.28 2842.605 1236.48 ;
+        RECT  2841.005 1178.88 2842.605 1182.08 ;
         RECT  0 1178.88 1.6 1182.08 ;
-        RECT  0 1178.88 2840.915 1182.08 ;
-        RECT  2839.315 1124.48 2840.915 1127.68 ;
+        RECT  0 1178.88 2842.605 1182.08 ;
+        RECT  2841.005 1124.48 2842.605 1127.68 ;
         RECT  0 1124.48 1.6 1127.68 ;
-        RECT  0 1124.48 2840.915 1127.68 ;
-        RECT  2839.315 1070.08 2840.915 1073.28 ;
+        RECT  0 1124.48 2842.605 1127.68 ;
+        RECT  2841.005 1070.08 2842.605 1073.28 ;
         RECT  0 1070.08 1.6 1073.28 ;
-        RECT  0 1070.08 2840.915 1073.28 ;
-        RECT  2839.315 1015.68 2840.915 1018.88 ;
+        RECT  0 1070.08 2842.605 1073.28 ;
+        RECT  2841.005 1015.68 2842.605 1018.88 ;
         RECT  0 1015.68 1.6 1018.88 ;
-        RECT  0 1015.68 2840.915 1018.88 ;
-        RECT  2839.315 961.28 2840.915 964.48 ;
+        RECT  0 1015.68 2842.605 1018.88 ;
+        RECT  2841.005 961.28 2842.605 964.48 ;
         RECT  0 961.28 1.6 964.48 ;
-        RECT  0 961.28 2840.915 964.48 ;
-        RECT  2839.315 906.88 2840.915 910.08 ;
+        RECT  0 961.28 2842.605 964.48 ;
+        RECT  2841.005 906.88 2842.605 910.08 ;
         RECT  0 906.88 1.6 910.08 ;
-        RECT  0 906.88 2840.915 910.08 ;
-        RECT  2839.315 852.48 2840.915 855.68 ;
+        RECT  0 906.88 2842.605 910.08 ;
+        RECT  2841.005 852.48 2842.605 855.68 ;
         RECT  0 852.48 1.6 855.68 ;
-        RECT  0 852.48 2840.915 855.68 ;
-        RECT  2839.315 798.08 2840.915 801.28 ;
+        RECT  0 852.48 2842.605 855.68 ;
+        RECT  2841.005 798.08 2842.605 801.28 ;
         RECT  0 798.08 1.6 801.28 ;
-        RECT  0 798.08 2840.915 801.28 ;
-        RECT  2839.315 743.68 2840.915 746.88 ;
+        RECT  0 798.08 2842.605 801.28 ;
+        RECT  2841.005 743.68 2842.605 746.88 ;
         RECT  0 743.68 1.6 746.88 ;
-        RECT  0 743.68 2840.915 746.88 ;
-        RECT  2839.315 689.28 2840.915 692.48 ;
+        RECT  0 743.68 2842.605 746.88 ;
+        RECT  2841.005 689.28 2842.605 692.48 ;
         RECT  0 689.28 1.6 692.48 ;
-        RECT  0 689.28 2840.915 692.48 ;
-        RECT  2839.315 634.88 2840.915 638.08 ;
+        RECT  0 689.28 2842.605 692.48 ;
+        RECT  2841.005 634.88 2842.605 638.08 ;
         RECT  0 634.88 1.6 638.08 ;
-        RECT  0 634.88 2840.915 638.08 ;
-        RECT  2839.315 580.48 2840.915 583.68 ;
+        RECT  0 634.88 2842.605 638.08 ;
+        RECT  2841.005 580.48 2842.605 583.68 ;
         RECT  0 580.48 1.6 583.68 ;
-        RECT  0 580.48 2840.915 583.68 ;
-        RECT  2839.315 526.08 2840.915 529.28 ;
+        RECT  0 580.48 2842.605 583.68 ;
+        RECT  2841.005 526.08 2842.605 529.28 ;
         RECT  0 526.08 1.6 529.28 ;
-        RECT  0 526.08 2840.915 529.28 ;
-        RECT  2839.315 471.68 2840.915 474.88 ;
+        RECT  0 526.08 2842.605 529.28 ;
+        RECT  2841.005 471.68 2842.605 474.88 ;
         RECT  0 471.68 1.6 474.88 ;
-        RECT  0 471.68 2840.915 474.88 ;
-        RECT  2839.315 417.28 2840.915 420.48 ;
+        RECT  0 471.68 2842.605 474.88 ;
+        RECT  2841.005 417.28 2842.605 420.48 ;
         RECT  0 417.28 1.6 420.48 ;
-        RECT  0 417.28 2840.915 420.48 ;
-        RECT  2839.315 362.88 2840.915 366.08 ;
+        RECT  0 417.28 2842.605 420.48 ;
+        RECT  2841.005 362.88 2842.605 366.08 ;
         RECT  0 362.88 1.6 366.08 ;
-        RECT  0 362.88 2840.915 366.08 ;
-        RECT  2839.315 308.48 2840.915 311.68 ;
+        RECT  0 362.88 2842.605 366.08 ;
+        RECT  2841.005 308.48 2842.605 311.68 ;
         RECT  0 308.48 1.6 311.68 ;
-        RECT  0 308.48 2840.915 311.68 ;
-        RECT  2839.315 254.08 2840.915 257.28 ;
+        RECT  0 308.48 2842.605 311.68 ;
+        RECT  2841.005 254.08 2842.605 257.28 ;
         RECT  0 254.08 1.6 257.28 ;
-        RECT  0 254.08 2840.915 257.28 ;
-        RECT  2839.315 199.68 2840.915 202.88 ;
+        RECT  0 254.08 2842.605 257.28 ;
+        RECT  2841.005 199.68 2842.605 202.88 ;
         RECT  0 199.68 1.6 202.88 ;
-        RECT  0 199.68 2840.915 202.88 ;
-        RECT  2839.315 145.28 2840.915 148.48 ;
+        RECT  0 199.68 2842.605 202.88 ;
+        RECT  2841.005 145.28 2842.605 148.48 ;
         RECT  0 145.28 1.6 148.48 ;
-        RECT  0 145.28 2840.915 148.48 ;
-        RECT  2839.315 90.88 2840.915 94.08 ;
+        RECT  0 145.28 2842.605 148.48 ;
+        RECT  2841.005 90.88 2842.605 94.08 ;
         RECT  0 90.88 1.6 94.08 ;
-        RECT  0 90.88 2840.915 94.08 ;
-        RECT  2839.315 36.48 2840.915 39.68 ;
+        RECT  0 90.88 2842.605 94.08 ;
+        RECT  2841.005 36.48 2842.605 39.68 ;
         RECT  0 36.48 1.6 39.68 ;
-        RECT  0 36.48 2840.915 39.68 ;
+        RECT  0 36.48 2842.605 39.68 ;
     END
   END VGND
   PIN VPWR
@@ -919,199 +919,199 @@ MACRO kottayam_abd
     USE POWER ;
     PORT
       LAYER met5 ;
-        RECT  284.52 31.5 2785.32 33.1 ;
-        RECT  63.72 31.5 282.92 33.1 ;
-        RECT  2839.315 1858.88 2840.915 1862.08 ;
+        RECT  338.92 31.5 2785.32 33.1 ;
+        RECT  63.72 31.5 337.32 33.1 ;
+        RECT  2841.005 1858.88 2842.605 1862.08 ;
         RECT  0 1858.88 1.6 1862.08 ;
-        RECT  0 1858.88 2840.915 1862.08 ;
-        RECT  2839.315 1804.48 2840.915 1807.68 ;
+        RECT  0 1858.88 2842.605 1862.08 ;
+        RECT  2841.005 1804.48 2842.605 1807.68 ;
         RECT  0 1804.48 1.6 1807.68 ;
-        RECT  0 1804.48 2840.915 1807.68 ;
-        RECT  2839.315 1750.08 2840.915 1753.28 ;
+        RECT  0 1804.48 2842.605 1807.68 ;
+        RECT  2841.005 1750.08 2842.605 1753.28 ;
         RECT  0 1750.08 1.6 1753.28 ;
-        RECT  0 1750.08 2840.915 1753.28 ;
-        RECT  2839.315 1695.68 2840.915 1698.88 ;
+        RECT  0 1750.08 2842.605 1753.28 ;
+        RECT  2841.005 1695.68 2842.605 1698.88 ;
         RECT  0 1695.68 1.6 1698.88 ;
-        RECT  0 1695.68 2840.915 1698.88 ;
-        RECT  2839.315 1641.28 2840.915 1644.48 ;
+        RECT  0 1695.68 2842.605 1698.88 ;
+        RECT  2841.005 1641.28 2842.605 1644.48 ;
         RECT  0 1641.28 1.6 1644.48 ;
-        RECT  0 1641.28 2840.915 1644.48 ;
-        RECT  2839.315 1586.88 2840.915 1590.08 ;
+        RECT  0 1641.28 2842.605 1644.48 ;
+        RECT  2841.005 1586.88 2842.605 1590.08 ;
         RECT  0 1586.88 1.6 1590.08 ;
-        RECT  0 1586.88 2840.915 1590.08 ;
-        RECT  2839.315 1532.48 2840.915 1535.68 ;
+        RECT  0 1586.88 2842.605 1590.08 ;
+        RECT  2841.005 1532.48 2842.605 1535.68 ;
         RECT  0 1532.48 1.6 1535.68 ;
-        RECT  0 1532.48 2840.915 1535.68 ;
-        RECT  2839.315 1478.08 2840.915 1481.28 ;
+        RECT  0 1532.48 2842.605 1535.68 ;
+        RECT  2841.005 1478.08 2842.605 1481.28 ;
         RECT  0 1478.08 1.6 1481.28 ;
-        RECT  0 1478.08 2840.915 1481.28 ;
-        RECT  2839.315 1423.68 2840.915 1426.88 ;
+        RECT  0 1478.08 2842.605 1481.28 ;
+        RECT  2841.005 1423.68 2842.605 1426.88 ;
         RECT  0 1423.68 1.6 1426.88 ;
-        RECT  0 1423.68 2840.915 1426.88 ;
-        RECT  2839.315 1369.28 2840.915 1372.48 ;
+        RECT  0 1423.68 2842.605 1426.88 ;
+        RECT  2841.005 1369.28 2842.605 1372.48 ;
         RECT  0 1369.28 1.6 1372.48 ;
-        RECT  0 1369.28 2840.915 1372.48 ;
-        RECT  2839.315 1314.88 2840.915 1318.08 ;
+        RECT  0 1369.28 2842.605 1372.48 ;
+        RECT  2841.005 1314.88 2842.605 1318.08 ;
         RECT  0 1314.88 1.6 1318.08 ;
-        RECT  0 1314.88 2840.915 1318.08 ;
-        RECT  2839.315 1260.48 2840.915 1263.68 ;
+        RECT  0 1314.88 2842.605 1318.08 ;
+        RECT  2841.005 1260.48 2842.605 1263.68 ;
         RECT  0 1260.48 1.6 1263.68 ;
-        RECT  0 1260.48 2840.915 1263.68 ;
-        RECT  2839.315 1206.08 2840.915 1209.28 ;
+        RECT  0 1260.48 2842.605 1263.68 ;
+        RECT  2841.005 1206.08 2842.605 1209.28 ;
         RECT  0 1206.08 1.6 1209.28 ;
-        RECT  0 1206.08 2840.915 1209.28 ;
-        RECT  2839.315 1151.68 2840.915 1154.88 ;
+        RECT  0 1206.08 2842.605 1209.28 ;
+        RECT  2841.005 1151.68 2842.605 1154.88 ;
         RECT  0 1151.68 1.6 1154.88 ;
-        RECT  0 1151.68 2840.915 1154.88 ;
-        RECT  2839.315 1097.28 2840.915 1100.48 ;
+        RECT  0 1151.68 2842.605 1154.88 ;
+        RECT  2841.005 1097.28 2842.605 1100.48 ;
         RECT  0 1097.28 1.6 1100.48 ;
-        RECT  0 1097.28 2840.915 1100.48 ;
-        RECT  2839.315 1042.88 2840.915 1046.08 ;
+        RECT  0 1097.28 2842.605 1100.48 ;
+        RECT  2841.005 1042.88 2842.605 1046.08 ;
         RECT  0 1042.88 1.6 1046.08 ;
-        RECT  0 1042.88 2840.915 1046.08 ;
-        RECT  2839.315 988.48 2840.915 991.68 ;
+        RECT  0 1042.88 2842.605 1046.08 ;
+        RECT  2841.005 988.48 2842.605 991.68 ;
         RECT  0 988.48 1.6 991.68 ;
-        RECT  0 988.48 2840.915 991.68 ;
-        RECT  2839.315 934.08 2840.915 937.28 ;
+        RECT  0 988.48 2842.605 991.68 ;
+        RECT  2841.005 934.08 2842.605 937.28 ;
         RECT  0 934.08 1.6 937.28 ;
-        RECT  0 934.08 2840.915 937.28 ;
-        RECT  2839.315 879.68 2840.915 882.88 ;
+        RECT  0 934.08 2842.605 937.28 ;
+        RECT  2841.005 879.68 2842.605 882.88 ;
         RECT  0 879.68 1.6 882.88 ;
-        RECT  0 879.68 2840.915 882.88 ;
-        RECT  2839.315 825.28 2840.915 828.48 ;
+        RECT  0 879.68 2842.605 882.88 ;
+        RECT  2841.005 825.28 2842.605 828.48 ;
         RECT  0 825.28 1.6 828.48 ;
-        RECT  0 825.28 2840.915 828.48 ;
-        RECT  2839.315 770.88 2840.915 774.08 ;
+        RECT  0 825.28 2842.605 828.48 ;
+        RECT  2841.005 770.88 2842.605 774.08 ;
         RECT  0 770.88 1.6 774.08 ;
-        RECT  0 770.88 2840.915 774.08 ;
-        RECT  2839.315 716.48 2840.915 719.68 ;
+        RECT  0 770.88 2842.605 774.08 ;
+        RECT  2841.005 716.48 2842.605 719.68 ;
         RECT  0 716.48 1.6 719.68 ;
-        RECT  0 716.48 2840.915 719.68 ;
-        RECT  2839.315 662.08 2840.915 665.28 ;
+        RECT  0 716.48 2842.605 719.68 ;
+        RECT  2841.005 662.08 2842.605 665.28 ;
         RECT  0 662.08 1.6 665.28 ;
-        RECT  0 662.08 2840.915 665.28 ;
-        RECT  2839.315 607.68 2840.915 610.88 ;
+        RECT  0 662.08 2842.605 665.28 ;
+        RECT  2841.005 607.68 2842.605 610.88 ;
         RECT  0 607.68 1.6 610.88 ;
-        RECT  0 607.68 2840.915 610.88 ;
-        RECT  2839.315 553.28 2840.915 556.48 ;
+        RECT  0 607.68 2842.605 610.88 ;
+        RECT  2841.005 553.28 2842.605 556.48 ;
         RECT  0 553.28 1.6 556.48 ;
-        RECT  0 553.28 2840.915 556.48 ;
-        RECT  2839.315 498.88 2840.915 502.08 ;
+        RECT  0 553.28 2842.605 556.48 ;
+        RECT  2841.005 498.88 2842.605 502.08 ;
         RECT  0 498.88 1.6 502.08 ;
-        RECT  0 498.88 2840.915 502.08 ;
-        RECT  2839.315 444.48 2840.915 447.68 ;
+        RECT  0 498.88 2842.605 502.08 ;
+        RECT  2841.005 444.48 2842.605 447.68 ;
         RECT  0 444.48 1.6 447.68 ;
-        RECT  0 444.48 2840.915 447.68 ;
-        RECT  2839.315 390.08 2840.915 393.28 ;
+        RECT  0 444.48 2842.605 447.68 ;
+        RECT  2841.005 390.08 2842.605 393.28 ;
         RECT  0 390.08 1.6 393.28 ;
-        RECT  0 390.08 2840.915 393.28 ;
-        RECT  2839.315 335.68 2840.915 338.88 ;
+        RECT  0 390.08 2842.605 393.28 ;
+        RECT  2841.005 335.68 2842.605 338.88 ;
         RECT  0 335.68 1.6 338.88 ;
-        RECT  0 335.68 2840.915 338.88 ;
-        RECT  2839.315 281.28 2840.915 284.48 ;
+        RECT  0 335.68 2842.605 338.88 ;
+        RECT  2841.005 281.28 2842.605 284.48 ;
         RECT  0 281.28 1.6 284.48 ;
-        RECT  0 281.28 2840.915 284.48 ;
-        RECT  2839.315 226.88 2840.915 230.08 ;
+        RECT  0 281.28 2842.605 284.48 ;
+        RECT  2841.005 226.88 2842.605 230.08 ;
         RECT  0 226.88 1.6 230.08 ;
-        RECT  0 226.88 2840.915 230.08 ;
-        RECT  2839.315 172.48 2840.915 175.68 ;
+        RECT  0 226.88 2842.605 230.08 ;
+        RECT  2841.005 172.48 2842.605 175.68 ;
         RECT  0 172.48 1.6 175.68 ;
-        RECT  0 172.48 2840.915 175.68 ;
-        RECT  2839.315 118.08 2840.915 121.28 ;
+        RECT  0 172.48 2842.605 175.68 ;
+        RECT  2841.005 118.08 2842.605 121.28 ;
         RECT  0 118.08 1.6 121.28 ;
-        RECT  0 118.08 2840.915 121.28 ;
-        RECT  2839.315 63.68 2840.915 66.88 ;
+        RECT  0 118.08 2842.605 121.28 ;
+        RECT  2841.005 63.68 2842.605 66.88 ;
         RECT  0 63.68 1.6 66.88 ;
-        RECT  0 63.68 2840.915 66.88 ;
+        RECT  0 63.68 2842.605 66.88 ;
     END
   END VPWR
   OBS
     LAYER nwell ;
-     RECT  0 0 2840.915 1890.64 ;
+     RECT  0 0 2842.605 1890.64 ;
     LAYER pwell ;
-     RECT  0 0 2840.915 1890.64 ;
+     RECT  0 0 2842.605 1890.64 ;
     LAYER li1 ;
-     RECT  0 0 2840.915 1890.64 ;
+     RECT  0 0 2842.605 1890.64 ;
     LAYER met1 ;
-     RECT  0 0 2840.915 1890.64 ;
+     RECT  0 0 2842.605 1890.64 ;
     LAYER met2 ;
-     RECT  0 0 2840.915 1890.64 ;
+     RECT  0 0 2842.605 1890.64 ;
     LAYER met3 ;
-     RECT  0 0 2840.915 1890.64 ;
+     RECT  0 0 2842.605 1890.64 ;
     LAYER met4 ;
-     RECT  0 0 2840.915 1890.64 ;
+     RECT  0 0 2842.605 1890.64 ;
     LAYER met5 ;
-     RECT  63.72 31.5 282.92 33.1 ;
-     RECT  284.52 31.5 2785.32 33.1 ;
-     RECT  0 36.48 2840.915 39.68 ;
-     RECT  0 63.68 2840.915 66.88 ;
-     RECT  0 90.88 2840.915 94.08 ;
-     RECT  0 118.08 2840.915 121.28 ;
-     RECT  0 145.28 2840.915 148.48 ;
-     RECT  0 172.48 2840.915 175.68 ;
-     RECT  0 199.68 2840.915 202.88 ;
-     RECT  0 226.88 2840.915 230.08 ;
-     RECT  0 254.08 2840.915 257.28 ;
-     RECT  0 281.28 2840.915 284.48 ;
-     RECT  0 308.48 2840.915 311.68 ;
-     RECT  0 335.68 2840.915 338.88 ;
-     RECT  0 362.88 2840.915 366.08 ;
-     RECT  0 390.08 2840.915 393.28 ;
-     RECT  0 417.28 2840.915 420.48 ;
-     RECT  0 444.48 2840.915 447.68 ;
-     RECT  0 471.68 2840.915 474.88 ;
-     RECT  0 498.88 2840.915 502.08 ;
-     RECT  0 526.08 2840.915 529.28 ;
-     RECT  0 553.28 2840.915 556.48 ;
-     RECT  0 580.48 2840.915 583.68 ;
-     RECT  0 607.68 2840.915 610.88 ;
-     RECT  0 634.88 2840.915 638.08 ;
-     RECT  0 662.08 2840.915 665.28 ;
-     RECT  0 689.28 2840.915 692.48 ;
-     RECT  0 716.48 2840.915 719.68 ;
-     RECT  0 743.68 2840.915 746.88 ;
-     RECT  0 770.88 2840.915 774.08 ;
-     RECT  0 798.08 2840.915 801.28 ;
-     RECT  0 825.28 2840.915 828.48 ;
-     RECT  0 852.48 2840.915 855.68 ;
-     RECT  0 879.68 2840.915 882.88 ;
-     RECT  0 906.88 2840.915 910.08 ;
-     RECT  0 934.08 2840.915 937.28 ;
-     RECT  0 961.28 2840.915 964.48 ;
-     RECT  0 988.48 2840.915 991.68 ;
-     RECT  0 1015.68 2840.915 1018.88 ;
-     RECT  0 1042.88 2840.915 1046.08 ;
-     RECT  0 1070.08 2840.915 1073.28 ;
-     RECT  0 1097.28 2840.915 1100.48 ;
-     RECT  0 1124.48 2840.915 1127.68 ;
-     RECT  0 1151.68 2840.915 1154.88 ;
-     RECT  0 1178.88 2840.915 1182.08 ;
-     RECT  0 1206.08 2840.915 1209.28 ;
-     RECT  0 1233.28 2840.915 1236.48 ;
-     RECT  0 1260.48 2840.915 1263.68 ;
-     RECT  0 1287.68 2840.915 1290.88 ;
-     RECT  0 1314.88 2840.915 1318.08 ;
-     RECT  0 1342.08 2840.915 1345.28 ;
-     RECT  0 1369.28 2840.915 1372.48 ;
-     RECT  0 1396.48 2840.915 1399.68 ;
-     RECT  0 1423.68 2840.915 1426.88 ;
-     RECT  0 1450.88 2840.915 1454.08 ;
-     RECT  0 1478.08 2840.915 1481.28 ;
-     RECT  0 1505.28 2840.915 1508.48 ;
-     RECT  0 1532.48 2840.915 1535.68 ;
-     RECT  0 1559.68 2840.915 1562.88 ;
-     RECT  0 1586.88 2840.915 1590.08 ;
-     RECT  0 1614.08 2840.915 1617.28 ;
-     RECT  0 1641.28 2840.915 1644.48 ;
-     RECT  0 1668.48 2840.915 1671.68 ;
-     RECT  0 1695.68 2840.915 1698.88 ;
-     RECT  0 1722.88 2840.915 1726.08 ;
-     RECT  0 1750.08 2840.915 1753.28 ;
-     RECT  0 1777.28 2840.915 1780.48 ;
-     RECT  0 1804.48 2840.915 1807.68 ;
-     RECT  0 1831.68 2840.915 1834.88 ;
-     RECT  0 1858.88 2840.915 1862.08 ;
-     RECT  0 1886.08 2840.915 1889.28 ;
+     RECT  63.72 31.5 337.32 33.1 ;
+     RECT  338.92 31.5 2785.32 33.1 ;
+     RECT  0 36.48 2842.605 39.68 ;
+     RECT  0 63.68 2842.605 66.88 ;
+     RECT  0 90.88 2842.605 94.08 ;
+     RECT  0 118.08 2842.605 121.28 ;
+     RECT  0 145.28 2842.605 148.48 ;
+     RECT  0 172.48 2842.605 175.68 ;
+     RECT  0 199.68 2842.605 202.88 ;
+     RECT  0 226.88 2842.605 230.08 ;
+     RECT  0 254.08 2842.605 257.28 ;
+     RECT  0 281.28 2842.605 284.48 ;
+     RECT  0 308.48 2842.605 311.68 ;
+     RECT  0 335.68 2842.605 338.88 ;
+     RECT  0 362.88 2842.605 366.08 ;
+     RECT  0 390.08 2842.605 393.28 ;
+     RECT  0 417.28 2842.605 420.48 ;
+     RECT  0 444.48 2842.605 447.68 ;
+     RECT  0 471.68 2842.605 474.88 ;
+     RECT  0 498.88 2842.605 502.08 ;
+     RECT  0 526.08 2842.605 529.28 ;
+     RECT  0 553.28 2842.605 556.48 ;
+     RECT  0 580.48 2842.605 583.68 ;
+     RECT  0 607.68 2842.605 610.88 ;
+     RECT  0 634.88 2842.605 638.08 ;
+     RECT  0 662.08 2842.605 665.28 ;
+     RECT  0 689.28 2842.605 692.48 ;
+     RECT  0 716.48 2842.605 719.68 ;
+     RECT  0 743.68 2842.605 746.88 ;
+     RECT  0 770.88 2842.605 774.08 ;
+     RECT  0 798.08 2842.605 801.28 ;
+     RECT  0 825.28 2842.605 828.48 ;
+     RECT  0 852.48 2842.605 855.68 ;
+     RECT  0 879.68 2842.605 882.88 ;
+     RECT  0 906.88 2842.605 910.08 ;
+     RECT  0 934.08 2842.605 937.28 ;
+     RECT  0 961.28 2842.605 964.48 ;
+     RECT  0 988.48 2842.605 991.68 ;
+     RECT  0 1015.68 2842.605 1018.88 ;
+     RECT  0 1042.88 2842.605 1046.08 ;
+     RECT  0 1070.08 2842.605 1073.28 ;
+     RECT  0 1097.28 2842.605 1100.48 ;
+     RECT  0 1124.48 2842.605 1127.68 ;
+     RECT  0 1151.68 2842.605 1154.88 ;
+     RECT  0 1178.88 2842.605 1182.08 ;
+     RECT  0 1206.08 2842.605 1209.28 ;
+     RECT  0 1233.28 2842.605 1236.48 ;
+     RECT  0 1260.48 2842.605 1263.68 ;
+     RECT  0 1287.68 2842.605 1290.88 ;
+     RECT  0 1314.88 2842.605 1318.08 ;
+     RECT  0 1342.08 2842.605 1345.28 ;
+     RECT  0 1369.28 2842.605 1372.48 ;
+     RECT  0 1396.48 2842.605 1399.68 ;
+     RECT  0 1423.68 2842.605 1426.88 ;
+     RECT  0 1450.88 2842.605 1454.08 ;
+     RECT  0 1478.08 2842.605 1481.28 ;
+     RECT  0 1505.28 2842.605 1508.48 ;
+     RECT  0 1532.48 2842.605 1535.68 ;
+     RECT  0 1559.68 2842.605 1562.88 ;
+     RECT  0 1586.88 2842.605 1590.08 ;
+     RECT  0 1614.08 2842.605 1617.28 ;
+     RECT  0 1641.28 2842.605 1644.48 ;
+     RECT  0 1668.48 2842.605 1671.68 ;
+     RECT  0 1695.68 2842.605 1698.88 ;
+     RECT  0 1722.88 2842.605 1726.08 ;
+     RECT  0 1750.08 2842.605 1753.28 ;
+     RECT  0 1777.28 2842.605 1780.48 ;
+     RECT  0 1804.48 2842.605 1807.68 ;
+     RECT  0 1831.68 2842.605 1834.88 ;
+     RECT  0 1858.88 2842.605 1862.08 ;
+     RECT  0 1886.08 2842.605 1889.28 ;
   END
 END kottayam_abd
 END LIBRARY
