@@ -11,18 +11,87 @@ Kottayam-ABD integration notes
 
 ``kottayam_abd`` is a flat hard block on sky130hd with ten
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros inside. Its die is
-2,840.915 x 1,900.61 um with the core about 10 um inside each edge (run
-route-5).
-Signals use met1 to met4, and met5 carries only the block's supply straps.
-The ports and their behaviour are given in the interface datasheet,
-section 2. The block is signed off: run route-5 ended with SIGNOFF PASS, and release
-1.0 is cut from it (section 9).
+2,842.605 x 1,901.735 um with the core about 10 um inside each edge (run
+route-6). Signals use met1 to met4, and met5 carries only the block's
+supply straps. The ports and their behaviour are given in the interface
+datasheet, section 2. The block is not signed off: runs route-6 and route-7
+passed every check but the timing models' own check, which misses at ss on
+one port by 9 ps (section 2.3), and the sign-off's faults check that rests
+on it (section 9).
 
-Every figure in these notes comes from run route-5, measured on its final
+The figures in these notes come from run route-6, measured on its final
 database with the views written from it by the views stage of the flow and
-checked by ``make views-check``. Route-5 keeps route-3's floorplan, pins and
-grid, and its abstract is the same file. Paths through the SRAMs rest on the
-macro's typical-only timing view and are estimates.
+checked by ``make views-check``, unless a section names route-5. Route-6
+and route-7 gave the same layout and views. Route-6 keeps route-3's
+floorplan, pins and grid, with a core 1.38 um wider. Paths through the
+SRAMs rest on the macro's typical-only timing view and are estimates.
+
+1.1 SRAM timing
+---------------
+
+The ten macros are timed from the typical view of
+``sky130_sram_1kbyte_1rw1r_32x256_8``. The SDC of both modes scales their
+cell delays by a late derate of 1.79 and an early derate of 0.66, and their
+setup times by the late derate, as derived in the specification, section 7.
+The early factor reaches the hold checks as 0.019 ns of extra hold
+uncertainty at the macro clock pins, for the reason given in that section.
+The timer applies both factors at every corner. On the macros they replace
+the block's 5% cell derate, while the nets at the macro pins keep their 5%.
+Table 1.1 gives the values in use.
+
+.. table:: Table 1.1 SRAM timing values in use
+
+   ============================ ================ ======== ================
+   Arc                          View, tt (ns)    Factor   In use (ns)
+   ============================ ================ ======== ================
+   clk1 to dout1, setup paths   0.339 to 0.484   1.79     0.607 to 0.866
+   clk1 to dout1, hold paths    0.339 to 0.484   0.66     0.224 to 0.319
+   setup time at every input    0.103            1.79     0.184
+   hold time at every input     −0.056           0.66     −0.037, as 0.019 ns
+                                                          more uncertainty
+   ============================ ================ ======== ================
+
+On the route-6 layout the loaded read delay from clk1 to dout1 is 0.627 to
+0.668 ns at ss. Each read leaves the macro after the falling edge of clk and
+is captured at the next rising edge, so it has half a period (6.154 ns) for
+the macro and the wire to its capture register.
+
+Table 1.2 gives the budget of each macro port group at ss_100C_1v60 in
+mode func, from ``make sram-budgets`` on the route-6 database with its ss
+parasitics. The budget of dout1 is the largest clock-to-dout delay at which
+every read capture from that macro still meets setup, which is the delay in
+use plus the worst slack of the paths from those pins. The budget of an
+input group is the largest setup time at which every write or read through
+it still meets setup, which is the setup time in use (0.184 ns) plus the
+worst slack at those pins. Port 0 only writes, so dout0 is left open, web0
+is tied low and wmask0 is tied high, and none of them has a path.
+
+.. table:: Table 1.2 SRAM port budgets at ss, mode func, route-6
+
+   ============================ ======= ======= ======= ======= ======= =======
+   Macro                        dout1   addr1   csb1    addr0   din0    csb0
+                                (ns)    (ns)    (ns)    (ns)    (ns)    (ns)
+   ============================ ======= ======= ======= ======= ======= =======
+   u_sample_buffer.g_macro[0]   4.754   7.253   9.441   6.861   9.192   7.095
+   u_sample_buffer.g_macro[1]   4.948   8.423   10.914  7.539   8.218   7.548
+   u_sample_buffer.g_macro[2]   5.103   9.380   9.877   8.809   7.469   8.402
+   u_sample_buffer.g_macro[3]   5.283   8.459   9.655   8.029   6.984   8.081
+   u_sample_buffer.g_macro[4]   3.677   7.210   8.952   6.663   9.227   7.208
+   u_sample_buffer.g_macro[5]   4.546   8.087   10.351  7.431   8.345   7.999
+   u_sample_buffer.g_macro[6]   4.609   9.049   9.719   7.968   7.716   9.017
+   u_sample_buffer.g_macro[7]   5.066   8.289   9.366   7.605   6.935   8.181
+   u_metric_buffer.g_macro[0]   5.494   8.918   9.489   5.739   6.578   8.753
+   u_metric_buffer.g_macro[1]   5.481   9.258   8.918   4.759   6.700   7.523
+   ============================ ======= ======= ======= ======= ======= =======
+
+The instances are named ``<macro>.u_sram.u_macro``. The smallest budgets
+are 3.677 ns at dout1 of sample buffer macro 4, where 0.656 ns is in use,
+and 4.759 ns at addr0 of metric macro 1, where 0.184 ns is in use. A view
+characterized at ss would have to give a longer read delay or setup time
+than these before any path through the macros failed. On route-5's layout
+every budget in scan shift (40 ns) was at least 13.9 ns larger; shift mode
+was not run on route-6. These figures rest on the scaled typical view and
+are estimates.
 
 2. Pins and port budgets
 ========================
@@ -32,8 +101,8 @@ macro's typical-only timing view and are estimates.
 
 Pins are placed by the floorplan script on the middle of three edges, and
 none is on the north edge. Table 2.1 gives the sides, layers and positions
-(route-5, from the abstract). Positions are pin centres, measured from the
-die origin at the south-west corner.
+(route-6, from the abstract, the same positions as route-5). Positions are
+pin centres, measured from the die origin at the south-west corner.
 
 .. table:: Table 2.1 Pins by side
 
@@ -61,7 +130,8 @@ mass (the third gap from the west, between x = 1,660.1 and 1,720.4 um), so
 the clock trunk runs straight up into the band.
 
 ``make views-check`` compared the abstract of route-5 with the placed pins
-and reported the following:
+and reported the following (route-6 reports an abstract of 2842.605 x
+1901.735 um and the same pins):
 
 .. code-block:: text
 
@@ -123,63 +193,63 @@ late for setup and early for hold. Note that write_timing_model times the
 block with the SDC's derates set aside. The views stage therefore times the
 setup and hold paths of every input again, with the derates and without, and
 adds the difference to the written constraint. The figure without derates
-must equal the written one, or the stage stops. The difference is largest
-on the setup of sample_data[32], with 0.398 ns at ss, 0.212 ns at tt and
-0.131 ns at ff.
+must equal the written one, or the stage stops. On route-6 the difference
+is largest on the setup of ring_shift, with 0.427 ns at ss, 0.226 ns at tt
+and 0.144 ns at ff.
 
 Table 2.3 gives the worst margin that the models leave each interface
 against the budgets, with the chip's drivers and registers applied as above,
-and the block's flat slack beside it (route-5 database, views rewritten,
-``make views-check``). Setup is taken at ss_100C_1v60 and hold at
+and the block's flat slack beside it (route-6, ``make views-check``). Setup is taken at ss_100C_1v60 and hold at
 ff_n40C_1v95. Flat slack is timed on the functional SDC of the views, with
 its driving cells. The last column gives the largest amount by which a model
 margin exceeds the flat slack of the same port, at any of the three corners.
 
-.. table:: Table 2.3 Interface margins, route-5 database, views rewritten
+.. table:: Table 2.3 Interface margins of route-6
 
    =================== ============ ============ ============ ============ ============
    Ports               Setup model  Setup flat   Hold model   Hold flat    Model over
                        at ss (ns)   at ss (ns)   at ff (ns)   at ff (ns)   flat (ns)
    =================== ============ ============ ============ ============ ============
-   sample_data         0.683        0.686        0.097        0.097        +0.006
-   sample_valid        1.203        1.214        0.366        0.360        +0.013
-   report_ready        0.878        0.877        0.295        0.295        +0.001
-   sample_ready        3.050        3.339        0.544        0.655        -0.106
-   report_valid        3.605        3.898        0.369        0.481        -0.107
-   report_data         3.604        3.895        0.125        0.237        -0.106
-   report_first        3.735        4.025        0.344        0.456        -0.106
-   ring_in             52.853       52.849       0.309        0.309        +0.003
-   ring_shift          48.669       48.666       0.475        0.475        +0.003
-   ring_load           47.296       47.301       0.389        0.383        +0.011
-   ring_out            52.122       52.271       0.502        0.562        -0.055
+   sample_data         0.886        0.886        0.133        0.133        +0.029
+   sample_valid        1.969        1.968        0.356        0.356        +0.001
+   report_ready        0.899        0.903        0.487        0.485        +0.002
+   sample_ready        3.224        3.508        0.510        0.621        -0.105
+   report_valid        3.058        3.339        0.510        0.619        -0.103
+   report_data         3.907        4.192        0.112        0.223        -0.102
+   report_first        4.327        4.612        0.180        0.291        -0.104
+   ring_in             52.508       52.503       0.277        0.277        +0.005
+   ring_shift          46.410       46.404       0.470        0.470        +0.005
+   ring_load           46.246       46.246       0.476        0.477        -0.000
+   ring_out            52.572       52.747       0.392        0.459        -0.064
    =================== ============ ============ ============ ============ ============
 
 ``make views-check`` compares every port at ss, tt and ff, and it fails when
 a model margin exceeds the flat slack of its port by more than 0.020 ns. It
 places the chip's edge at each pin where flat timing has it, at the first
 cells behind the pin less the wire delay that the model carries to them.
-Every port of the rewritten views passed, the scan ports included, and the
-check closed with these lines:
+On route-6 every port passed at tt and ff, the scan ports included, and one
+failed at ss. The check's closing lines were:
 
 .. code-block:: text
 
-   views: note ss  flat             the model's margins exceed flat timing by at most 0.013 ns (sample_valid hold), limit 0.020 ns
-   views: the ss model agrees with flat timing and the functional budgets
-   views: note tt  flat             the model's margins exceed flat timing by at most 0.009 ns (sample_valid hold), limit 0.020 ns
-   views: the tt model agrees with flat timing and the functional budgets
-   views: note ff  flat             the model's margins exceed flat timing by at most 0.006 ns (ring_load hold), limit 0.020 ns
-   views: the ff model agrees with flat timing and the functional budgets
+   views: FAIL ss  sample_data[32]  hold margin 1.666 of the model is kinder than flat 1.637 by 0.029 ns
+   views: note ss  flat             the model's margins exceed flat timing by at most 0.029 ns (sample_data[32] hold), limit 0.020 ns
+   views: note tt  flat             the model's margins exceed flat timing by at most 0.008 ns (sample_data[32] hold), limit 0.020 ns
+   views: note ff  flat             the model's margins exceed flat timing by at most 0.002 ns (report_ready hold), limit 0.020 ns
 
-At the inputs the models follow flat timing within 0.013 ns. The largest
-excess is at the two inputs with the longest wire to their first buffer,
-because the model drives that wire from an edge at the pin and flat timing
-drives it from the buf_2. At the outputs the models lie 0.29 ns below flat
-timing at ss and 0.11 ns below it at ff. Flat timing captures an output at
-the reference register's late clock arrival for setup and at its early
-arrival for hold, while the models take the chip's capturing register at its
-early arrival for setup and its late arrival for hold. The smallest margins
-are 0.683 ns of setup at sample_data (ss) and 0.097 ns of hold at sample_data
-(ff). The clock caveat of section 3 applies to every figure in this table.
+At the inputs the models follow flat timing within 0.029 ns. The largest
+excess is at sample_data[32], which reaches its first cell over a net of
+0.10 pF. The model drives that wire from an edge at the pin, so the slew
+degrades again along it, while flat timing drives it from the buf_2. The
+chip should hold 0.03 ns of hold margin at ss on sample_data until the
+models are corrected. At the outputs the models lie 0.17 to 0.28 ns below
+flat timing at ss and about 0.10 ns below it at ff. Flat timing captures an
+output at the reference register's late clock arrival for setup and at its
+early arrival for hold, while the models take the chip's capturing register
+at its early arrival for setup and its late arrival for hold. The smallest
+margins are 0.886 ns of setup at sample_data (ss) and 0.112 ns of hold at
+report_data (ff). The clock caveat of section 3 applies to every figure in
+this table.
 
 3. Clocks
 =========
@@ -196,39 +266,40 @@ timing models count their clock arcs from the pin with the leaf's edge.
 
 Table 3.1 gives the insertion delay of ``clk`` from the block's pin to its
 sinks, the 8,805 flip-flop and macro clock pins, for the rising edge
-(route-5). The clock check rows come from the project's clock check on the
+(route-6). The clock check rows come from the project's clock check on the
 extracted layout, with the SPEF of the views, which the kit's rules give for
 each corner (``make clock-check``, with ``CHECK_CORNER`` set to tt or ff for
 those rows). It takes the clock pins as driven by a
 ``sky130_fd_sc_hd__clkbuf_8``, as the functional SDC sets them, and applies
 the 5% derates, with the corner's cell Liberty, one corner per session.
-The model rows are the clock tree paths that the timing models carry (route-5
-database, views rewritten). They are nominal and start at the pin with the
-leaf's edge, without the leaf's delay.
+The model rows are the clock tree paths that the timing models carry. They
+are nominal and start at the pin with the leaf's edge, without the leaf's
+delay.
 
-.. table:: Table 3.1 Core clock insertion delay of route-5
+.. table:: Table 3.1 Core clock insertion delay of route-6
 
    =============== ============= =========== =========== =========== ===========
    Corner          Source        Mean (ns)   Min (ns)    Max (ns)    Skew (ns)
    =============== ============= =========== =========== =========== ===========
-   ss_100C_1v60    clock check   3.118       2.874       3.334       0.460
-   tt_025C_1v80    clock check   1.743       1.613       1.862       0.249
-   ff_n40C_1v95    clock check   1.152       1.066       1.230       0.164
-   ss_100C_1v60    timing model              2.598       3.036       0.438
-   tt_025C_1v80    timing model              1.448       1.685       0.237
-   ff_n40C_1v95    timing model              0.950       1.107       0.157
+   ss_100C_1v60    clock check   3.023       2.681       3.189       0.508
+   tt_025C_1v80    clock check   1.694       1.512       1.777       0.265
+   ff_n40C_1v95    clock check   1.123       1.007       1.182       0.175
+   ss_100C_1v60    timing model              2.417       2.900       0.483
+   tt_025C_1v80    timing model              1.354       1.606       0.252
+   ff_n40C_1v95    timing model              0.896       1.062       0.166
    =============== ============= =========== =========== =========== ===========
 
-At ss the clock check passes both limits, with 0.166 ns to spare on the
-insertion delay and 0.140 ns on the skew. Its latest sink is an energy
-table flip-flop of the equalizer at 3.334 ns, and its earliest the clk0
-pin of a sample buffer macro at 2.874 ns. The check and the models differ
-by 0.28 to 0.30 ns at ss, 0.17 to 0.18 ns at tt and 0.12 ns at ff. The
-difference is the leaf's delay, which the models leave to the chip, and the
-5% late derate of the check's arrivals. The macro clock pins load the tree
-with the capacitance of the macro's typical view at every corner. The
-``clk_ring`` tree paths of the models are 1.280 to 1.574 ns at ss, 0.722 to
-0.890 ns at tt and 0.485 to 0.591 ns at ff.
+At ss the clock check passes both limits, with 0.311 ns to spare on the
+insertion delay and 0.092 ns on the skew. Its latest sink is a channel
+estimator flip-flop (``u_channel_est.edge_imag[39]``) at 3.189 ns, and its
+earliest a report queue flip-flop (``u_report.queue_data[443]``) at
+2.681 ns. The check and the models differ by 0.26 to 0.29 ns at ss,
+0.16 to 0.17 ns at tt and 0.11 to 0.12 ns at ff. The difference is the
+leaf's delay, which the models leave to the chip, and the 5% late derate of
+the check's arrivals. The macro clock pins load the tree with the
+capacitance of the macro's typical view at every corner. The ``clk_ring``
+tree paths of the models are 1.332 to 1.827 ns at ss, 0.747 to 1.021 ns at
+tt and 0.492 to 0.672 ns at ff.
 
 4. Power grid
 =============
@@ -262,11 +333,12 @@ chip grid up to the block's edge and the drop inside the block add. The
 block takes 3% of the supply as static drop on each rail, from its met5 pins
 to any cell or macro pin, with 12 mW for each SRAM (120 mW for the ten). The
 chip grid must hold its own drop at the block's edge within what is left of
-the chip's total budget after those 3%. On route-5 the sign-off's power and
-ir checks measured a block power of 181.7 mW at tt on the testbench's
-sustained workload, with a static drop of 1.87 mV (0.104%) on VPWR and
-1.90 mV (0.106%) on VGND, both at SRAM pins of the sample buffer. These
-figures take the SRAMs at 12 mW each and are estimates.
+the chip's total budget after those 3%. On route-6 the sign-off's power and
+ir checks measured a block power of 181.6 mW at tt on the testbench's
+sustained workload and a worst static drop of 1.90 mV (0.106%). On route-5
+the drop was 1.87 mV (0.104%) on VPWR and 1.90 mV (0.106%) on VGND, both at
+SRAM pins of the sample buffer. These figures take the SRAMs at 12 mW each
+and are estimates.
 
 5. Resets
 =========
@@ -313,7 +385,7 @@ field map is in the interface datasheet, section 4.
 
 ``scan_mode`` high selects test mode and ``scan_en`` high shifts the chains,
 which are stitched by location after placement. Table 7.1 gives the chains
-as the scan shift simulation traced them on route-5's final netlist, 9,071
+as the scan shift simulation traced them on route-6's final netlist, 9,071
 flip-flops in all, so one load takes 1,255 shift cycles (50.2 us at 25 MHz).
 
 .. table:: Table 7.1 Scan chains
@@ -357,14 +429,17 @@ committed in ``views/``, and the sign-off compares them with a fresh build.
    ``kottayam_abd.ff.lib``        timing model at ff_n40C_1v95                     yes
    ============================== ================================================ =========
 
-Each SPEF file is extracted with the kit's OpenRCX rules of its corner.
-Each timing model is written in an OpenROAD session of its
-own, because with several corners loaded the fast model takes the slow
-clock-to-output delays and hides hold misses at the top. The models are
-written from the functional SDC without the driving cell on the clock ports,
-and keep its derates (5% on cells and nets, 10% on the SRAMs), so a top that
-applies its own derate counts them twice. The SRAM arcs in every model come
-from the macro's typical view.
+Each SPEF file is extracted with the kit's OpenRCX rules of its corner, and
+its header carries no date, so one layout gives one file. Each timing model
+is written in an OpenROAD session of its own, because with several corners
+loaded the fast model takes the slow clock-to-output delays and hides hold
+misses at the top. The models are written from the functional SDC without
+driving cells and port budgets, with the edge that the chip's drivers give
+each pin (section 2.3). Their setup and hold constraints carry the block's
+derates, and their clock-to-output delays and clock tree paths are nominal,
+so the chip applies its own 5% to those as to any cell arc. The SRAM arcs in
+every model come from the macro's typical view with the derates of section
+1.1.
 
 The views are rebuilt as follows:
 
@@ -372,18 +447,26 @@ The views are rebuilt as follows:
   changes, after the whole flow. ``VIEWS_AFTER=`` skips the flow for a
   database that was built elsewhere.
 * ``make views-check`` compares the abstract with the placed pins (every
-  port has a LEF pin on its layer and edge) and each timing model with the
-  functional budgets (section 2.2). On route-5 every port passed at every
-  corner.
+  port has a LEF pin on its layer and edge) and each timing model with flat
+  timing and the functional budgets (sections 2.2 and 2.3). It fails when a
+  model margin exceeds flat timing by more than 20 ps at any corner.
 * ``make views-commit`` copies the committed views into ``views/``.
 
 9. Release
 ==========
 
-Release 1.0 is the tag ``v1.0``. Its design inputs are those of run
-route-5, which rebuilt the block from a clean checkout and signed it off,
-and the tag adds only the run records and documents. A clean checkout of the
-tag with build/ an empty link rebuilds every view with ``make signoff``.
-The release notes (Kottayam-ABD release 1.0) list each rebuilt file with
-its size and SHA-256, and say which of them a rebuild reproduces bit for
-bit.
+Release 1.0 is the tag ``v1.0`` on commit 9985cfb. A clean rebuild of it on
+another machine (run rebuild-1.0) gave another layout and did not sign off.
+Release 1.0.1, whose design inputs are those of commit a999ba0, is not cut,
+because its sign-off fails on the timing models (section 2.3). The release
+notes (Kottayam-ABD release notes, section 1) name each release by tag and
+by commit, because a checkout can come without tags.
+
+A clean checkout of commit 4b2ba46 or later with build/ an empty link
+rebuilds every view with ``make views`` and ``make signoff THREADS=8``. Two
+such builds on one machine, runs route-6 and route-7, gave equal databases
+at every stage (written as DEF), equal netlists, SPEF, views and GDS.
+``make stage-digests`` lists the SHA-256 of each of these files, so a chip
+team can compare its own rebuild with route-6's list (runs/route-6-digests.txt).
+The builds ran side by side at eight threads, and a rebuild on another
+machine or at another thread count was not compared.

@@ -1,86 +1,128 @@
 .. ============================================================================
-.. release.rst  release notes of kottayam_abd 1.0
+.. release.rst  release notes of kottayam_abd
 .. ============================================================================
 
 ==============================
-Kottayam-ABD release 1.0
+Kottayam-ABD release notes
 ==============================
 
-1. Release
-==========
-
-Release 1.0 of ``kottayam_abd``, the extended-range access burst detector,
-is the annotated tag ``v1.0``. It holds the block on sky130hd at 81.25 MHz
-with ten ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, as built and signed
-off by run route-5. Route-5 ran ``make views`` and ``make signoff`` from a
-clean checkout with build/ an empty link, on design inputs equal to the
-tag's (commit 75205aa for the sign-off). Its sign-off ended::
-
-   SIGNOFF PASS kottayam_abd: 31 passed; not applicable: frozen, levels, record
-
-and the release run on the same build, ``signoff run
-signoff/kottayam_abd.toml --release``, ended::
-
-   SIGNOFF PASS kottayam_abd: 32 passed; not applicable: frozen, levels
-
-The project's own checks passed in the same ``make signoff``: floorplan
-and scan targets, the core clock at ss (3.334 ns insertion, 0.460 ns skew),
-scan shift through all 8 chains, the four-state reset simulation, and the
-views against the placed pins and the port budgets.
-
-2. Contents
+1. Releases
 ===========
 
-Table 2.1 gives the hand-off views and where they come from. The integration
-notes, section 8, describe each view and its corners.
+Each release is an annotated tag on main. A checkout can come without tags,
+so Table 1.1 also names the commit of each tag and the commit whose design
+inputs the release builds from.
 
-.. table:: Table 2.1 Views of the release
+.. table:: Table 1.1 Releases
 
-   ============================== ============================= ===================
-   File                           Made by                       In the repository
-   ============================== ============================= ===================
-   ``6_final.gds``                ``make gds``                  no
-   ``kottayam_abd.v``,            ``make views``                no
-   ``kottayam_abd.pg.v``
-   ``kottayam_abd.ss.spef``,      ``make views``                no
-   ``.tt.spef``, ``.ff.spef``
-   ``kottayam_abd.lef``           ``make views``                views/
-   ``kottayam_abd.ss.lib``,       ``make views``                views/
-   ``.tt.lib``, ``.ff.lib``
-   ``kottayam_abd.func.sdc``,     ``make views``                views/
-   ``.shift.sdc``
-   ============================== ============================= ===================
+   ========= ======== ============== ============== =====================================
+   Release   Tag      Tagged commit  Design inputs  Status
+   ========= ======== ============== ============== =====================================
+   1.0.1     none     none           a999ba0        not signed off: faults, views check
+                                                    (runs route-6 and route-7)
+   1.0       v1.0     9985cfb        0bee4de        signed off by route-5; a clean rebuild
+                                                    on another machine failed (rebuild-1.0)
+   ========= ======== ============== ============== =====================================
 
-The sign-off compares every committed view with the one just built.
+Release 1.0.1 is not cut. Its design inputs are those of commit a999ba0,
+and commit 4b2ba46 adds the views that its builds wrote. The function of
+1.0.1 is that of 1.0: the RTL, the testbench and its test vectors are
+unchanged.
 
-3. Files of the release build
-=============================
+2. Release 1.0.1
+================
 
-Table 3.1 gives the size and SHA-256 of each file from route-5's build. The
-GDS is written without timestamps, so a rebuild of the same layout gives
-the same file. The SPEF files carry the time of their extraction in their
-header, so their checksums identify route-5's files only.
+Release 1.0.1 makes a clean rebuild give one layout and corrects the
+hand-off views. It is not signed off, because its timing model check misses
+by 9 ps on one port (section 2.2).
+
+2.1 Changes
+-----------
+
+* Synthesis repeats. ``splitnets`` added its bit wires in an order that
+  differed from run to run, and ABC and the cell names followed that order,
+  so two builds of one commit placed different netlists (run route-6,
+  section 1). The design is now sorted after each pass that adds objects.
+* The Kogge-Stone adders of the trellis compare are mapped gate for gate
+  from their structure. ABC's default script had rebuilt them for area into
+  a 7.25 ns chain at ss, which release 1.0 met only on the order that its
+  run happened to give.
+* Antenna. After the ECO's reroute, each gate pin over the rule gets as many
+  diodes beside it as its ratio needs, its net is routed again, and the
+  stage fails when a pin is still over the rule after five rounds. Release
+  1.0's rebuild ended with two nets over the rule, each with a diode
+  elsewhere on the net. Route-6's rounds went from 33 pins to 4 to none.
+* SRAM timing. The macros' delays and checks take the ratio of the kit's
+  cell delays between corners measured on the block (late 1.79, early 0.66)
+  in place of 10% (specification, section 7). The integration notes give
+  each macro port's budget at ss.
+* Timing models. Their setup and hold constraints now carry the block's
+  derates, which write_timing_model had set aside, and they take the edge
+  of the chip's drivers at the pins. Release 1.0's models were kinder than
+  flat timing by up to 0.404 ns, route-6's by up to 0.029 ns. ``make
+  views-check`` fails a model that is kinder by more than 20 ps.
+* The ECO keeps the extraction of the clock nets that its delay buffers
+  split, and SPEF files carry no date.
+* A testbench drives the equalizer at its path metric bound, in CI.
+
+2.2 Sign-off
+------------
+
+Runs route-6 and route-7 built commit a999ba0 side by side from clean
+clones. Both sign-offs ended::
+
+   SIGNOFF FAIL kottayam_abd (not signed off): 29 passed; failed: faults
+
+and the release run on route-7's build ended ``30 passed; failed: faults``.
+The project's views check fails at ss, where the model's hold margin of
+sample_data[32] exceeds flat timing by 0.029 ns against the 0.020 ns limit,
+and the faults check needs that check to pass without its planted fault.
+Every other check of the sign-off and every other own check passed. The
+pending list carries both items.
+
+2.3 Files of the release build
+------------------------------
+
+Table 2.1 gives the size and SHA-256 of each rebuilt file of route-7. Route-6
+gave the same files, byte for byte (run route-6, section 5). The SPEF files
+carry no date, so a rebuild of the same layout gives the same files.
 
 .. include:: ../runs/release-manifest.rst
 
-4. Rebuilding
-=============
+2.4 Rebuilding
+--------------
 
-A clean checkout of ``v1.0`` with build/ a link to an empty folder outside
-the checkout rebuilds every file with ``make signoff THREADS=8``. Route-5
-took about 2 h 19 min of runs at eight threads: a minute to the floorplan,
-1 h 31 min from global placement to the views, and 47 min for the GDS, the
-sign-off and the project's own checks. The release run took another 41 min
-at six threads.
+A clean checkout of commit 4b2ba46 or later with build/ a link to an empty
+folder outside the checkout rebuilds every file with ``make views`` and
+``make signoff THREADS=8``. The thread count is part of the build: the
+placer, the router and repair run threaded, and builds were compared at
+eight threads only. Route-7 took 1 h 55 min to the views and 46 min for the
+sign-off and the project's own checks.
 
-5. Limits of the release
-========================
+3. Release 1.0
+==============
+
+Release 1.0 is the tag ``v1.0`` on commit 9985cfb, whose design inputs are
+those of commit 0bee4de. Run route-5 rebuilt it from a clean checkout and
+its sign-off ended ``SIGNOFF PASS kottayam_abd: 31 passed``, and the release
+run passed as well. A later clean rebuild of the tag on another machine
+(run rebuild-1.0) did not sign off::
+
+   SIGNOFF FAIL kottayam_abd (not signed off): 29 passed; failed: antenna, rebuilt; not applicable: frozen, levels, record
+
+Its synthesis gave another netlist, so its layout differed from route-5's,
+its ECO left two nets over the antenna rule, and its views differed from
+the committed ones. Release 1.0 therefore does not rebuild to a signed-off
+block on every machine.
+
+4. Limits of the releases
+=========================
 
 * Paths through the SRAMs, the power and the IR drop rest on the macro's
-  typical-only timing view and on 12 mW for each SRAM, so they are
-  estimates.
+  typical-only timing view, scaled by the block's corner ratio, and on
+  12 mW for each SRAM, so they are estimates.
 * DRC did not check density, and the SRAMs are black boxes to DRC and LVS.
-* The timing models are kinder than flat timing at the inputs, by up to
-  0.404 ns at ss (integration notes, section 2.3).
-* The block has 66,445 cells, against the plan's 39,000 (specification,
-  section 5).
+* The two builds of 1.0.1 ran side by side on one machine. Whether another
+  machine gives the same layout was not tested.
+* The block has 65,951 cells (route-6), against the plan's 39,000
+  (specification, section 5).

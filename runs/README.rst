@@ -46,6 +46,16 @@ figures of route-2, extracted with the kit's rules, are in its record.
    route-5    clock tree    57,904      0.057      0.000     0.056     n/a      n/a        617,671
    route-5    global route  65,843      -0.009     -0.009    0.054     0        n/a        637,580
    route-5    final         66,445      0.256      0.000     0.040     0        0          643,567
+   trial-3a   global place  54,754      -3.889     -186.5    0.127     n/a      n/a        566,073
+   trial-3a   placed        55,826      -0.451     -10.67    0.159     n/a      n/a        577,312
+   trial-3a   clock tree    57,922      -0.624     -20.55    0.054     n/a      n/a        619,360
+   trial-3a   global route  65,113      -0.319     -5.573    0.065     0        n/a        637,630
+   route-6    global place  55,277      -1.602     -11.65    0.138     n/a      n/a        569,145
+   route-6    placed        56,333      -0.135     -0.675    0.165     n/a      n/a        579,593
+   route-6    clock tree    58,391      0.043      0.000     0.053     n/a      n/a        621,352
+   route-6    global route  65,429      -0.049     -0.049    0.036     0        n/a        639,010
+   route-6    final         65,951      0.227      0.000     0.042     0        0          646,053
+   route-7    final         65,951      0.227      0.000     0.042     0        0          646,053
    ========== ============= =========== ========== ========= ========= ======== ========== ============
 
 2. Records
@@ -85,3 +95,20 @@ figures of route-2, extracted with the kit's rules, are in its record.
   `release-1.0-signoff.txt <release-1.0-signoff.txt>`_. The file table of
   the release notes is release-manifest.rst, which ``make
   release-manifest`` writes.
+* rebuild-1.0: `rebuild-1.0.rst <rebuild-1.0.rst>`_, release 1.0 built again
+  from a clean clone on another machine, which failed antenna and rebuilt.
+* trial-3a and trial-3b: two builds side by side after synthesis was made
+  to repeat, which gave equal stage databases up to global route and showed
+  the slow prefix adders; they are described in route-6.rst and were
+  stopped in detailed routing.
+* route-6 and route-7: `route-6.rst <route-6.rst>`_, two clean builds of
+  release 1.0.1 side by side, with equal stage databases, views and GDS,
+  which failed the sign-off on the timing model check.
+  Route-7 gave route-6's stage databases at every stage. Their picture is
+  `route-6.png <route-6.png>`_, the sign-off console output
+  `route-6-signoff.txt <route-6-signoff.txt>`_ and
+  `route-7-signoff.txt <route-7-signoff.txt>`_, the release run's
+  `route-7-release-signoff.txt <route-7-release-signoff.txt>`_, and the
+  stage digests `route-6-digests.txt <route-6-digests.txt>`_. Route-7
+  renewed signoff.csv and release-manifest.rst. Both failed the sign-off on
+  faults, after the timing model check.

@@ -7,57 +7,73 @@ advance, frequency offset, sequence and 36 soft bits for each searched
 timeslot. It is one flat block, `kottayam_abd`, on sky130hd at 81.25 MHz with
 ten `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Routed block](runs/route-5.png)
+![Routed block](runs/route-6.png)
 
-The block is **signed off**. Run route-5 rebuilt it from a clean checkout
-of commit 0bee4de with build/ an empty link, with `make views` and then
-`make signoff` (the sign-off at commit 75205aa, whose changes after 0bee4de
-touch the GDS writer's timestamps, the records, the views and the checks,
-and no other stage). Its sign-off ended `SIGNOFF PASS kottayam_abd: 31
-passed; not applicable: frozen, levels, record`
-([runs/route-5-signoff.txt](runs/route-5-signoff.txt)), and every project
-check passed. The release run on the same build, `signoff run
-signoff/kottayam_abd.toml --release`, ended `SIGNOFF PASS kottayam_abd: 32
-passed; not applicable: frozen, levels`
-([runs/release-1.0-signoff.txt](runs/release-1.0-signoff.txt)). Release
-1.0 is the annotated tag `v1.0`, which holds these design inputs and the
-route-5 records; its notes, with the size and SHA-256 of every rebuilt
-file, are doc/release.rst. The pending list is empty.
+The block is **not signed off**. Release 1.0.1 was built twice from commit
+a999ba0, runs route-6 and route-7, side by side on one machine, each from a
+clean clone with build/ an empty link, with `make views` and then `make
+signoff THREADS=8` after the views were committed (commit 4b2ba46). The two
+builds gave the same stage databases (as DEF), netlists, SPEF, views and
+GDS, byte for byte (`make stage-digests`, runs/route-6-digests.txt). Both
+sign-offs ended `SIGNOFF FAIL kottayam_abd (not signed off): 29 passed;
+failed: faults` ([runs/route-6-signoff.txt](runs/route-6-signoff.txt),
+[runs/route-7-signoff.txt](runs/route-7-signoff.txt)), and the release run
+on route-7's build ended `30 passed; failed: faults`
+([runs/route-7-release-signoff.txt](runs/route-7-release-signoff.txt)). The
+one miss is the project's timing model check: at ss the model's hold
+margin of sample_data[32] exceeds flat timing by 0.029 ns against the
+0.020 ns limit, so that check fails, and with it the clean run of the
+planted fault that the sign-off's faults check needs. Both items stand in
+signoff/pending, with which a sign-off run would end OPEN (not run). No tag for 1.0.1 was
+made.
+
+Release 1.0 (tag `v1.0`, commit 9985cfb) was signed off by route-5, but a
+clean rebuild of it on another machine, run rebuild-1.0, ended `SIGNOFF
+FAIL kottayam_abd (not signed off): 29 passed; failed: antenna, rebuilt`
+([runs/rebuild-1.0.rst](runs/rebuild-1.0.rst)). Its synthesis did not
+repeat, so that rebuild placed another netlist, its ECO left two nets over
+the antenna rule, and its views differed from the committed ones. The
+changes since, and what they measured, are in the route-6 record
+([runs/route-6.rst](runs/route-6.rst)) and the release notes
+(doc/release.rst), which name each release by tag and by commit.
 
 RTL freeze: the RTL was frozen at commit db8f860. It was changed after the
 freeze, at 31e6652 and de9e4f1, because route-2's slack report put the
 setup miss on the equalizer's and estimator's long paths and the size
 target called for dropping the delay-oriented mapping that those paths
 needed. A later RTL change needs a reason from a report, a review finding
-or a failing test.
+or a failing test. The changes since release 1.0 touch no RTL.
 
 ## Targets and results
 
 Each figure names the run that produced it; the runs record
 ([runs/README.rst](runs/README.rst)) gives the stages, commits and reports.
-Route-5 ran its stages at commit 0bee4de and its sign-off at 75205aa
-([runs/route-5.rst](runs/route-5.rst)).
+Route-6 and route-7 gave the same layout, so each route-6 figure holds for
+both.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss | 12.307 ns (81.25 MHz), no violation | met in both modes at every corner (sign-off slack 45 of 45, worst setup +0.256 ns) | route-5, signoff slack |
-| Hold at ss and ff, both modes | no violation | met (sign-off worst +0.029 ns) | route-5, signoff slack |
-| Search time | at most 8,000 cycles | 6,521 cycles | route-5, signoff bench |
-| Sample read latency | at most 5 cycles | 5 cycles | route-5, signoff bench |
-| 512x32 macros in any netlist | none | none | route-5, synthesis check |
-| Standard cells | about 39,000 placed; size ceiling 78,000 | 50,612 synthesized, 55,757 placed, 66,445 final (the specification takes 55,757 as the size, section 5) | route-5, stage reports |
-| Outline | 3:2, 46% starting utilization, die at most 5,412,500 um2 | core 2,820.72 x 1,879.52 um, 46.03%; die 2,840.92 x 1,900.61 um (5,399,500 um2) | route-5, floorplan check, signoff goals |
-| Core clock insertion delay, skew | at most 3.5 ns, 0.6 ns at ss | 3.334 ns, 0.460 ns, extracted with the kit's rules | route-5, clock_tree_check.tcl |
-| Clock pin slew at tt | 150 ps (sign-off clocks) | met | route-5, signoff clocks |
-| Slew, load, fanout | Liberty and SDC limits | met at every corner in both modes (19 of 19) | route-5, signoff electrical |
-| Static IR drop | 3% per rail, 12 mW per SRAM | VPWR 1.87 mV (0.104%), VGND 1.90 mV (0.106%), fed over the met5 pins at the west and east edges | route-5, signoff ir |
-| Power | functional workload | 181.7 mW at tt, with 12 mW taken for each of the ten SRAMs | route-5, signoff power |
-| Routing layers | signals met1 to met4, grid on met5 | met; no open, no antenna violation | route-5, signoff routing and antenna |
-| DRC, LVS, placement | clean | clean: 236 rules of the kit's deck with no marker, LVS 10 of 10, placement 4 of 4 | route-5, signoff drc, lvs and placement |
-| Scan chains | 8 chains, shift through every one | 8 chains, 9,071 flops, shifted | route-5, scan_sim.py |
-| Reset | no control output unknown after reset | none unknown | route-5, reset_sim.sh |
+| Core clock, setup at ss | 12.307 ns (81.25 MHz), no violation | met in both modes at every corner (sign-off slack 45 of 45, worst setup +0.227 ns) | route-6, signoff slack |
+| Hold at ss and ff, both modes | no violation | met (sign-off worst +0.032 ns, shift at ff) | route-6, signoff slack |
+| Search time | at most 8,000 cycles | 6,521 cycles | route-6, signoff bench |
+| Sample read latency | at most 5 cycles | 5 cycles | route-6, signoff bench |
+| 512x32 macros in any netlist | none | none | route-6, synthesis check |
+| Standard cells | about 39,000 placed; size ceiling 78,000 | 50,915 synthesized, 56,333 placed, 65,951 final | route-6, stage reports |
+| Outline | 3:2, 46% starting utilization, die at most 5,412,500 um2 | core 2,822.10 x 1,879.52 um; die 2,842.61 x 1,901.74 um (5,405,881 um2) | route-6, floorplan check, signoff goals |
+| Core clock insertion delay, skew | at most 3.5 ns, 0.6 ns at ss | 3.189 ns, 0.508 ns, extracted with the kit's rules | route-6, clock_tree_check.tcl |
+| Clock pin slew at tt | 150 ps (sign-off clocks) | met (130 ps) | route-6, signoff clocks |
+| Slew, load, fanout | Liberty and SDC limits | met at every corner in both modes (19 of 19) | route-6, signoff electrical |
+| Static IR drop | 3% per rail, 12 mW per SRAM | 1.90 mV (0.106%) worst, fed over the met5 pins at the west and east edges | route-6, signoff ir |
+| Power | functional workload | 181.6 mW at tt, with 12 mW taken for each of the ten SRAMs | route-6, signoff power |
+| Routing layers | signals met1 to met4, grid on met5 | met; no open, no antenna violation | route-6, signoff routing and antenna |
+| DRC, LVS, placement | clean | clean: the kit's deck with no marker, LVS 10 of 10, placement 4 of 4 | route-6, signoff drc, lvs and placement |
+| Scan chains | 8 chains, shift through every one | 8 chains, 9,071 flops, shifted | route-6, scan_sim.py |
+| Reset | no control output unknown after reset | none unknown | route-6, reset_sim.sh |
+| Timing models | within 20 ps of flat timing or more pessimistic | **missed**: 0.029 ns at ss (sample_data[32] hold); 0.008 ns at tt, 0.002 ns at ff | route-6, views-check |
+| Repeatable build | two clean builds give one layout | 33 of 33 stage and hand-off digests equal | route-6 and route-7, stage-digests |
 
-Paths through the SRAMs rest on the macro's typical-only timing view and are
+Paths through the SRAMs rest on the macro's typical-only timing view,
+scaled by the block's own corner ratio (specification, section 7), and are
 estimates.
 
 ## Memory banking
@@ -74,24 +90,39 @@ macro h mod 2. Both figures are measured at the ports by the testbench.
 
 ## Open items
 
-Nothing is on the pending list. These weaknesses stand:
+The pending list holds the timing model miss: the views check at ss
+(sample_data[32] hold, 0.029 ns over flat timing against 0.020 ns) and the
+sign-off's faults check, whose planted fault kind_setup_arc needs that
+check to pass without it. The cause is the input's long wire to its first
+cell, which the model drives from an ideal edge (route-6 record, section
+6). These weaknesses stand as well:
 
 - Paths through the SRAMs, the power and the IR drop rest on the macro's
-  typical-only timing view and on 12 mW for each SRAM, and are estimates.
-  DRC did not check density, and the SRAMs are black boxes to DRC and LVS.
-- The Liberty models are kinder than flat timing at the inputs by up to
-  0.40 ns at ss (integration notes, section 2.3), and the cell count stays
-  43% above the 39,000 of the plan (specification, section 5).
-- Global route did not repeat between route-4 and route-5 on the same
-  inputs and thread count (65,551 and 65,843 cells); the stages before it
-  did. The cause has not been looked into.
-- The ECO's second read of the routed extraction, after its clock delay
-  buffers, skips 52 pin entries of the 13 branch nets that those buffers
-  split (STA-1651), so its repair sees partial parasitics there. The final
-  report and the sign-off read a fresh extraction.
+  typical-only timing view, scaled by a ratio of the kit's cell delays, and
+  on 12 mW for each SRAM, and are estimates. DRC did not check density, and
+  the SRAMs are black boxes to DRC and LVS.
+- The SRAMs' early factor of 0.66 reaches their hold checks as 0.019 ns of
+  extra hold uncertainty, not as a check derate, because the sign-off's sdc
+  check reads any early check derate below 1 as kinder, which on the
+  macro's negative hold time is wrong (specification, section 7).
+- The two builds that showed the flow repeating ran side by side on one
+  machine at eight threads. A build on another machine, or at another
+  thread count, was not compared.
+- The timing models lie 0.17 to 0.28 ns below flat timing at the outputs
+  at ss, because flat timing captures an output at its reference register's
+  late arrival (integration notes, section 2.3). The reset ports' arcs have
+  no budget and are not compared.
+- No leaf needed a clock delay buffer on route-6, so the ECO's move of the
+  split nets' extraction ran on route-5's database only (route-6 record,
+  section 4).
+- The path metric bound test cannot fail on 25-bit or 24-bit metrics,
+  because |D| stays below 2^23; it fails on 23-bit metrics
+  (verification notes, section 2.1).
+- The cell count stays 44% above the 39,000 of the plan (specification,
+  section 5).
 - The stage scripts repeat their read-and-mode preamble and the antenna
-  repair's pin-buffer guard (duplicates); moving them into flow/lib would
-  rerun every stage.
+  repair's pin-buffer guard, and the views stage parses the Liberty model
+  twice (duplicates); moving them into flow/lib would rerun every stage.
 
 ## Layout of the repository
 
@@ -103,9 +134,10 @@ Nothing is on the pending list. These weaknesses stand:
 | tb/ | self-checking top-level testbench; tb/gate/ holds the gate-level benches and SRAM model |
 | tests/cases/ | test vectors written by tests/cases/generate.py from the model |
 | tests/proofs/, tests/faults/ | mutant equivalence proofs; the planted faults that the sign-off puts into its copy of the project |
+| tests/equalizer/ | equalizer testbench at the path metric bound, with its vector generator |
 | constraints/ | SDC by mode (func, shift), clock and interface |
 | flow/ | Tcl flow: library, block settings (setup, floorplan, clock, ECO), stage scripts |
-| scripts/ | the project's own checks: floorplan and scan targets, clock insertion and skew, scan shift and reset simulations, LEF pins and port timing of the views; placement pictures and cell counts by unit |
+| scripts/ | the project's own checks: floorplan and scan targets, clock insertion and skew, scan shift and reset simulations, LEF pins and port timing of the views, SRAM port budgets; stage digests, release manifest, placement pictures and cell counts by unit |
 | views/ | the committed abstract LEF, Liberty at ss, tt and ff, and SDC per mode, written by `make views-commit` |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | runs table, run records, layout pictures |
@@ -123,23 +155,25 @@ project's sign-off. `.ci/run` installs the Debian packages that it uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model test, `signoff --only lock,design,bench,coverage,mutants`, flow through global placement with its checks, `signoff --early` on the placed database, floorplan target check |
+| `make ci` | the test command: model test, equalizer bench, `signoff --only lock,design,bench,coverage,mutants`, flow through global placement with its checks, `signoff --early` on the placed database, floorplan target check |
 | `make eco` | every layout stage to the final database: synthesis, scan replacement, floorplan and grid, placement, scan stitching, clock tree, repair, global and detailed routing, fill, ECO; a database per stage under build/kottayam_abd |
 | `make gds views` | the GDS and the hand-off views (netlists, LEF, SPEF, SDC, Liberty) |
 | `make signoff` | all of the above, the whole `signoff run`, and the project's own checks on the final layout |
 | `make check-floorplan`, `make clock-check` | floorplan and scan targets; core clock insertion delay and skew at ss (`CHECK_CORNER=tt` or `ff` prints that corner) |
 | `make release-manifest` | size and SHA-256 of the rebuilt netlists, GDS, SPEF and views, for the release notes |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain; four-state reset simulation of a netlist |
-| `make views-commit`, `make views-check` | copy the built LEF, Liberty and SDC into views/; compare the LEF pins with the placed pins and the Liberty port timing with the SDC budgets |
+| `make views-commit`, `make views-check` | copy the built LEF, Liberty and SDC into views/; compare the LEF pins with the placed pins, and each model port with flat timing (at most 20 ps kinder) and the budgets |
+| `make sram-budgets` | each SRAM port group's largest read delay or setup time at ss at which every path through it still meets setup |
+| `make stage-digests` | SHA-256 of every stage database (as DEF), netlist, SPEF, GDS and view, to compare two builds |
+| `make equalizer-test`, `make equalizer-test-bad` | the equalizer alone at its path metric bound against the model; the same on a copy with 23-bit metrics, which must fail |
 | `make proofs`, `make proofs-bad` | SymbiYosys equivalence proofs of surviving mutants; the same proofs on planted mutants, which must fail |
 | `make cases` | writes the test vectors |
 
-The records use `THREADS=8`. Route-5 ran from a clean checkout with
-build/ an empty link in about 2 h 19 min of runs: a minute to the
-floorplan, 1 h 31 min from global placement through the ECO stage (34 min)
-to the views, and 47 min for the GDS, the sign-off (its DRC deck 38 min)
-and the project's own checks. The release run took another 41 min at six
-threads, beside the sign-off.
+The records use `THREADS=8`; builds were compared at that thread count
+only. Route-6 and route-7 each took about 2 h 45 min of runs, side by side
+on one machine: 1 h 55 min to the views (global placement 13 min, detailed
+routing 33 min, the ECO 52 min) and 46 min for the GDS, the sign-off and
+the project's own checks.
 build/ should be a link to a folder outside the checkout (for example under
 /var/cache), so that a fresh checkout and CI start empty. A stage runs again
 when the content of its inputs changes.
