@@ -170,7 +170,7 @@ foreach port [all_inputs] {
 # read again as the model's.
 sta::clear_sta
 read_spef $views/$design.$corner.spef
-read_sdc $build/timing_model.sdc
+read_sdc $build/timing_model_undriven.sdc
 dict for {name slews} $edges {
     lassign $slews rise fall
     set_input_transition -rise $rise [get_ports $name]

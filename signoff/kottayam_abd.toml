@@ -226,4 +226,4 @@ name    = "kind_setup_arc"
 build   = "python3 tests/faults/lower_setup_arc.py $build/views/kottayam_abd.ss.lib"
 command = "DESIGN=kottayam_abd BUILD_DIR=$build CORNER=ss openroad -exit -no_init scripts/check_port_timing.tcl"
 says    = "FAIL ss  sample_valid"
-needs   = ["$build/6_final.odb", "$build/timing_model.sdc", "$build/views/kottayam_abd.ss.lib", "$build/views/kottayam_abd.ss.spef", "$build/views/kottayam_abd.func.sdc"]
+needs   = ["$build/6_final.odb", "$build/timing_model_undriven.sdc", "$build/views/kottayam_abd.ss.lib", "$build/views/kottayam_abd.ss.spef", "$build/views/kottayam_abd.func.sdc"]

@@ -144,25 +144,49 @@ if {$view eq "sdc"} {
     set sdc $views/$design.$mode.sdc
     write_sdc -no_timestamp $sdc
 
-    # The model counts from the block's pins, because the chip times its own
-    # drivers, so it is written from a copy without driving cells. The port
-    # budgets go too, because the model view sets input delays of its own.
+    # The model is written from a copy without the port budgets, because the
+    # model view sets input delays of its own, and without the clock ports'
+    # driving cells, which write_timing_model would count into every arc.
+    # The data inputs keep theirs, so that their wires are timed with the
+    # driver's waveform. A second copy without any driving cell serves to
+    # take the drivers' delay out again.
     if {$mode eq "func"} {
+        set clock_ports {}
+        foreach clock [all_clocks] {
+            foreach source [get_property $clock sources] {
+                lappend clock_ports [get_full_name $source]
+            }
+        }
         set channel [open $sdc]
         set lines [split [read $channel] \n]
         close $channel
         set kept {}
+        set undriven {}
         foreach line $lines {
-            if {[regexp {^set_(driving_cell|input_delay|output_delay) } $line]} {
-                if {[string index $line end] eq "\\"} {
-                    error "views: a continued line in the written SDC: $line"
+            if {[regexp {^set_(driving_cell|input_delay|output_delay) } $line] && [string index $line end] eq "\\"} {
+                error "views: a continued line in the written SDC: $line"
+            }
+            if {[regexp {^set_(input|output)_delay } $line]} {
+                continue
+            }
+            if {[regexp {^set_driving_cell .*\[get_ports \{([^\}]*)\}\]$} $line -> ports]} {
+                set clocks [lmap port $ports {expr {$port in $clock_ports}}]
+                if {1 in $clocks && 0 in $clocks} {
+                    error "views: clock and data ports share a driving cell line: $line"
+                }
+                if {0 in $clocks} {
+                    lappend kept $line
                 }
                 continue
             }
             lappend kept $line
+            lappend undriven $line
         }
         set channel [open $build/timing_model.sdc w]
         puts -nonewline $channel [join $kept \n]
+        close $channel
+        set channel [open $build/timing_model_undriven.sdc w]
+        puts -nonewline $channel [join $undriven \n]
         close $channel
     }
 
@@ -198,11 +222,17 @@ if {$view eq "model"} {
     }
 
     # OpenSTA can't remove a driving cell, so the constraints are cleared and
-    # read again without them.
+    # read again without the clock ports' ones.
+    set clock_edges {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            dict set clock_edges [get_full_name $source] [dict get $edges [get_full_name $source]]
+        }
+    }
     sta::clear_sta
     read_spef $views/$design.$corner.spef
     read_sdc $build/timing_model.sdc
-    dict for {port slews} $edges {
+    dict for {port slews} $clock_edges {
         lassign $slews rise fall
         set_input_transition -rise $rise [get_ports $port]
         set_input_transition -fall $fall [get_ports $port]
@@ -271,6 +301,28 @@ if {$view eq "model"} {
         }
     }
 
+    # Arrivals at the cells that each data input drives
+    proc load_arrivals {port} {
+        set net [[[ord::get_db_block] findBTerm $port] getNet]
+        set times {}
+        foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            foreach key {max_rise max_fall min_rise min_fall} {
+                dict set times [get_full_name $pin] $key [get_property $pin arrival_$key]
+            }
+        }
+        if {![dict size $times]} {
+            error "views: $port drives no cell"
+        }
+        return $times
+    }
+    set driven {}
+    dict for {port arcs} $checks {
+        dict set driven $port [load_arrivals $port]
+    }
+
     unset_timing_derate
     set terms {}
     dict for {port arcs} $checks {
@@ -288,7 +340,51 @@ if {$view eq "model"} {
         }
     }
 
-    # Derate terms into the written arcs
+    # Driver terms
+    # The arcs above hold the delay of the driving cell and of the pin's wire
+    # as the driver's waveform gives them. The chip times its own driver to
+    # the pin, and the model carries the pin's wire from an edge at the pin,
+    # so the difference between the two, at the cells that the pin drives,
+    # comes out of each arc: the least difference for setup and the largest
+    # for hold. With an edge at the pin in place of the driver, the slew
+    # degraded along the wire a second time, and on route-6 the model read
+    # the hold of sample_data[32] at ss 29 ps kinder than flat timing.
+    sta::clear_sta
+    read_spef $views/$design.$corner.spef
+    read_sdc $build/timing_model_undriven.sdc
+    dict for {port slews} $edges {
+        lassign $slews rise fall
+        set_input_transition -rise $rise [get_ports $port]
+        set_input_transition -fall $fall [get_ports $port]
+    }
+    dict for {port arcs} $checks {
+        foreach arc [dict keys $arcs] {
+            set_input_delay 0.0 -add_delay -clock [lindex $arc 0] [get_ports $port]
+        }
+    }
+    sta::find_timing
+    dict for {port arcs} $checks {
+        set ideal [load_arrivals $port]
+        dict for {arc values} $arcs {
+            set type [lindex $arc 1]
+            dict for {edge value} $values {
+                set key [expr {$type eq "setup_rising" ? "max" : "min"}]_$edge
+                set differences {}
+                dict for {load times} [dict get $driven $port] {
+                    lappend differences [expr {[dict get $times $key] - [dict get $ideal $load $key]}]
+                }
+                if {$type eq "setup_rising"} {
+                    set driver [expr {-[tcl::mathfunc::min {*}$differences]}]
+                } else {
+                    set driver [tcl::mathfunc::max {*}$differences]
+                }
+                dict set terms $port $arc $edge [expr {[dict get $terms $port $arc $edge] + $driver}]
+                puts [format "views: %-3s %-16s %-12s %-4s driver term %+.3f ns" $corner $port $type $edge $driver]
+            }
+        }
+    }
+
+    # Derate and driver terms into the written arcs
     set kept {}
     foreach line $lines {
         if {[regexp {^\s*pin\("([^"]+)"\)} $line -> port]} {
