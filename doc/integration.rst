@@ -180,8 +180,10 @@ The timing models count every arc from the block's pins. The chip drives
 each input from a cell of its own and times that cell's delay itself: a
 ``sky130_fd_sc_hd__buf_2`` on every data input, as the budgets assume, and a
 ``sky130_fd_sc_hd__clkbuf_8`` leaf of its tree on ``clk`` and ``clk_ring``
-(section 3). The models are written with the edge that these cells give the
-pins and without their delay. The chip's registers that launch the block's
+(section 3). The models count from the pins without these cells' delay.
+The clock arcs are timed with the edge that the leaf gives the clock pins,
+and the input constraints with the buf_2 driving each data pin's wire, with
+the buf_2's delay to the pin taken out again. The chip's registers that launch the block's
 inputs and capture its outputs are balanced to the mean arrival of section
 2.2, and the chip's own derates apply to them.
 
@@ -197,6 +199,15 @@ must equal the written one, or the stage stops. On route-6 the difference
 is largest on the setup of ring_shift, with 0.427 ns at ss, 0.226 ns at tt
 and 0.144 ns at ff.
 
+The driver's waveform sets the slews along a pin's wire, so the views stage
+keeps the data inputs' driving cells while write_timing_model runs, and
+each input constraint then loses the driver's share: the difference between
+the arrival that the driver and an edge at the pin give the cells that the
+pin drives, the least for setup and the largest for hold. With an edge at
+the pin in place of the driver, the slew degraded along the wire a second
+time, and the ss model read the hold of sample_data[32], which reaches its
+first cell over 0.10 pF, 29 ps kinder than flat timing on route-6.
+
 Table 2.3 gives the worst margin that the models leave each interface
 against the budgets, with the chip's drivers and registers applied as above,
 and the block's flat slack beside it (route-6, ``make views-check``). Setup is taken at ss_100C_1v60 and hold at
@@ -210,16 +221,16 @@ margin exceeds the flat slack of the same port, at any of the three corners.
    Ports               Setup model  Setup flat   Hold model   Hold flat    Model over
                        at ss (ns)   at ss (ns)   at ff (ns)   at ff (ns)   flat (ns)
    =================== ============ ============ ============ ============ ============
-   sample_data         0.886        0.886        0.133        0.133        +0.029
-   sample_valid        1.969        1.968        0.356        0.356        +0.001
-   report_ready        0.899        0.903        0.487        0.485        +0.002
+   sample_data         0.887        0.886        0.133        0.133        +0.002
+   sample_valid        1.969        1.968        0.355        0.356        +0.001
+   report_ready        0.904        0.903        0.485        0.485        +0.002
    sample_ready        3.224        3.508        0.510        0.621        -0.105
    report_valid        3.058        3.339        0.510        0.619        -0.103
    report_data         3.907        4.192        0.112        0.223        -0.102
    report_first        4.327        4.612        0.180        0.291        -0.104
    ring_in             52.508       52.503       0.277        0.277        +0.005
    ring_shift          46.410       46.404       0.470        0.470        +0.005
-   ring_load           46.246       46.246       0.476        0.477        -0.000
+   ring_load           46.251       46.246       0.476        0.477        +0.005
    ring_out            52.572       52.747       0.392        0.459        -0.064
    =================== ============ ============ ============ ============ ============
 
@@ -227,29 +238,26 @@ margin exceeds the flat slack of the same port, at any of the three corners.
 a model margin exceeds the flat slack of its port by more than 0.020 ns. It
 places the chip's edge at each pin where flat timing has it, at the first
 cells behind the pin less the wire delay that the model carries to them.
-On route-6 every port passed at tt and ff, the scan ports included, and one
-failed at ss. The check's closing lines were:
+On route-6 every port passed at every corner, the scan ports included, and
+the check closed with these lines:
 
 .. code-block:: text
 
-   views: FAIL ss  sample_data[32]  hold margin 1.666 of the model is kinder than flat 1.637 by 0.029 ns
-   views: note ss  flat             the model's margins exceed flat timing by at most 0.029 ns (sample_data[32] hold), limit 0.020 ns
-   views: note tt  flat             the model's margins exceed flat timing by at most 0.008 ns (sample_data[32] hold), limit 0.020 ns
-   views: note ff  flat             the model's margins exceed flat timing by at most 0.002 ns (report_ready hold), limit 0.020 ns
+   views: note ss  flat             the model's margins exceed flat timing by at most 0.005 ns (scan_in[7] setup), limit 0.020 ns
+   views: the ss model agrees with flat timing and the functional budgets
+   views: note tt  flat             the model's margins exceed flat timing by at most 0.003 ns (ring_in setup), limit 0.020 ns
+   views: the tt model agrees with flat timing and the functional budgets
+   views: note ff  flat             the model's margins exceed flat timing by at most 0.000 ns (ring_in setup), limit 0.020 ns
+   views: the ff model agrees with flat timing and the functional budgets
 
-At the inputs the models follow flat timing within 0.029 ns. The largest
-excess is at sample_data[32], which reaches its first cell over a net of
-0.10 pF. The model drives that wire from an edge at the pin, so the slew
-degrades again along it, while flat timing drives it from the buf_2. The
-chip should hold 0.03 ns of hold margin at ss on sample_data until the
-models are corrected. At the outputs the models lie 0.17 to 0.28 ns below
-flat timing at ss and about 0.10 ns below it at ff. Flat timing captures an
-output at the reference register's late clock arrival for setup and at its
-early arrival for hold, while the models take the chip's capturing register
-at its early arrival for setup and its late arrival for hold. The smallest
-margins are 0.886 ns of setup at sample_data (ss) and 0.112 ns of hold at
-report_data (ff). The clock caveat of section 3 applies to every figure in
-this table.
+At the inputs the models follow flat timing within 5 ps. At the outputs they
+lie 0.17 to 0.28 ns below flat timing at ss and about 0.10 ns below it at
+ff. Flat timing captures an output at the reference register's late clock
+arrival for setup and at its early arrival for hold, while the models take
+the chip's capturing register at its early arrival for setup and its late
+arrival for hold. The smallest margins are 0.887 ns of setup at sample_data
+(ss) and 0.112 ns of hold at report_data (ff). The clock caveat of section 3
+applies to every figure in this table.
 
 3. Clocks
 =========

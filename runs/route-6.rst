@@ -173,44 +173,45 @@ than flat timing by up to 0.404 ns (sample_data setup at ss, 0.271 ns of
 late data derate and 0.134 ns of early capture derate). The views stage now
 times each input's constraint paths again with and without the derates,
 requires the nominal figure to equal the written one within 1 ps, and adds
-the difference (commit 19637de). ``make views-check`` now fails a port
-whose model margin exceeds flat timing by more than 20 ps at any corner.
-Table 6.1 gives the largest excess.
+the difference (commit 19637de). ``make views-check`` fails a port whose
+model margin exceeds flat timing by more than 20 ps at any corner.
 
-.. table:: Table 6.1 Largest excess of a model margin over flat timing
-
-   ======== ========================= =================================
-   Corner   route-5 (release 1.0)     route-6
-   ======== ========================= =================================
-   ss       0.404 (sample_data setup) 0.029 (sample_data[32] hold), FAIL
-   tt       0.216 (sample_data setup) 0.008 (sample_data[32] hold)
-   ff       0.134 (sample_data setup) 0.002 (report_ready hold)
-   ======== ========================= =================================
-
-The remaining excess at ss comes from the input's wire. sample_data[32]
-reaches its first cell, a buf_12, over a net of 0.10 pF. The model drives
-that net from an ideal edge of the driver's slew at the pin (0.79 ns rise,
-0.44 ns fall at ss), so the slew degrades again along the wire, while flat
-timing drives it from the buf_2 and its slew at the buf_12 stays near that
-at the pin (0.45 ns fall). The later edge in the model gives its hold 29 ps
-of credit. One attempt kept the driving cells in the model session and
-took their delay out of the arcs. Its driver delays read zero at the pins,
-and it was stopped for time, so the committed views are those of the method
-above. The miss stands in signoff/pending.
-
-The check's closing lines on route-6:
+Route-6's first views still failed it at ss:
 
 .. code-block:: text
 
    views: FAIL ss  sample_data[32]  hold margin 1.666 of the model is kinder than flat 1.637 by 0.029 ns
-   views: note ss  flat             the model's margins exceed flat timing by at most 0.029 ns (sample_data[32] hold), limit 0.020 ns
-   views: note tt  flat             the model's margins exceed flat timing by at most 0.008 ns (sample_data[32] hold), limit 0.020 ns
-   views: note ff  flat             the model's margins exceed flat timing by at most 0.002 ns (report_ready hold), limit 0.020 ns
 
-At the outputs the models lie 0.17 to 0.28 ns below flat timing at ss. The
-planted fault kind_setup_arc lowers a setup arc by 0.1 ns and the check
-fails on it, but the sign-off's faults check needs the check to pass
-without the fault, so faults failed too.
+sample_data[32] reaches its first cell, a buf_12, over a net of 0.10 pF.
+The model drove that net from an edge of the driver's slew at the pin
+(0.79 ns rise, 0.44 ns fall at ss), so the slew degraded again along the
+wire, while flat timing drives it from the buf_2 and its slew at the buf_12
+stays near that at the pin (0.45 ns fall). The later edge gave the model's
+hold 29 ps of credit. Both sign-offs of that state failed faults, because
+the planted fault kind_setup_arc needs the check to pass without it. A
+first fix kept the driving cells in the session and read their delay at the
+pins, where OpenSTA reports no arrival beyond the input delay, so its driver
+terms were zero and it was dropped before any commit. The fix that stands
+(commit 72ae3b9) keeps the data inputs' driving cells while the model is
+written, and takes out of each arc the difference between the driver's and
+the pin edge's arrival at the cells that the pin drives, timed again from a
+copy of the constraints without drivers, which the check reads as the
+model's. Table 6.1 gives the largest excess before and after.
+
+.. table:: Table 6.1 Largest excess of a model margin over flat timing
+
+   ======== ========================= ================================= ==========================
+   Corner   route-5 (release 1.0)     route-6, first views              route-6, views of 72ae3b9
+   ======== ========================= ================================= ==========================
+   ss       0.404 (sample_data setup) 0.029 (sample_data[32] hold)      0.005 (scan_in[7] setup)
+   tt       0.216 (sample_data setup) 0.008 (sample_data[32] hold)      0.003 (ring_in setup)
+   ff       0.134 (sample_data setup) 0.002 (report_ready hold)         0.000 (ring_in setup)
+   ======== ========================= ================================= ==========================
+
+The driver terms reach 0.58 ns on sample_data[32] setup at ss. At the
+outputs the models lie 0.17 to 0.28 ns below flat timing at ss. The planted
+fault kind_setup_arc, a setup arc 0.1 ns too small, made the new check fail
+by 0.101 ns when it was run by hand on route-6's database.
 
 7. SRAM derates and budgets
 ===========================
