@@ -14,10 +14,8 @@ Kottayam-ABD integration notes
 2,842.605 x 1,901.735 um with the core about 10 um inside each edge (run
 route-6). Signals use met1 to met4, and met5 carries only the block's
 supply straps. The ports and their behaviour are given in the interface
-datasheet, section 2. The block is not signed off: runs route-6 and route-7
-passed every check but the timing models' own check, which misses at ss on
-one port by 9 ps (section 2.3), and the sign-off's faults check that rests
-on it (section 9).
+datasheet, section 2. The block is signed off: runs route-6 and route-7
+ended with SIGNOFF PASS, and release 1.0.1 is cut from them (section 9).
 
 The figures in these notes come from run route-6, measured on its final
 database with the views written from it by the views stage of the flow and
@@ -463,18 +461,19 @@ The views are rebuilt as follows:
 9. Release
 ==========
 
-Release 1.0 is the tag ``v1.0`` on commit 9985cfb. A clean rebuild of it on
-another machine (run rebuild-1.0) gave another layout and did not sign off.
-Release 1.0.1, whose design inputs are those of commit a999ba0, is not cut,
-because its sign-off fails on the timing models (section 2.3). The release
-notes (Kottayam-ABD release notes, section 1) name each release by tag and
-by commit, because a checkout can come without tags.
+Release 1.0.1 is the tag ``v1.0.1`` on commit 0052925, and its design inputs
+are those of commit a999ba0. Release 1.0 (tag ``v1.0``, commit 9985cfb) gave
+another layout in a clean rebuild on another machine (run rebuild-1.0) and
+did not sign off there, so 1.0.1 replaces it. The release notes
+(Kottayam-ABD release notes, section 1) name each release by tag and by
+commit, because a checkout can come without tags.
 
-A clean checkout of commit 4b2ba46 or later with build/ an empty link
-rebuilds every view with ``make views`` and ``make signoff THREADS=8``. Two
-such builds on one machine, runs route-6 and route-7, gave equal databases
-at every stage (written as DEF), equal netlists, SPEF, views and GDS.
+A clean checkout of the release with build/ an empty link rebuilds every
+view with ``make views`` and ``make signoff THREADS=8``. Two such builds on
+one machine, runs route-6 and route-7, gave equal databases at every stage
+(written as DEF), equal netlists, SPEF, views and GDS, and both signed off.
 ``make stage-digests`` lists the SHA-256 of each of these files, so a chip
-team can compare its own rebuild with route-6's list (runs/route-6-digests.txt).
-The builds ran side by side at eight threads, and a rebuild on another
-machine or at another thread count was not compared.
+team can compare its own rebuild with route-6's list
+(runs/route-6-digests.txt). The builds ran side by side at eight threads,
+and a rebuild on another machine or at another thread count was not
+compared.

@@ -102,13 +102,16 @@ figures of route-2, extracted with the kit's rules, are in its record.
   the slow prefix adders; they are described in route-6.rst and were
   stopped in detailed routing.
 * route-6 and route-7: `route-6.rst <route-6.rst>`_, two clean builds of
-  release 1.0.1 side by side, with equal stage databases, views and GDS,
-  which failed the sign-off on the timing model check.
+  release 1.0.1 side by side, with equal stage databases, views and GDS.
   Route-7 gave route-6's stage databases at every stage. Their picture is
   `route-6.png <route-6.png>`_, the sign-off console output
   `route-6-signoff.txt <route-6-signoff.txt>`_ and
   `route-7-signoff.txt <route-7-signoff.txt>`_, the release run's
-  `route-7-release-signoff.txt <route-7-release-signoff.txt>`_, and the
+  `route-7-release-signoff.txt <route-7-release-signoff.txt>`_, the first,
+  failed sign-off's `route-6-signoff-1.txt <route-6-signoff-1.txt>`_,
+  `route-7-signoff-1.txt <route-7-signoff-1.txt>`_ and
+  `route-7-release-signoff-1.txt <route-7-release-signoff-1.txt>`_, and the
   stage digests `route-6-digests.txt <route-6-digests.txt>`_. Route-7
-  renewed signoff.csv and release-manifest.rst. Both failed the sign-off on
-  faults, after the timing model check.
+  renewed signoff.csv and release-manifest.rst. Their first sign-off failed
+  on the timing model check, and their second, after the views were written
+  again, passed.

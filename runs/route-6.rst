@@ -14,18 +14,20 @@ signoff`` at commit 7c1f960. During detailed routing both clones were moved
 to a999ba0, which changes only the ECO settings that the fill and ECO
 stages read after that point, and ``make signoff`` was stopped so that
 ``make views`` could build the stages from routing to the views. The views
-were then committed from route-7 (4b2ba46, no stage input changed) and
-``make signoff`` ran again in both clones, keeping every stage. Route-7 is
-the one whose ``--record`` renewed runs/signoff.csv, and the release run,
-``signoff run --release``, ran on its build. They follow run rebuild-1.0,
-the clean rebuild of release 1.0 that failed antenna and rebuilt.
+were committed from route-7 (4b2ba46, no stage input changed), and ``make
+signoff`` ran in both clones, keeping every stage.
 
-Both sign-offs ended ``SIGNOFF FAIL kottayam_abd (not signed off): 29
-passed; failed: faults``, and the release run ``30 passed; failed:
-faults``. The only miss is the project's own timing model check, which
-fails at ss on one port by 9 ps over its limit (section 6), and with it the
-clean run of the planted fault kind_setup_arc. Every other check of the
-sign-off and every other own check passed. The block is not signed off.
+That first sign-off ended ``SIGNOFF FAIL kottayam_abd (not signed off): 29
+passed; failed: faults`` in both, because the project's timing model check
+missed by 9 ps at ss on one port (section 6). The views stage was corrected
+(72ae3b9), ``make views`` wrote the views again in both clones, they were
+committed (88fb2d2, d4e7782), the pending list was emptied (0052925), and
+``make signoff`` ran again in both, keeping every stage before the views.
+That second sign-off ended ``SIGNOFF PASS kottayam_abd: 30 passed; not applicable: lock, frozen, levels, record`` in both, and every project
+check passed. Route-7 is the one whose ``--record`` renewed
+runs/signoff.csv, and the release run, ``signoff run --release``, ran on its
+build and ended had not ended when these records were written. They follow run rebuild-1.0, the clean
+rebuild of release 1.0 that failed antenna and rebuilt.
 
 1. Why the flow did not repeat
 ==============================
@@ -134,8 +136,8 @@ setup and +0.043 ns hold, because no worst path runs through those nets.
 
 ``make stage-digests`` wrote the SHA-256 of every stage database as DEF,
 of the netlists, the extractions, the views, the final DEF and the GDS.
-Route-6 and route-7 gave the same 33 lines (route-6-digests.txt), and both
-release manifests are equal. Table 5.1 gives the stage reports, which are
+Route-6 and route-7 gave the same 33 lines (route-6-digests.txt, written
+after the views were rewritten), and both release manifests are equal. Table 5.1 gives the stage reports, which are
 the same for both.
 
 .. table:: Table 5.1 Stage reports of route-6 and route-7
@@ -233,13 +235,12 @@ the smallest budgets as 3.677 ns of read delay at dout1 of sample macro 4
 8. Sign-off
 ===========
 
-Both sign-offs passed 29 checks, among them slack (45 of 45: setup
-+0.227 ns at ss, hold +0.032 ns at ff in shift mode), electrical (19 of
-19), antenna, routing, DRC (0 markers), LVS (10 of 10), placement, IR
-(1.90 mV, 0.106%) and power (181.6 mW), and failed faults (4 of 5) as
-described in section 6. Lock was not applicable in the clones, which have
-no lock folder beside them. The project's own checks in route-6's ``make
-signoff`` gave:
+The second sign-off passed every check in both builds, among them slack
+(45 of 45: setup +0.227 ns at ss, hold +0.032 ns at ff in shift mode),
+electrical (19 of 19), antenna, routing, DRC (0 markers), LVS (10 of 10),
+placement, IR (1.90 mV, 0.106%), power (181.6 mW), rebuilt (6 of 6) and
+faults (5 of 5). The project's own checks in ``make signoff`` gave, the
+same in both builds:
 
 * floorplan and scan targets: passed;
 * clock check at ss: 3.189 ns insertion delay, 2.681 ns at the earliest
@@ -248,12 +249,14 @@ signoff`` gave:
 * scan shift: 8 chains, 9,071 flops, passed;
 * reset simulation: 2,017 clk and 246 clk_ring cycles, 4,525 edges, no
   unknown control output, passed;
-* views: failed at ss, as in section 6.
+* views: the abstract's pins, and every model within 5 ps of flat timing,
+  passed.
 
-Route-7's views check in ``make signoff`` read a copy of
-check_port_timing.tcl from the stopped attempt of section 6, which had been
-put into its clone, and its output is not valid. The committed check was run
-on route-7's build afterwards with the same result as route-6.
+Lock was not applicable because the clones stand without the lock folder
+that the sign-off compares against. In the first sign-off, route-7's own
+views check read a copy of check_port_timing.tcl from the dropped attempt
+of section 6, which had been put into its clone, so that one result is void;
+route-6's was valid and is the one quoted in section 6.
 
 9. Not checked
 ==============

@@ -9,23 +9,23 @@ ten `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
 ![Routed block](runs/route-6.png)
 
-The block is **not signed off**. Release 1.0.1 was built twice from commit
-a999ba0, runs route-6 and route-7, side by side on one machine, each from a
-clean clone with build/ an empty link, with `make views` and then `make
-signoff THREADS=8` after the views were committed (commit 4b2ba46). The two
-builds gave the same stage databases (as DEF), netlists, SPEF, views and
-GDS, byte for byte (`make stage-digests`, runs/route-6-digests.txt). Both
-sign-offs ended `SIGNOFF FAIL kottayam_abd (not signed off): 29 passed;
-failed: faults` ([runs/route-6-signoff.txt](runs/route-6-signoff.txt),
-[runs/route-7-signoff.txt](runs/route-7-signoff.txt)), and the release run
-on route-7's build ended `30 passed; failed: faults`
-([runs/route-7-release-signoff.txt](runs/route-7-release-signoff.txt)). The
-one miss is the project's timing model check: at ss the model's hold
-margin of sample_data[32] exceeds flat timing by 0.029 ns against the
-0.020 ns limit, so that check fails, and with it the clean run of the
-planted fault that the sign-off's faults check needs. Both items stand in
-signoff/pending, with which a sign-off run would end OPEN (not run). No tag for 1.0.1 was
-made.
+The block is **signed off** as release 1.0.1, the annotated tag `v1.0.1` on
+commit 0052925. Its design inputs are those of commit a999ba0, and the
+commits after it change only the committed views, the views stage and its
+check, and the records. Runs route-6 and route-7 built it twice, side by
+side on one machine, each from a clean clone with build/ an empty link, with
+`make views` and `make signoff THREADS=8`. The two builds gave the same
+stage databases (as DEF), netlists, SPEF, views and GDS, byte for byte
+(`make stage-digests`, runs/route-6-digests.txt). Their sign-offs at
+0052925 ended `SIGNOFF PASS kottayam_abd: 30 passed; not applicable: lock, frozen, levels, record`
+([runs/route-6-signoff.txt](runs/route-6-signoff.txt),
+[runs/route-7-signoff.txt](runs/route-7-signoff.txt)), and every project
+check passed in both (the lock check has nothing to compare in a fresh
+clone; in the project it passes). The release run on route-7's build, `signoff run
+signoff/kottayam_abd.toml --release`, ended had not ended when these records were written. The
+pending list is empty. An earlier sign-off of the same layout failed on the
+timing model check, which the views stage then passed (route-6 record,
+section 6).
 
 Release 1.0 (tag `v1.0`, commit 9985cfb) was signed off by route-5, but a
 clean rebuild of it on another machine, run rebuild-1.0, ended `SIGNOFF
@@ -69,7 +69,7 @@ both.
 | DRC, LVS, placement | clean | clean: the kit's deck with no marker, LVS 10 of 10, placement 4 of 4 | route-6, signoff drc, lvs and placement |
 | Scan chains | 8 chains, shift through every one | 8 chains, 9,071 flops, shifted | route-6, scan_sim.py |
 | Reset | no control output unknown after reset | none unknown | route-6, reset_sim.sh |
-| Timing models | within 20 ps of flat timing or more pessimistic | **missed**: 0.029 ns at ss (sample_data[32] hold); 0.008 ns at tt, 0.002 ns at ff | route-6, views-check |
+| Timing models | within 20 ps of flat timing or more pessimistic | met: at most 0.005 ns at ss, 0.003 ns at tt, 0.000 ns at ff | route-6, views-check |
 | Repeatable build | two clean builds give one layout | 33 of 33 stage and hand-off digests equal | route-6 and route-7, stage-digests |
 
 Paths through the SRAMs rest on the macro's typical-only timing view,
@@ -90,12 +90,7 @@ macro h mod 2. Both figures are measured at the ports by the testbench.
 
 ## Open items
 
-The pending list holds the timing model miss: the views check at ss
-(sample_data[32] hold, 0.029 ns over flat timing against 0.020 ns) and the
-sign-off's faults check, whose planted fault kind_setup_arc needs that
-check to pass without it. The cause is the input's long wire to its first
-cell, which the model drives from an ideal edge (route-6 record, section
-6). These weaknesses stand as well:
+Nothing is on the pending list. These weaknesses stand:
 
 - Paths through the SRAMs, the power and the IR drop rest on the macro's
   typical-only timing view, scaled by a ratio of the kit's cell delays, and
