@@ -73,7 +73,7 @@ Their sign-offs at commit 0052925 ended::
 
    SIGNOFF PASS kottayam_abd: 30 passed; not applicable: lock, frozen, levels, record
 
-and the release run on route-7's build ended had not ended when these records were written. Every
+and the release run on route-7's build ended ``SIGNOFF PASS kottayam_abd: 31 passed; not applicable: lock, frozen, levels``. Every
 project check passed in both builds. A first sign-off of the same layout,
 with the views of commit 4b2ba46, failed faults, because the timing model
 check missed by 9 ps at ss on sample_data[32] hold. The views stage was

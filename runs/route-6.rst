@@ -26,7 +26,7 @@ committed (88fb2d2, d4e7782), the pending list was emptied (0052925), and
 That second sign-off ended ``SIGNOFF PASS kottayam_abd: 30 passed; not applicable: lock, frozen, levels, record`` in both, and every project
 check passed. Route-7 is the one whose ``--record`` renewed
 runs/signoff.csv, and the release run, ``signoff run --release``, ran on its
-build and ended had not ended when these records were written. They follow run rebuild-1.0, the clean
+build and ended ``SIGNOFF PASS kottayam_abd: 31 passed; not applicable: lock, frozen, levels``. They follow run rebuild-1.0, the clean
 rebuild of release 1.0 that failed antenna and rebuilt.
 
 1. Why the flow did not repeat

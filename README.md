@@ -22,7 +22,8 @@ stage databases (as DEF), netlists, SPEF, views and GDS, byte for byte
 [runs/route-7-signoff.txt](runs/route-7-signoff.txt)), and every project
 check passed in both (the lock check has nothing to compare in a fresh
 clone; in the project it passes). The release run on route-7's build, `signoff run
-signoff/kottayam_abd.toml --release`, ended had not ended when these records were written. The
+signoff/kottayam_abd.toml --release`, ended `SIGNOFF PASS kottayam_abd: 31 passed; not applicable: lock, frozen, levels`
+([runs/route-7-release-signoff.txt](runs/route-7-release-signoff.txt)). The
 pending list is empty. An earlier sign-off of the same layout failed on the
 timing model check, which the views stage then passed (route-6 record,
 section 6).
