@@ -12,7 +12,7 @@ ten `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 The block is **signed off** as release 1.0.1, the annotated tag `v1.0.1` on
 commit 0052925. Its design inputs are those of commit a999ba0, and the
 commits after it change only the committed views, the views stage and its
-check, and the records. Runs route-6 and route-7 built it twice, side by
+check, the pending list and the records. Runs route-6 and route-7 built it twice, side by
 side on one machine, each from a clean clone with build/ an empty link, with
 `make views` and `make signoff THREADS=8`. The two builds gave the same
 stage databases (as DEF), netlists, SPEF, views and GDS, byte for byte
@@ -25,8 +25,8 @@ clone; in the project it passes). The release run on route-7's build, `signoff r
 signoff/kottayam_abd.toml --release`, ended `SIGNOFF PASS kottayam_abd: 31 passed; not applicable: lock, frozen, levels`
 ([runs/route-7-release-signoff.txt](runs/route-7-release-signoff.txt)). The
 pending list is empty. An earlier sign-off of the same layout failed on the
-timing model check, which the views stage then passed (route-6 record,
-section 6).
+timing model check, after which the views stage was corrected and the views
+written again (route-6 record, section 6).
 
 Release 1.0 (tag `v1.0`, commit 9985cfb) was signed off by route-5, but a
 clean rebuild of it on another machine, run rebuild-1.0, ended `SIGNOFF
