@@ -474,6 +474,7 @@ one machine, runs route-6 and route-7, gave equal databases at every stage
 (written as DEF), equal netlists, SPEF, views and GDS, and both signed off.
 ``make stage-digests`` lists the SHA-256 of each of these files, so a chip
 team can compare its own rebuild with route-6's list
-(runs/route-6-digests.txt). The builds ran side by side at eight threads,
-and a rebuild on another machine or at another thread count was not
-compared.
+(runs/route-6-digests.txt). The builds ran side by side at eight threads.
+Run rebuild-1.0.1 built the release again on another machine, once at eight
+threads and once at four, and both builds gave route-6's list and signed
+off.

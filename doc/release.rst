@@ -94,11 +94,24 @@ carry no date, so a rebuild of the same layout gives the same files.
 
 A clean checkout of ``v1.0.1`` (commit 0052925) with build/ a link to an
 empty folder outside the checkout rebuilds every file with ``make views``
-and ``make signoff THREADS=8``. The thread count is part of the build: the
-placer, the router and repair run threaded, and builds were compared at
-eight threads only. Route-7 took 1 h 55 min to the views, 7 min to write
+and ``make signoff THREADS=8``. The placer, the router and repair run
+threaded, at four threads when ``THREADS`` is not given. Route-7 took 1 h 55 min to the views, 7 min to write
 the corrected views again, and about 55 min, with three sign-off runs side by side, for the sign-off and the
 project's own checks.
+
+Run rebuild-1.0.1 rebuilt the release on another machine from two clean
+clones of main at commit ccf0877, whose changes since the tag touch only the
+records and these notes. One clone ran ``make signoff THREADS=8`` and the
+other plain ``make signoff``, at the Makefile's four threads, side by side.
+Both ended::
+
+   SIGNOFF PASS kottayam_abd: 31 passed; not applicable: frozen, levels, record
+
+Lock and rebuilt (6 of 6) passed, every project check passed with
+route-6's figures, and ``make stage-digests`` gave route-6's 33 lines in
+both. The eight-thread build took 1 h 58 min and the four-thread build
+2 h 54 min. The layout of 1.0.1 therefore repeats on another machine and at
+another thread count.
 
 3. Release 1.0
 ==============
@@ -123,7 +136,8 @@ block on every machine.
   typical-only timing view, scaled by the block's corner ratio, and on
   12 mW for each SRAM, so they are estimates.
 * DRC did not check density, and the SRAMs are black boxes to DRC and LVS.
-* The two builds of 1.0.1 ran side by side on one machine. Whether another
-  machine gives the same layout was not tested.
+* Release 1.0.1 was built on two machines, at eight threads on the first
+  and at eight and four on the second, and gave one layout (run
+  rebuild-1.0.1). Other thread counts were not built.
 * The block has 65,951 cells (route-6), against the plan's 39,000
   (specification, section 5).

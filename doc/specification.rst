@@ -537,11 +537,11 @@ one root buffer at its pin and a tree from the tree builder, because its
 Every flip-flop is a scan flop, and the five clock gates (three lanes at
 H = 3, the estimator and the equalizer) take scan_en on
 their test enable. Eight chains are stitched by location after global
-placement: seven of 1,137 to 1,142 flops on clk, in vertical stripes of the
-core, and one of 286 flops on clk_ring. Each chain runs north through the
-west half of its stripe and back south through the east half, so both ends
-lie near the scan pins on the south edge. No chain ends on the first stage
-of a synchronizer.
+placement: seven of 1,255 flops on clk, in vertical stripes of the core,
+and one of 286 flops on clk_ring (run route-6, 9,071 flops in all). Each
+chain runs north through the west half of its stripe and back south through
+the east half, so both ends lie near the scan pins on the south edge. No
+chain ends on the first stage of a synchronizer.
 
 9. Floorplan
 ============

@@ -329,20 +329,21 @@ Two short simulations of a netlist use the kit's cell models
 (``-DFUNCTIONAL``) in Icarus and a behavioural SRAM model of the project's
 own (``tb/gate/sram_model.v``), which returns unknown for a word never
 written, because Icarus 13 does not compile the kit's SRAM model. Table 5.1
-gives the results on the placed netlist of run route-2.
+gives the results on the final netlist of run route-6.
 
 .. table:: Table 5.1 Gate-level checks
 
    ============= ============================================ ============================
-   Check         What it shows                                Result (route-2, placed)
+   Check         What it shows                                Result (route-6, final)
    ============= ============================================ ============================
    reset-sim     no control output (sample_ready,             pass: 2,017 clk and 246
                  report_valid, report_first, ring_out) is     clk_ring cycles, 4,525
                  unknown on any edge after both resets, from  edges, none unknown
                  all flops unknown
-   scan-sim      each chain, traced in the netlist from       pass: chains of 1,142 (six),
-                 scan_out back to scan_in, shifts a random    1,137 and 286 flops, 8,275
-                 pattern in exactly its length                in all, 1,654 shift cycles
+   scan-sim      each chain, traced in the netlist from       pass: chains of 1,255
+                 scan_out back to scan_in, shifts a random    (seven) and 286 flops,
+                 pattern in exactly its length                9,071 in all, 1,767 shift
+                                                              cycles
    ============= ============================================ ============================
 
 Each check was seen to fail on a bad netlist. reset-sim failed when the

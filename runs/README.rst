@@ -17,46 +17,49 @@ estimated from placement up to the clock tree, from global routes at global
 route and extracted after routing, with the platform's rules up to route-3
 and the kit's rules by corner from route-4. The sign-off
 figures of route-2, extracted with the kit's rules, are in its record.
+Route-7 and both builds of rebuild-1.0.1 gave route-6's final database byte
+for byte, so their rows repeat route-6's final figures.
 
 .. table:: Table 1.1 Runs
 
-   ========== ============= =========== ========== ========= ========= ======== ========== ============
-   Run        Stage         Cells       WNS (ns)   TNS (ns)  Hold (ns) Overflow DRC count  Area (um2)
-   ========== ============= =========== ========== ========= ========= ======== ========== ============
-   trial-1    global place  66,658      -2.054     -428.1    0.169     n/a      n/a        568,259
-   trial-1    placed        67,602      -0.211     -14.66    0.171     n/a      n/a        580,488
-   trial-2    global place  68,037      -1.496     -199.0    0.145     n/a      n/a        571,957
-   trial-2    placed        68,894      -0.332     -13.60    0.170     n/a      n/a        582,268
-   route-1    placed        68,905      -0.345     -26.09    0.170     n/a      n/a        581,863
-   route-1    clock tree    69,342      -0.355     -33.42    0.051     n/a      n/a        593,432
-   route-2    placed        68,975      -0.347     -26.49    0.170     n/a      n/a        584,158
-   route-2    clock tree    69,818      -0.451     -40.92    0.052     n/a      n/a        598,554
-   route-2    global route  74,210      -1.115     -215.9    0.052     0        n/a        618,914
-   route-2    final         74,672      -0.389     -15.67    0.051     0        0          620,070
-   route-3    global place  54,683      -0.329     -1.402    0.121     n/a      n/a        564,805
-   route-3    placed        55,757      -0.098     -0.253    0.155     n/a      n/a        575,383
-   route-3    clock tree    58,303      0.049      0.000     0.055     n/a      n/a        619,578
-   route-3    global route  66,116      0.014      0.000     0.054     0        n/a        639,178
-   route-3    final         66,580      0.243      0.000     0.041     0        0          644,020
-   route-4    placed        55,757      -0.098     -0.253    0.155     n/a      n/a        575,383
-   route-4    clock tree    57,904      0.057      0.000     0.056     n/a      n/a        617,671
-   route-4    global route  65,551      -0.009     -0.009    0.054     0        n/a        636,850
-   route-4    final         66,255      0.261      0.000     0.034     0        0          643,158
-   route-5    placed        55,757      -0.098     -0.253    0.155     n/a      n/a        575,383
-   route-5    clock tree    57,904      0.057      0.000     0.056     n/a      n/a        617,671
-   route-5    global route  65,843      -0.009     -0.009    0.054     0        n/a        637,580
-   route-5    final         66,445      0.256      0.000     0.040     0        0          643,567
-   trial-3a   global place  54,754      -3.889     -186.5    0.127     n/a      n/a        566,073
-   trial-3a   placed        55,826      -0.451     -10.67    0.159     n/a      n/a        577,312
-   trial-3a   clock tree    57,922      -0.624     -20.55    0.054     n/a      n/a        619,360
-   trial-3a   global route  65,113      -0.319     -5.573    0.065     0        n/a        637,630
-   route-6    global place  55,277      -1.602     -11.65    0.138     n/a      n/a        569,145
-   route-6    placed        56,333      -0.135     -0.675    0.165     n/a      n/a        579,593
-   route-6    clock tree    58,391      0.043      0.000     0.053     n/a      n/a        621,352
-   route-6    global route  65,429      -0.049     -0.049    0.036     0        n/a        639,010
-   route-6    final         65,951      0.227      0.000     0.042     0        0          646,053
-   route-7    final         65,951      0.227      0.000     0.042     0        0          646,053
-   ========== ============= =========== ========== ========= ========= ======== ========== ============
+   ============= ============= =========== ========== ========= ========= ======== ========== ============
+   Run           Stage         Cells       WNS (ns)   TNS (ns)  Hold (ns) Overflow DRC count  Area (um2)
+   ============= ============= =========== ========== ========= ========= ======== ========== ============
+   trial-1       global place  66,658      -2.054     -428.1    0.169     n/a      n/a        568,259
+   trial-1       placed        67,602      -0.211     -14.66    0.171     n/a      n/a        580,488
+   trial-2       global place  68,037      -1.496     -199.0    0.145     n/a      n/a        571,957
+   trial-2       placed        68,894      -0.332     -13.60    0.170     n/a      n/a        582,268
+   route-1       placed        68,905      -0.345     -26.09    0.170     n/a      n/a        581,863
+   route-1       clock tree    69,342      -0.355     -33.42    0.051     n/a      n/a        593,432
+   route-2       placed        68,975      -0.347     -26.49    0.170     n/a      n/a        584,158
+   route-2       clock tree    69,818      -0.451     -40.92    0.052     n/a      n/a        598,554
+   route-2       global route  74,210      -1.115     -215.9    0.052     0        n/a        618,914
+   route-2       final         74,672      -0.389     -15.67    0.051     0        0          620,070
+   route-3       global place  54,683      -0.329     -1.402    0.121     n/a      n/a        564,805
+   route-3       placed        55,757      -0.098     -0.253    0.155     n/a      n/a        575,383
+   route-3       clock tree    58,303      0.049      0.000     0.055     n/a      n/a        619,578
+   route-3       global route  66,116      0.014      0.000     0.054     0        n/a        639,178
+   route-3       final         66,580      0.243      0.000     0.041     0        0          644,020
+   route-4       placed        55,757      -0.098     -0.253    0.155     n/a      n/a        575,383
+   route-4       clock tree    57,904      0.057      0.000     0.056     n/a      n/a        617,671
+   route-4       global route  65,551      -0.009     -0.009    0.054     0        n/a        636,850
+   route-4       final         66,255      0.261      0.000     0.034     0        0          643,158
+   route-5       placed        55,757      -0.098     -0.253    0.155     n/a      n/a        575,383
+   route-5       clock tree    57,904      0.057      0.000     0.056     n/a      n/a        617,671
+   route-5       global route  65,843      -0.009     -0.009    0.054     0        n/a        637,580
+   route-5       final         66,445      0.256      0.000     0.040     0        0          643,567
+   trial-3a      global place  54,754      -3.889     -186.5    0.127     n/a      n/a        566,073
+   trial-3a      placed        55,826      -0.451     -10.67    0.159     n/a      n/a        577,312
+   trial-3a      clock tree    57,922      -0.624     -20.55    0.054     n/a      n/a        619,360
+   trial-3a      global route  65,113      -0.319     -5.573    0.065     0        n/a        637,630
+   route-6       global place  55,277      -1.602     -11.65    0.138     n/a      n/a        569,145
+   route-6       placed        56,333      -0.135     -0.675    0.165     n/a      n/a        579,593
+   route-6       clock tree    58,391      0.043      0.000     0.053     n/a      n/a        621,352
+   route-6       global route  65,429      -0.049     -0.049    0.036     0        n/a        639,010
+   route-6       final         65,951      0.227      0.000     0.042     0        0          646,053
+   route-7       final         65,951      0.227      0.000     0.042     0        0          646,053
+   rebuild-1.0.1 final         65,951      0.227      0.000     0.042     0        0          646,053
+   ============= ============= =========== ========== ========= ========= ======== ========== ============
 
 2. Records
 ==========
@@ -115,3 +118,6 @@ figures of route-2, extracted with the kit's rules, are in its record.
   renewed signoff.csv and release-manifest.rst. Their first sign-off failed
   on the timing model check, and their second, after the views were written
   again, passed.
+* rebuild-1.0.1: `rebuild-1.0.1.rst <rebuild-1.0.1.rst>`_, release 1.0.1
+  built again from two clean clones on another machine, at eight threads
+  and at four, which both signed off and gave route-6's stage digests.

@@ -28,6 +28,13 @@ pending list is empty. An earlier sign-off of the same layout failed on the
 timing model check, after which the views stage was corrected and the views
 written again (route-6 record, section 6).
 
+A later rebuild on another machine, run rebuild-1.0.1, took two clean clones
+of main at ccf0877, which differs from the tag only in the records, and built
+one with `make signoff THREADS=8` and one at the Makefile's four threads.
+Both gave route-6's 33 digests and ended `SIGNOFF PASS kottayam_abd: 31 passed; not applicable: frozen, levels, record`
+([runs/rebuild-1.0.1.rst](runs/rebuild-1.0.1.rst)), so the flow repeats on
+another machine and at another thread count.
+
 Release 1.0 (tag `v1.0`, commit 9985cfb) was signed off by route-5, but a
 clean rebuild of it on another machine, run rebuild-1.0, ended `SIGNOFF
 FAIL kottayam_abd (not signed off): 29 passed; failed: antenna, rebuilt`
@@ -71,7 +78,7 @@ both.
 | Scan chains | 8 chains, shift through every one | 8 chains, 9,071 flops, shifted | route-6, scan_sim.py |
 | Reset | no control output unknown after reset | none unknown | route-6, reset_sim.sh |
 | Timing models | within 20 ps of flat timing or more pessimistic | met: at most 0.005 ns at ss, 0.003 ns at tt, 0.000 ns at ff | route-6, views-check |
-| Repeatable build | two clean builds give one layout | 33 of 33 stage and hand-off digests equal | route-6 and route-7, stage-digests |
+| Repeatable build | two clean builds give one layout | 33 of 33 stage and hand-off digests equal in four clean builds, on two machines, at 8 and 4 threads | route-6, route-7 and rebuild-1.0.1, stage-digests |
 
 Paths through the SRAMs rest on the macro's typical-only timing view,
 scaled by the block's own corner ratio (specification, section 7), and are
@@ -101,9 +108,9 @@ Nothing is on the pending list. These weaknesses stand:
   extra hold uncertainty, not as a check derate, because the sign-off's sdc
   check reads any early check derate below 1 as kinder, which on the
   macro's negative hold time is wrong (specification, section 7).
-- The two builds that showed the flow repeating ran side by side on one
-  machine at eight threads. A build on another machine, or at another
-  thread count, was not compared.
+- Builds were compared on two machines, at eight threads on the first and
+  at eight and four on the second (route-6, route-7 and rebuild-1.0.1).
+  Other thread counts were not built.
 - The timing models lie 0.17 to 0.28 ns below flat timing at the outputs
   at ss, because flat timing captures an output at its reference register's
   late arrival (integration notes, section 2.3). The reset ports' arcs have
@@ -165,11 +172,14 @@ project's sign-off. `.ci/run` installs the Debian packages that it uses.
 | `make proofs`, `make proofs-bad` | SymbiYosys equivalence proofs of surviving mutants; the same proofs on planted mutants, which must fail |
 | `make cases` | writes the test vectors |
 
-The records use `THREADS=8`; builds were compared at that thread count
-only. Route-6 and route-7 each took about 2 h 45 min of runs, side by side
-on one machine: 1 h 55 min to the views (global placement 13 min, detailed
-routing 33 min, the ECO 52 min) and 46 min for the GDS, the sign-off and
-the project's own checks.
+`THREADS` sets the threads of OpenROAD and of the sign-off command, four
+unless given. The layout is the same at eight threads and at four (run
+rebuild-1.0.1). Route-6 and route-7 each took about 2 h 45 min of runs at
+`THREADS=8`, side by side on one machine: 1 h 55 min to the views (global
+placement 13 min, detailed routing 33 min, the ECO 52 min) and 46 min for
+the GDS, the sign-off and the project's own checks. On the machine of
+rebuild-1.0.1, with its two builds side by side, `make signoff` took
+1 h 58 min at eight threads and 2 h 54 min at four.
 build/ should be a link to a folder outside the checkout (for example under
 /var/cache), so that a fresh checkout and CI start empty. A stage runs again
 when the content of its inputs changes.
