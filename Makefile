@@ -27,9 +27,10 @@ setup:
 	    "tclsh flow/stages/setup.tcl"
 
 synth: setup
-	@$(STAGE) synth -inputs "flow/stages/synth.tcl $(FLOW_LIB) $(DESIGN_JSON) $(BUILD_DIR)/setup/macros.txt" \
+	@$(STAGE) synth -inputs "flow/stages/synth.tcl flow/stages/gates.tcl $(FLOW_LIB) $(DESIGN_JSON) $(BUILD_DIR)/setup/macros.txt" \
 	    -outputs "$(BUILD_DIR)/1_synth.v" -- \
-	    "yosys -c flow/stages/synth.tcl"
+	    "yosys -c flow/stages/synth.tcl" \
+	    "$(OPENROAD) flow/stages/gates.tcl"
 
 scan: synth
 	@$(STAGE) scan -inputs "flow/stages/scan.tcl $(FLOW_LIB) $(BUILD_DIR)/1_synth.v" \

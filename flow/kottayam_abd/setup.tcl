@@ -62,6 +62,10 @@ set keep_modules  {
 }
 set fast_modules  {abd_prefix_adder*}
 
+set bank_gate_cell       sky130_fd_sc_hd__sdlclkp_1
+set bank_gate_min_flops  8
+set bank_gate_and        sky130_fd_sc_hd__and2_1
+
 set tie_cell    {sky130_fd_sc_hd__conb_1 HI LO}
 
 # ------------------------------------------------------------------------------

@@ -72,6 +72,12 @@ yosys sort
 # Mapping
 # ------------------------------------------------------------------------------
 
+# A bank of eight or more flops under one enable takes a clock gate in
+# place of its hold multiplexers. The gate's test enable is tied low here
+# and joined to scan_en by flow/stages/gates.tcl once the netlist is flat.
+yosys clockgate -pos $bank_gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $bank_gate_min_flops
+yosys sort
+
 yosys dfflibmap -liberty $liberty {*}$dont_use
 yosys opt
 yosys sort
@@ -120,4 +126,4 @@ foreach macro $withdrawn_macros {
     yosys select -assert-none t:$macro
 }
 
-yosys write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
+yosys write_verilog -noattr -noexpr -nohex -nodec $build/1_yosys.v
