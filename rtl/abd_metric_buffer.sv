@@ -7,6 +7,7 @@ module abd_metric_buffer
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic                        write_clear,
   input  logic                        word_valid,
@@ -77,6 +78,7 @@ module abd_metric_buffer
 
     abd_sram_256x32 u_sram (
       .clk           (clk),
+      .scan_en       (scan_en),
       .write_enable  (macro_write),
       .write_address (write_row),
       .write_data    (macro_word),

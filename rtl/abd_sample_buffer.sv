@@ -7,6 +7,7 @@ module abd_sample_buffer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        write_enable,
   input  logic [1:0]  write_carrier,
@@ -41,6 +42,7 @@ module abd_sample_buffer
 
     abd_sram_256x32 u_sram (
       .clk           (clk),
+      .scan_en       (scan_en),
       .write_enable  (macro_write),
       .write_address (write_index[7:0]),
       .write_data    (write_data),

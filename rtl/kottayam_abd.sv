@@ -254,6 +254,7 @@ module kottayam_abd
   abd_sample_buffer u_sample_buffer (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_carrier (write_carrier),
     .write_index   (write_index),
@@ -402,6 +403,7 @@ module kottayam_abd
   abd_metric_buffer u_metric_buffer (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .write_clear    (metric_clear),
     .word_valid     (lane_metric_valid[0]),
     .word           (metric_word),
