@@ -38,7 +38,7 @@ scan: synth
 	    "$(OPENROAD) flow/stages/scan.tcl"
 
 floorplan: scan
-	@$(STAGE) floorplan -inputs "flow/stages/floorplan.tcl flow/$(DESIGN)/floorplan.tcl $(FLOW_LIB) $(SDC) $(BUILD_DIR)/1_scan.odb" \
+	@$(STAGE) floorplan -inputs "flow/stages/floorplan.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/spares.tcl $(FLOW_LIB) $(SDC) $(BUILD_DIR)/1_scan.odb" \
 	    -outputs "$(BUILD_DIR)/2_floorplan.odb" -- \
 	    "$(OPENROAD) flow/stages/floorplan.tcl" \
 	    "STAGE=floorplan STAGE_DB=2_floorplan.odb MODE=shift $(OPENROAD) flow/stages/report_mode.tcl"
@@ -55,7 +55,7 @@ stitch: global
 	    "$(OPENROAD) flow/stages/stitch.tcl"
 
 place: stitch
-	@$(STAGE) place -inputs "flow/stages/place.tcl $(FLOW_LIB) $(SDC) $(BUILD_DIR)/3_2_stitch.odb" \
+	@$(STAGE) place -inputs "flow/stages/place.tcl $(FLOW_LIB) flow/$(DESIGN)/spares.tcl $(SDC) $(BUILD_DIR)/3_2_stitch.odb" \
 	    -outputs "$(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.v" -- \
 	    "$(OPENROAD) flow/stages/place.tcl" \
 	    "STAGE=place STAGE_DB=3_place.odb MODE=shift $(OPENROAD) flow/stages/report_mode.tcl"
@@ -257,12 +257,15 @@ views-check: views
 # Full sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff clock-check sram-budgets
+.PHONY: signoff clock-check spare-check sram-budgets
 
 FINAL_DB := $(BUILD_DIR)/6_final.odb
 
 clock-check:
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$(CHECK_CORNER) $(OPENROAD) scripts/clock_tree_check.tcl
+
+spare-check:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/spare_cells.tcl
 
 sram-budgets:
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_MODE=$(CHECK_MODE) $(OPENROAD) scripts/sram_budgets.tcl
@@ -275,6 +278,7 @@ signoff: eco gds views
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB) || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory clock-check CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD_DIR)/views/$(DESIGN).ss.spef || failed="$$failed clock"; \
 	$(MAKE) --no-print-directory sram-budgets CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD_DIR)/views/$(DESIGN).ss.spef || failed="$$failed sram"; \
+	$(MAKE) --no-print-directory spare-check CHECK_DB=$(FINAL_DB) || failed="$$failed spares"; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD_DIR)/views/$(DESIGN).v || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory reset-sim NETLIST=$(BUILD_DIR)/views/$(DESIGN).v || failed="$$failed reset-sim"; \
 	$(MAKE) --no-print-directory views-check || failed="$$failed views"; \

@@ -67,6 +67,8 @@ set start_area 0.0
 foreach {line master} [regexp -all -line -inline {^\s*(sky130_\w+)\s+\S+\s*\(} $netlist] {
     set start_area [expr {$start_area + [dict get $areas $master]}]
 }
+source flow/$design/spares.tcl
+set start_area [expr {$start_area + [spare_area]}]
 set utilization [expr {100.0 * $start_area / ($core_w * $core_h)}]
 result [expr {abs($utilization - $target_utilization) <= 0.5}] utilization \
     [format "%.2f%% at the start, target %.0f%%" $utilization $target_utilization]

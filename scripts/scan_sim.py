@@ -215,10 +215,14 @@ def main():
     chained = {name for flops, _ in chains for name in flops}
     loose = sorted(name for name, cell in cells.items()
                    if cell_kind(cell).startswith(("df", "sdf", "edf")) and name not in chained)
+    # Spare flops have their clock and scan enable tied and stay off the chains.
+    spares = [name for name in loose if name.startswith("spare_")]
+    loose = [name for name in loose if not name.startswith("spare_")]
     for index, (flops, invert) in enumerate(chains):
         parity = "  inverting" if invert else ""
         print(f"scan-sim: chain {index}  {len(flops)} flops from {flops[0] if flops else '-'}{parity}")
     print(f"scan-sim: {len(chained)} flops on chains, traced in {time.time() - started:.0f} s")
+    print(f"scan-sim: {len(spares)} spare flops off the chains")
     if loose:
         fail(f"{len(loose)} flops on no chain, first {loose[0]}")
     if any(not flops for flops, _ in chains):

@@ -376,7 +376,13 @@ proc head_of {net} {
             continue
         }
         set inst [$iterm getInst]
-        set upper [[head_input $inst] getNet]
+        set input [head_input $inst]
+
+        # A spare flop's clock comes from a tie cell, outside the tree.
+        if {$input eq "NULL"} {
+            break
+        }
+        set upper [$input getNet]
         if {$upper eq "NULL"} {
             break
         }

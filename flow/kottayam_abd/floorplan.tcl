@@ -14,9 +14,19 @@ proc um {value} {
 # Outline
 # ------------------------------------------------------------------------------
 
-# The core is sized from the netlist that enters layout, standard cells and
-# macros together, as initialize_floorplan counts utilization.
-initialize_floorplan -utilization $core_utilization -aspect_ratio $core_aspect \
+# The core is sized from the netlist that enters layout and the spare cells
+# that placement adds, standard cells and macros together, as
+# initialize_floorplan counts utilization. The spares are not in the netlist
+# yet, so the setting is scaled by the share they would add.
+source flow/$design/spares.tcl
+set netlist_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set netlist_area [expr {$netlist_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set spare_area [spare_area]
+set sizing_utilization [expr {$core_utilization * $netlist_area / ($netlist_area + $spare_area)}]
+initialize_floorplan -utilization $sizing_utilization -aspect_ratio $core_aspect \
     -core_space $core_margin -site $site
 make_tracks
 
@@ -25,7 +35,7 @@ set core_x [um [$core xMin]]
 set core_y [um [$core yMin]]
 set core_w [um [$core dx]]
 set core_h [um [$core dy]]
-puts [format "floorplan: core %.2f x %.2f um at %.0f%%" $core_w $core_h $core_utilization]
+puts [format "floorplan: core %.2f x %.2f um at %.0f%% with %.0f um2 of spare cells" $core_w $core_h $core_utilization $spare_area]
 
 # ------------------------------------------------------------------------------
 # Macros
