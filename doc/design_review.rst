@@ -105,3 +105,273 @@ step n reaches the rotation of step n + 1, and no stage reads a value before
 it is written. It confirmed that only M(3) needs the holding register in the
 butterfly order 0, 4, 1, 2, 5, 3, 6, 7. Its suggestion of directed unit tests
 of the branch metric at full scale was not taken up.
+
+3. Review of the register bank clock gates
+==========================================
+
+The changed specification was read against the requirements alone by a
+reader with no part in the change. The register bank clock gates of section
+8.3, the note on clock gates in section 5, the clock tree of section 8.1,
+the scan plan of section 8.2 and the spare cells of section 9.4 were worked
+through the following cases:
+
+* a gated bank across entry into scan shift and exit from it, with the first
+  capture after shift
+* a gated bank across a core reset asserted in mid-search, through its
+  asynchronous assertion and its synchronous release
+* an enable that rises in the cycle in which a unit's gate closes, in the
+  merged and the nested form, with glitches on either enable during the high
+  phase of clk
+* a register without reset read after a core reset in mid-search, in
+  mid-report and at power-up
+* about 100 gates and about 1,900 clones at the leaves of the core clock
+  tree, against the insertion delay cap of 3.5 ns and the skew cap of 0.6 ns
+  at ss
+* the spare cells, their tied clock, their use in a fix in metal only and
+  their treatment in the sign-off checks
+
+Table 3.1 gives the findings, each with its failing case where there is one.
+
+.. table:: Table 3.1 Findings on the register bank clock gates
+
+   +--------+--------------------------------------------------------------+------------+--------------------------------------------+--------------------------------------+
+   | Item   | Finding                                                      | Severity   | Fix                                        | Covered by                           |
+   +========+==============================================================+============+============================================+======================================+
+   | G1     | No sign-off mode times scan_en at the clock gates. Both      | error      | Hold only scan_mode in the shift mode and  | Sign-off setup and hold in the shift |
+   |        | modes of Table 8.1 hold scan_en by case analysis, so the     |            | give scan_en an input delay of half the    | mode with scan_en timed. Scan shift  |
+   |        | setup and hold checks of the SCE pin of every gate and       |            | shift period, so that the SCE and SE pins  | simulation of every chain on the     |
+   |        | clone, and of the SE pin of every flop, are never reported.  |            | and the capture paths are timed at 40 ns.  | final netlist, extended by one       |
+   |        | A latch that sees scan_en change while clk is high simply    |            | State that scan_en changes only while clk  | capture cycle with scan_en falling   |
+   |        | takes the new value in the next low phase, so a change well  |            | is low, and define the capture cycle on    | at the latest allowed time.          |
+   |        | inside a cycle is safe on entry and on exit. The failing     |            | the shift clock.                           |                                      |
+   |        | case is the exit from shift. scan_en reaches the near clones |            |                                            |                                      |
+   |        | before the far ones, and a clone whose SCE falls inside its  |            |                                            |                                      |
+   |        | setup window before the first capture edge gives a runt      |            |                                            |                                      |
+   |        | pulse or a late decision. Some banks then capture while      |            |                                            |                                      |
+   |        | others keep their shifted state, and the capture no longer   |            |                                            |                                      |
+   |        | matches the pattern. The specification also defines no       |            |                                            |                                      |
+   |        | capture condition (scan_mode = 1, scan_en = 0), in which     |            |                                            |                                      |
+   |        | every gate follows its functional enable formed from the     |            |                                            |                                      |
+   |        | shifted state and scan_mode only bypasses the reset          |            |                                            |                                      |
+   |        | synchronizers.                                               |            |                                            |                                      |
+   +--------+--------------------------------------------------------------+------------+--------------------------------------------+--------------------------------------+
+   | G2     | Section 8.2 still says that the five clock gates take        | ambiguity  | State in section 8.2 that every gate and   | Scan target script in CI (chains and |
+   |        | scan_en, while section 8.3 adds 94 bank gates and their      |            | every clone takes scan_en. Give the gate,  | their lengths) on the placed design  |
+   |        | clones (99 gates in Table 8.3). Read alone, section 8.2      |            | flop and chain counts at the H that is     | at the built H.                      |
+   |        | leaves the SCE pins of the bank gates out of the scan plan.  |            | built, or say that they are for H = 3.     |                                      |
+   |        | Sections 5, 8.2 and 8.3 count gates, flops and chains at H = |            |                                            |                                      |
+   |        | 3, while section 1 says that H is 4 as built. At H = 4 a     |            |                                            |                                      |
+   |        | fourth lane adds a unit gate, its bank gates and about 1,100 |            |                                            |                                      |
+   |        | flops, so the chains of 1,255 flops and the counts of Table  |            |                                            |                                      |
+   |        | 8.3 no longer hold.                                          |            |                                            |                                      |
+   +--------+--------------------------------------------------------------+------------+--------------------------------------------+--------------------------------------+
+   | G3     | The specification gives no rule for resets at a gated bank.  | error      | Require every bank and unit enable to be   | Four-state reset simulation (Icarus) |
+   |        | Asynchronous assertion is safe for flops with a reset behind |            | formed from registers with an asynchronous | on the synthesized netlist with the  |
+   |        | a closed gate, because the reset acts without a clock edge,  |            | reset. State that a gate latch is known    | sdlclkp model, checking that no      |
+   |        | and a change of an enable during the high phase cannot       |            | after the first low phase of clk in reset, | gated clock is unknown after the     |
+   |        | shorten a pulse. The latch of a gate has no reset and takes  |            | and that the two clk cycles of the         | release. Bench run core_reset at the |
+   |        | its GATE value only in a low phase of clk, so its state      |            | synchronized release give every latch that | minimum length on the final netlist  |
+   |        | after reset rests on an enable that no rule requires to come |            | phase. Extend the synchronous reset rule   | (sign-off gatesim).                  |
+   |        | from registers with reset. The failing case is a bank enable |            | to the unit gates, and give each reset's   |                                      |
+   |        | formed from a counter without reset. It is unknown at        |            | minimum length in section 8.               |                                      |
+   |        | power-up, the latch stays unknown through the reset, and     |            |                                            |                                      |
+   |        | after the release the bank receives unknown clock edges in a |            |                                            |                                      |
+   |        | four-state simulation and random loads in silicon. The rule  |            |                                            |                                      |
+   |        | that a register whose synchronous reset acts whatever its    |            |                                            |                                      |
+   |        | enable is never gated is stated for bank gates only, and the |            |                                            |                                      |
+   |        | 4,105 flops under the unit gates are not covered by it.      |            |                                            |                                      |
+   |        | Section 8 gives no minimum reset length, which the           |            |                                            |                                      |
+   |        | requirements ask of the specification.                       |            |                                            |                                      |
+   +--------+--------------------------------------------------------------+------------+--------------------------------------------+--------------------------------------+
+   | G4     | Section 8 does not say what a reset of one domain alone does | error      | State in section 8 what each reset alone   | New directed test that loads the     |
+   |        | to the configuration crossing, although the requirements ask |            | does to the core copies and to the toggle  | ring an even and an odd number of    |
+   |        | for it. The core copies of the ring registers form a gated   |            | flag. For example, the core copies the     | times, applies each reset alone, and |
+   |        | bank under the toggle-seen enable. If the register that      |            | ring registers once after a core reset     | compares the configuration used by   |
+   |        | holds the last toggle seen resets to 0, a core reset alone   |            | ends, and a ring reset alone starts no     | the next search with the ring's      |
+   |        | has an outcome that depends on the parity of earlier loads.  |            | copy.                                      | read-back.                           |
+   |        | After an odd number of loads the core sees a toggle after    |            |                                            |                                      |
+   |        | the release and copies the ring registers again. After an    |            |                                            |                                      |
+   |        | even number it keeps its reset values, while the ring reads  |            |                                            |                                      |
+   |        | back the loaded thresholds, hypothesis frequencies and       |            |                                            |                                      |
+   |        | carrier enables. If the toggle flag resets to 0 on a ring    |            |                                            |                                      |
+   |        | reset alone, a flag at 1 makes the core copy the ring's      |            |                                            |                                      |
+   |        | reset values in mid-operation.                               |            |                                            |                                      |
+   +--------+--------------------------------------------------------------+------------+--------------------------------------------+--------------------------------------+
+   | G5     | The specification does not say which registers and memories  | error      | Add a table of the registers and memories  | Four-state reset simulation on the   |
+   |        | have no reset, nor that no output reads one before it is     |            | without reset, each with the register with | final netlist with the core reset in |
+   |        | written after a reset. After a core reset in mid-search, any |            | reset that qualifies it and the event that | mid-search, in mid-report and at     |
+   |        | accumulator, tap, path metric or decision register without   |            | writes it before its first read. State     | power-up, checking that no report    |
+   |        | reset holds values of the aborted search, and only the reset |            | what the report stream does across a core  | word is unknown while valid is high. |
+   |        | of the pass sequencing keeps them from use. After a core     |            | reset in mid-report, and that a search     | Bench run core_reset on the final    |
+   |        | reset in mid-report the 22-word report buffer holds a        |            | only uses a window written after the reset | netlist (sign-off gatesim).          |
+   |        | partial report, and nothing says whether the report stream   |            | ended.                                     |                                      |
+   |        | drops it or how the decoder sees the cut. At power-up the    |            |                                            |                                      |
+   |        | sample and metric memories are unknown, and a search whose   |            |                                            |                                      |
+   |        | window was not written wholly after the release reads        |            |                                            |                                      |
+   |        | unknown samples. None of these cases changed with the gates, |            |                                            |                                      |
+   |        | but the reset of the enables now also decides whether each   |            |                                            |                                      |
+   |        | gated clock is known.                                        |            |                                            |                                      |
+   +--------+--------------------------------------------------------------+------------+--------------------------------------------+--------------------------------------+
+   | G6     | The statement that the merged and nested forms give the same | ambiguity  | Describe the latch phases of both forms as | Sign-off equiv on the final netlist, |
+   |        | clock is right, but its reason is not. In the nested form    |            | they are, and name the unit enable as the  | and the clock gating checks of every |
+   |        | the bank latch is transparent while the unit's gated clock   |            | net on the GATE pin of the unit's          | clone in the func mode at ss and ff. |
+   |        | is low, which is the whole cycle when the unit gate is       |            | abd_clock_gate.                            |                                      |
+   |        | closed, not only the low phase of clk. In a worked case the  |            |                                            |                                      |
+   |        | unit enable falls for edge k + 1 while the bank enable rises |            |                                            |                                      |
+   |        | for it. The merged latch samples 0 AND 1 and passes no edge. |            |                                            |                                      |
+   |        | In the nested form the unit clock has no edge k + 1, and the |            |                                            |                                      |
+   |        | bank latch follows its enable through that cycle while its   |            |                                            |                                      |
+   |        | output meets a unit clock held low. At edge k + 2 both forms |            |                                            |                                      |
+   |        | pass an edge exactly when both enables were high at the end  |            |                                            |                                      |
+   |        | of the low phase. A glitch on either enable during the high  |            |                                            |                                      |
+   |        | phase reaches neither gated clock, because the merged latch  |            |                                            |                                      |
+   |        | holds, and in the nested form either the bank latch holds or |            |                                            |                                      |
+   |        | the unit clock is low. The forms differ in timing only. The  |            |                                            |                                      |
+   |        | merged enable has one more AND gate and a larger fan-out,    |            |                                            |                                      |
+   |        | and it is sampled at the clone's clock pin, a clone delay    |            |                                            |                                      |
+   |        | before the flops. The specification does not say which net   |            |                                            |                                      |
+   |        | is the unit enable.                                          |            |                                            |                                      |
+   +--------+--------------------------------------------------------------+------------+--------------------------------------------+--------------------------------------+
+   | G7     | Section 8.3 says that every gated flop lies exactly one gate | error      | Say in section 8.3 that each gated flop is | Clock insertion and skew script on   |
+   |        | below a leaf of the tree, while section 8.1 says that        |            | driven by a clone of its gate, which a     | the routed layout, listing the cell  |
+   |        | cloning each gate at the leaves gives gated and free sinks   |            | branch drives in place of a leaf, and show | levels from the pin to each gated    |
+   |        | the same depth, and Table 8.2 lists the clone after the      |            | the clone in Table 8.2 as an alternative   | sink.                                |
+   |        | leaf. If a clone hangs below a leaf, the slowest levels of   |            | to the leaf.                               |                                      |
+   |        | Table 8.2 add up to 0.63 + 0.74 + 0.74 + 0.49 + 0.41 + 0.49  |            |                                            |                                      |
+   |        | = 3.50 ns, which uses the whole cap of 3.5 ns before any     |            |                                            |                                      |
+   |        | balancing chain.                                             |            |                                            |                                      |
+   +--------+--------------------------------------------------------------+------------+--------------------------------------------+--------------------------------------+
+   | G8     | The tree plan of section 8.1 was measured on a placement     | serious    | Remeasure Table 8.2 on the placement of    | Clock insertion and skew script on   |
+   |        | trial before the change and gives no count of clones. Table  |            | run gate-1, add the counts of clones, free | the routed layout at ss, with every  |
+   |        | 8.3 puts 8,057 flops on clk behind gates and leaves 728      |            | leaves, branches and taps, and derive the  | sink behind a clone included, and    |
+   |        | flops and 20 macro pins free. About 1,900 clones and at      |            | margin to the insertion cap from them.     | the skew at ff.                      |
+   |        | least 47 free leaves make about twice the leaf-level cells   |            |                                            |                                      |
+   |        | of the unit gates alone, so at least 195 branches and 17     |            |                                            |                                      |
+   |        | taps are needed. That fits the 32 taps that four spines of   |            |                                            |                                      |
+   |        | eight can drive, but more branches run at their fan-out of   |            |                                            |                                      |
+   |        | 10 and toward their delay of 0.49 ns. The slowest path of    |            |                                            |                                      |
+   |        | Table 8.2 is 0.63 + 0.74 + 0.74 + 0.49 + 0.49 = 3.09 ns,     |            |                                            |                                      |
+   |        | which leaves 0.41 ns for the balancing chains and the ECO's  |            |                                            |                                      |
+   |        | delay buffers. Route-3's chains came out up to 0.5 ns slower |            |                                            |                                      |
+   |        | than their estimate, so the cap of 3.5 ns can be missed, and |            |                                            |                                      |
+   |        | route-5 already gave a mean of 3.118 ns. The quantities to   |            |                                            |                                      |
+   |        | measure are the clones per gate and sinks per clone, the     |            |                                            |                                      |
+   |        | fan-out of every branch, tap and spine, the latest insertion |            |                                            |                                      |
+   |        | delay at ss on the extraction including sinks behind clones, |            |                                            |                                      |
+   |        | the skew over gated and free sinks, and the slew at every    |            |                                            |                                      |
+   |        | clone output.                                                |            |                                            |                                      |
+   +--------+--------------------------------------------------------------+------------+--------------------------------------------+--------------------------------------+
+   | G9     | Section 8.1 does not say whether clones count as leaves for  | ambiguity  | State that clones are leaves for the       | Sign-off setup and hold at ss and ff |
+   |        | the balancing chains and for the delay buffers of the ECO    |            | chains and the ECO buffers, that the GATE  | after the clock ECO, with the clock  |
+   |        | stage. A chain or buffer at a clone's clock input delays its |            | and SCE checks of every clone are signed   | gating checks of every clone         |
+   |        | latch, which moves the sampling of GATE later and makes the  |            | off at ss and ff after the clock ECO, and  | reported, and the sign-off slew      |
+   |        | hold check of the enable harder at ff, by up to 0.5 ns for   |            | that the slew limit of the clone groups    | check.                               |
+   |        | the ECO's buffers. The slew rule that sizes the clone groups |            | holds at ss.                               |                                      |
+   |        | is stated at tt, while the sign-off checks slew at ss.       |            |                                            |                                      |
+   +--------+--------------------------------------------------------------+------------+--------------------------------------------+--------------------------------------+
+   | G10    | The threshold of eight flops assumes one clone for each      | note       | Derive the threshold from the measured     | Area report of run gate-1 against    |
+   |        | bank. With 8,057 gated flops on clk and about 1,900 clones,  |            | flops per clone, and give the net area and | route-3, and power from the activity |
+   |        | a clone drives about four flops. At about two multiplexers   |            | clock power of the change.                 | of the workload run.                 |
+   |        | for each clone, the clones take about 3,800 multiplexer      |            |                                            |                                      |
+   |        | areas against the 4,234 multiplexers removed, so the change  |            |                                            |                                      |
+   |        | saves little area. Every clone's latch and clock pin also    |            |                                            |                                      |
+   |        | draw clock power in every cycle, which the power statement   |            |                                            |                                      |
+   |        | of section 8.3 leaves out.                                   |            |                                            |                                      |
+   +--------+--------------------------------------------------------------+------------+--------------------------------------------+--------------------------------------+
+   | G11    | A fix that moves the spare flop's CLK pin to the nearest     | ambiguity  | State that a fix attaches the spare flop   | Clock insertion and skew script and  |
+   |        | leaf net adds a sink that the tree did not balance, and the  |            | to a free leaf with fewer than 16 sinks or | sign-off timing on a trial metal fix |
+   |        | nearest leaf may already drive 16 sinks or the nearest       |            | to a clone net of the wanted gate with     | that connects one spare flop, made   |
+   |        | clone 8. No spare cell can buffer or delay a clock, so a fix |            | fewer than 8, and that the clock and       | on a copy of the routed database.    |
+   |        | in metal only cannot repair the skew that it causes. A flop  |            | timing checks are run again on the changed |                                      |
+   |        | that must hold while an enable is low needs a clone net of   |            | layout.                                    |                                      |
+   |        | the right gate, or the group's single mux2 as a hold         |            |                                            |                                      |
+   |        | multiplexer, and the specification does not say which.       |            |                                            |                                      |
+   +--------+--------------------------------------------------------------+------------+--------------------------------------------+--------------------------------------+
+   | G12    | The spare flop is an sdfxtp_1, which has no reset and sits   | note       | Use an sdfrtp_1 as the spare flop of each  | Four-state reset simulation and scan |
+   |        | on no chain. A fix that adds a control bit with it leaves    |            | group, or state both rules for a fix that  | shift simulation of every chain      |
+   |        | that bit unknown after power-up unless a spare nor2 clears   |            | uses the sdfxtp_1.                         | after any metal fix.                 |
+   |        | it through the synchronized reset. It also leaves a flop     |            |                                            |                                      |
+   |        | outside full scan unless the same fix restitches a chain.    |            |                                            |                                      |
+   +--------+--------------------------------------------------------------+------------+--------------------------------------------+--------------------------------------+
+   | G13    | The specification gives no rule for the sign-off checks on   | error      | Name spare_* in the sign-off configuration | Sign-off equiv, timing and fanout    |
+   |        | the spare cells. The spare flop has a tied clock, so timing  |            | as unobservable logic with a written       | checks on the final netlist with the |
+   |        | can report it as an unclocked register with an unconstrained |            | reason, state that the constants of the    | spares present, and the scan target  |
+   |        | endpoint, which the requirements count as a failure.         |            | tie cells leave no timed path through the  | script in CI.                        |
+   |        | Equivalence sees 504 cells, 56 of them registers, that the   |            | spares, and count the spare flops apart    |                                      |
+   |        | RTL does not have, and their open outputs make them          |            | from the chains.                           |                                      |
+   |        | unobservable. The scan checks see 56 scan flops on no chain, |            |                                            |                                      |
+   |        | while section 8.2 says that every flip-flop is a scan flop.  |            |                                            |                                      |
+   |        | Each tie cell drives 17 input pins, which the fanout check   |            |                                            |                                      |
+   |        | must accept.                                                 |            |                                            |                                      |
+   +--------+--------------------------------------------------------------+------------+--------------------------------------------+--------------------------------------+
+   | G14    | The bank gates are inserted by synthesis and have no RTL     | ambiguity  | State that the bank gates are a synthesis  | Sign-off equiv on the synthesized    |
+   |        | instance, while the requirements put clock gates behind      |            | mapping of RTL enables without a wrapper,  | and final netlists, and the bench    |
+   |        | wrappers. The RTL bench, the mutants and a four-state        |            | and that the netlist bench, equivalence,   | run on the final netlist (sign-off   |
+   |        | simulation of the RTL never see these gates, so the          |            | timing and scan runs are the ones that     | gatesim).                            |
+   |        | statement that the bench is unchanged because the register   |            | cover them.                                |                                      |
+   |        | contents are the same in every cycle holds only where a      |            |                                            |                                      |
+   |        | netlist run confirms it. Equivalence between RTL with hold   |            |                                            |                                      |
+   |        | multiplexers and a netlist with gated clocks also needs its  |            |                                            |                                      |
+   |        | rule for gated clocks stated.                                |            |                                            |                                      |
+   +--------+--------------------------------------------------------------+------------+--------------------------------------------+--------------------------------------+
+   | G15    | Table 8.3 names two of its columns Gates. The three bank     | note       | Name the first column of Table 8.3 Kind,   | Sign-off slew and capacitance checks |
+   |        | gates on clk_ring and the wiring behind them follow no       |            | say where the clk_ring gates stand, and    | on clk_ring, and the floorplan       |
+   |        | stated rule, because section 8.1 leaves clk_ring to the tree |            | recompute Table 9.1 from run gate-1 with   | script in CI (utilization).          |
+   |        | builder. Table 9.1 comes from a synthesis made before the    |            | the spares.                                |                                      |
+   |        | gates and the spare cells, while section 9.4 says that the   |            |                                            |                                      |
+   |        | outline counts the spares.                                   |            |                                            |                                      |
+   +--------+--------------------------------------------------------------+------------+--------------------------------------------+--------------------------------------+
+
+The reading confirmed the main claims of the change. The merged and nested
+forms give the same gated clock in every cycle, and the latch keeps a change
+of either enable in the high phase of clk away from the gated clock. scan_en
+opens every gate during shift, a flop with an asynchronous reset behind a
+closed gate is cleared by the reset alone, and the first enable after the
+release passes the same edge that the hold multiplexer would have taken. The
+counts of Table 8.3 add up to 99 gates and 8,339 flops, the 4,234 removed
+multiplexers equal the flops under the bank gates, the 732 free flops close
+the total of 9,071, and the 6,786 flops of the lanes, estimator and
+equalizer agree with Table 5.2. The spare cell groups come to 73.8 um2 each,
+which gives the stated 504 cells and 4,134 um2, and the structural limits of
+Table 8.2 leave room for the clones. The insertion delay, the skew and the
+enable timing at the clones stay open until the routed layout is measured.
+
+The reading used the table numbers of the version it read, in which the
+clock gates were Table 8.3. They are now Table 8.4, and Table 8.3 gives the
+tree by run. Table 3.2 gives what was done with each finding and what
+covers it now. A cover marked open has not run on a layout with the gates.
+
+.. table:: Table 3.2 Disposition of the findings on the register bank clock gates
+
+   ===== ================================================== =====================================================
+   Item  Taken into the specification                       Covered by
+   ===== ================================================== =====================================================
+   G1    section 8.2: scan_en changes only with clk held    open: no sign-off mode times the scan_en change, and
+         low, capture cycle defined                          no capture-cycle simulation exists
+   G2    sections 1, 6.2 and 8.2: H = 3 as built, every     scan shift simulation of every chain (open for the
+         gate and clone on scan_en                           gated layout)
+   G3    not taken: no rule on the reset of enables         four-state reset simulation of gate-2's synthesized
+                                                             netlist: 4,525 edges, none unknown
+   G4    not taken: unchanged by the gates                  bench runs ring_reset and resets (findings R4, R16)
+   G5    not taken: no register was taken out of reset,     bench run core_reset on both netlists of gate-1
+         and no table of registers without reset exists      (sign-off gatesim), four-state reset simulation of
+                                                             gate-2's synthesized netlist
+   G6    section 8.3: latch phases of both forms, unit      sign-off equiv and rtl passed on run gate-1's
+         enable named                                        clock tree database
+   G7    sections 8.1 and 8.3: a clone is driven by a      clock insertion and skew script (open for the gated
+         branch in place of a leaf                           layout)
+   G8    section 8.1: Table 8.3 gives the tree of gate-1    clock insertion and skew script on the routed layout
+         and gate-2 at the tree stage                        (open)
+   G9    section 8.1: clones count as leaves for the        sign-off clocks and electrical (open)
+         chains and the ECO buffers
+   G10   section 8.3: the threshold's reason and the        sign-off power (open)
+         clones' clock power
+   G11   not taken                                          open
+   G12   not taken: the spare flop stays an sdfxtp_1        none
+   G13   not taken                                          sign-off structure, equiv and constrained with the
+                                                             spares in (open)
+   G14   section 8.3: the bank gates have no RTL instance   sign-off equiv, rtl and gatesim (24 of 24) passed on
+                                                             run gate-1's clock tree database
+   G15   sections 8.3 and 9.1: column named, clk_ring       floorplan check in CI
+         gates placed, outline from gate-2 with spares
+   ===== ================================================== =====================================================

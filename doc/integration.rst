@@ -478,3 +478,27 @@ team can compare its own rebuild with route-6's list
 Run rebuild-1.0.1 built the release again on another machine, once at eight
 threads and once at four, and both builds gave route-6's list and signed
 off.
+
+10. Changes after release 1.0.1
+===============================
+
+The figures above are release 1.0.1's. Main carries changes toward the
+next release that an integrator will see once it is built and signed off.
+They are not yet in the committed views.
+
+* The die shrinks with the cell area. On run gate-2 the core is
+  2,801.86 x 1,865.92 um (route-6: 2,822.10 x 1,879.52 um), with the same
+  two macro rows, pin edges and grid (specification, section 9).
+* Register banks and both ports of every SRAM are clocked through gates
+  whose test enable is ``scan_en``, so ``scan_en`` must change only while
+  ``clk`` is held low (specification, sections 7, 8.2 and 8.3).
+* 56 spare-cell groups lie in the band on a grid of 4 rows by 14 columns,
+  each with two ``sky130_fd_sc_hd__inv_2``, two ``nand2_2``, two
+  ``nor2_2``, one ``mux2_1``, one ``sdfxtp_1`` and one ``conb_1``, 504 cells
+  in all. Their inputs are tied to the group's ``spare_G_tie_low`` and
+  their outputs are open. ``make spare-check`` lists each kind and each
+  group's centre from a database. A metal-only fix clears dont_touch on
+  what it rewires, moves the inputs it needs from the tie net to function
+  nets, and connects the output. A fix that uses the flop moves its CLK to
+  a leaf net with room for one more sink and its path is timed again at
+  both corners. The flop has no reset and is on no scan chain.

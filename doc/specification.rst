@@ -25,7 +25,7 @@ half-symbol lags. A metric byte per lag and lane goes to the metric memory.
 A peak picker then chooses the lag, estimation passes at that lag choose the
 hypothesis and sequence at full precision and give a 5-tap channel estimate,
 and a 16-state trellis equalizer with a decision-directed frequency loop
-demodulates the 36 data bits. H is 4 as built.
+demodulates the 36 data bits. H is 3 as built.
 
 2. Burst format
 ===============
@@ -248,7 +248,8 @@ Each unit is one module in its own file. Table 5.1 lists them.
    ==================== ===================================================================
 
 Every lane, the estimator and the equalizer has its own clock gate, an
-``abd_clock_gate`` instance whose test enable is ``scan_en``.
+``abd_clock_gate`` instance whose test enable is ``scan_en``. Register
+banks under one enable get clock gates in synthesis (section 8.3).
 
 Table 5.2 gives the standard cells of each unit at H = 3, before the
 pipelining of the estimator and equalizer (run route-2, whose synthesis
@@ -332,7 +333,7 @@ before it (section 4.7), so the steps cannot overlap. The equalizer shares one
 multiply-add unit between the rotation, the branch references and the phase
 error, and takes 31 cycles a step (table 6.3).
 
-.. table:: Table 6.2 Cycle budget of one search (H = 4)
+.. table:: Table 6.2 Cycle budget of one search (H = 3)
 
    ================================================== ========
    Step                                               Cycles
@@ -418,6 +419,21 @@ The workload run of the testbench measures the search time at the ports
 Port 0 of every macro writes and port 1 reads, so writes never stall a
 search.
 
+Each port is clocked through its own ``abd_clock_gate`` in the macro
+wrapper, with the port's select (write enable for clk0, read enable for
+clk1) on GATE and ``scan_en`` on the test enable. The macro's view gives
+each clock pin 9.59 pJ on every edge whether or not the port is selected,
+which came to 3.12 mW a macro and 31.2 mW in all on the functional workload
+of run route-6, while the ports were selected in at most 2% of its cycles.
+A port whose select is high sees the same edge as before, since the select
+is set up to that edge, so the macro does the same work in the same cycle.
+Between reads the kit's model no longer drives dout1 unknown after each
+edge but holds the last word. The words taken from dout1 are used only in
+the cycle after a read of that macro (the sample buffer masks the others
+with its captured select), so no output changes.
+The gate clones stand at the macro clock pins, one for each pin, at the
+leaf level of the tree (section 8.1).
+
 The macro has a typical Liberty view only (tt, 1.80 V, 25 C). Its delays and
 timing checks are taken to ss and ff by the ratio of the kit's
 standard-cell delays between the corners, as measured on this block. The
@@ -501,7 +517,7 @@ clkbuf_16 (the runs record of route-3 gives the trials).
    branch  clkbuf_16 for up to 10 leaves within 400 um                1 to 10      0.22 to 0.49
    leaf    clkbuf_8 for up to 16 free sinks within 100 um             1 to 16      0.19 to 0.41
    clone   sdlclkp_4, a copy of the clock gate, for up to 8 gated     1 to 8       0.29 to 0.49
-           sinks within 80 um
+           sinks within 80 um, driven by a branch in place of a leaf
    ======= ========================================================== ============ ============
 
 The sizes follow from the sink spread and the ss delays of the cells. The
@@ -514,6 +530,25 @@ sinks within 80 um, which keeps every clock pin's slew at tt under 150 ps.
 Groups are cut across their longer side in proportion to the parts they
 need. Cloning each gate at the leaves gives gated and free sinks the same
 depth.
+
+With the gates of sections 7 and 8.3 the leaf level holds far more clones.
+Table 8.3 gives the tree as built at the tree stage, with placement
+estimates at ss, on runs route-6, gate-1 and gate-2. Clones count as
+leaves for the balancing chains below and for the ECO's delay buffers.
+Neither gate run was routed, so their insertion delay and skew on the
+extraction are still to be measured by the clock check.
+
+.. table:: Table 8.3 Core clock tree by run
+
+   ============================ ============ ============ ============
+   Quantity                     route-6      gate-1       gate-2
+   ============================ ============ ============ ============
+   taps                         27           30           30
+   branches                     203          267          251
+   leaves                       1,536        2,092        2,084
+   of them gate clones          1,184        1,885        1,912
+   latest leaf mean, ns         3.327        3.531        3.513
+   ============================ ============ ============ ============
 
 The trunks run up the gap on met3 and met4 at twice the width and spacing,
 and so do the spine and tap nets. Chains of clkbuf_2 at the inputs of early
@@ -534,14 +569,68 @@ one root buffer at its pin and a tree from the tree builder, because its
 8.2 Scan
 --------
 
-Every flip-flop is a scan flop, and the five clock gates (three lanes at
-H = 3, the estimator and the equalizer) take scan_en on
-their test enable. Eight chains are stitched by location after global
+Every flip-flop but the spare flops of section 9.4 is a scan flop on a
+chain, and every clock gate takes scan_en on its test enable: the five
+unit gates (three lanes at H = 3, the estimator and the equalizer), the
+bank gates of section 8.3, the SRAM port gates of section 7 and every
+clone of them. scan_en is a static test control. It must change only while
+clk is held low, and a capture cycle is taken with scan_mode = 1 and
+scan_en = 0, in which every gate follows its functional enable. Neither
+sign-off mode times the scan_en change itself. Eight chains are stitched by location after global
 placement: seven of 1,255 flops on clk, in vertical stripes of the core,
 and one of 286 flops on clk_ring (run route-6, 9,071 flops in all). Each
 chain runs north through the west half of its stripe and back south through
 the east half, so both ends lie near the scan pins on the south edge. No
 chain ends on the first stage of a synchronizer.
+
+8.3 Register bank clock gates
+-----------------------------
+
+A register that holds its value while its enable is low is clocked through
+a clock gate when eight or more flops share the enable. Synthesis replaces
+their hold multiplexers with one ``sdlclkp`` gate whose GATE input is the
+enable, and the gate's test enable is joined to ``scan_en``. Banks of fewer
+than eight flops keep their multiplexers, because a gate clone at a leaf
+costs about two multiplexers of area and run gate-1 gave about four flops
+to a clone. The clones' latches and clock pins draw clock power in every
+cycle. A register whose synchronous reset
+acts whatever its enable is never gated.
+
+A bank inside a lane, the estimator or the equalizer would sit behind the
+unit's own gate. Each such bank gate is instead clocked from the free clock
+and takes the AND of the unit's enable (the net on the GATE pin of the
+unit's ``abd_clock_gate``) and its own, so that every gated flop is driven
+by a clone of its gate, which a branch drives in place of a leaf (section
+8.1). The two forms give the same clock. The merged gate's latch takes the
+AND of both enables at the end of each low phase of clk. In the nested form
+the bank latch is transparent while the unit's gated clock is low, which is
+the whole cycle when the unit gate is closed, but its output then meets a
+unit clock held low. In both, a rising edge passes exactly when both
+enables were high at the end of the preceding low phase, a change of either
+enable while clk is high reaches no gated clock, and ``scan_en`` opens
+every gate. The bank gates have no RTL instance, so the netlist benches,
+the equivalence proofs, timing and the scan simulation are what see them.
+Table 8.4
+gives the gates of run gate-1, from its synthesis of the release 1.0.1 RTL.
+
+.. table:: Table 8.4 Clock gates
+
+   ============================================ ============ ============
+   Kind                                         Gates        Flops
+   ============================================ ============ ============
+   unit gates (three lanes, estimator,           5            4,105
+   equalizer), flops without a bank enable
+   bank gates on clk, own enable                 43           1,271
+   bank gates on clk, with a unit enable         48           2,681
+   bank gates on clk_ring                        3            282
+   total                                         99           8,339
+   ============================================ ============ ============
+
+Flops that are gated stop drawing clock power in the cycles in which their
+enable is low, and 4,234 hold multiplexers are gone. Of the 9,071 flops, 732 stay on the free clocks. The bench and
+the bit-accurate model are unchanged by the gates, because the register
+contents are the same in every cycle. The three clk_ring gates stand
+below the ring's root buffer, and the tree builder buffers behind each.
 
 9. Floorplan
 ============
@@ -552,20 +641,23 @@ chain ends on the first stage of a synchronizer.
 The outline is a 3:2 rectangle at a starting utilization of 46%, counted as
 OpenROAD's ``initialize_floorplan -utilization`` counts it: the standard-cell
 area of the netlist that enters layout plus the macro area, over the core
-area. Table 9.1 derives it from the synthesis at H = 3 of run trial-2 in the
-runs record.
+area. The spare cells of section 9.4 are added in placement, so the
+floorplan counts their area with the netlist. Table 9.1 derives the outline
+from the netlist of run gate-2 (register bank and SRAM port clock gates),
+beside release 1.0.1's from run route-6.
 
 .. table:: Table 9.1 Outline
 
-   ============================================ =================
-   Quantity                                     Value
-   ============================================ =================
-   standard-cell area after scan replacement    0.539 mm2
-   macro area, 10 x 479.78 x 397.5 um           1.907 mm2
-   core area at 46%                             5.32 mm2
-   core, width x height                         2,823.94 x 1,879.52 um
-   core margin to the die edge                  10 um
-   ============================================ =================
+   ============================================ ========================= =========================
+   Quantity                                     gate-2                    route-6
+   ============================================ ========================= =========================
+   standard-cell area after scan replacement    0.4968 mm2                0.5361 mm2
+   spare cells                                  0.0041 mm2                none
+   macro area, 10 x 479.78 x 397.5 um           1.907 mm2                 1.907 mm2
+   core area at 46%                             5.228 mm2                 5.304 mm2
+   core, width x height                         2,801.86 x 1,865.92 um    2,822.10 x 1,879.52 um
+   core margin to the die edge                  10 um                     10 um
+   ============================================ ========================= =========================
 
 9.2 Macros
 ----------
@@ -584,7 +676,7 @@ need vertical straps. Table 9.2 gives the spacing.
    Quantity                                     Value
    ============================================ =================
    row length, 5 macros and 4 gaps of 60 um     2,638.9 um
-   space at each row end                        about 92 um
+   space at each row end                        81.5 um (gate-2), about 92 um (route-6)
    outer channels (write edge of every macro)   50 um
    central band between the rows                about 985 um
    halo round each macro                        10 um
@@ -609,3 +701,39 @@ The power grid uses met1 rails, met4 vertical straps (1.6 um wide, 54.4 um
 pitch) and met5 horizontal straps (3.2 um wide, 54.4 um pitch). The met5
 straps cross the macros and reach their met4 supply pins. Static drop is
 held to 3% on each rail with 12 mW for each SRAM.
+
+9.4 Spare cells
+---------------
+
+The band holds 56 groups of spare cells for later fixes in metal only, 504
+cells and 4,134 um2 in all, about 1% of the function's cells. Table 9.4
+gives a group.
+
+.. table:: Table 9.4 Spare cell group
+
+   ============================== =======
+   Cell                           Count
+   ============================== =======
+   sky130_fd_sc_hd__inv_2         2
+   sky130_fd_sc_hd__nand2_2       2
+   sky130_fd_sc_hd__nor2_2        2
+   sky130_fd_sc_hd__mux2_1        1
+   sky130_fd_sc_hd__sdfxtp_1      1
+   sky130_fd_sc_hd__conb_1        1
+   ============================== =======
+
+The groups stand on a grid of 4 rows and 14 columns over the core width,
+between 10 um above the south macro row and 10 um below the north one, and
+are legalized with the logic. Every input is tied to the low output of the
+group's own tie cell and every output is left open. Cells are named
+``spare_G_KIND_I`` (``spare_12_nand2_0``), the tie cell ``spare_G_tie`` and
+its net ``spare_G_tie_low``, so that a query on ``spare_*`` finds them, and
+they are marked dont_touch.
+
+The spare flop's clock is tied rather than hung on a clock leaf. A flop on
+a leaf would be a load that the tree must balance and would draw clock
+power in every cycle for a fix that may never come, while a fix that needs
+the flop can move its CLK pin to the nearest leaf net in the same metal
+change. Its scan enable stays tied low, and since the spares are added
+after stitching no spare flop is on a scan chain. The outline of section
+9.1 counts the spare cells.

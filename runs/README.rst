@@ -59,6 +59,12 @@ for byte, so their rows repeat route-6's final figures.
    route-6       final         65,951      0.227      0.000     0.042     0        0          646,053
    route-7       final         65,951      0.227      0.000     0.042     0        0          646,053
    rebuild-1.0.1 final         65,951      0.227      0.000     0.042     0        0          646,053
+   gate-1        placed        50,393      -0.080     -0.394    0.099     n/a      n/a        535,851
+   gate-1        clock tree    53,331      0.028      0.000     0.053     n/a      n/a        593,741
+   gate-1        global route  59,611      -0.076     -0.083    0.055     n/a      n/a        609,540
+   gate-2        placed        51,820      -0.103     -0.415    0.090     n/a      n/a        556,410
+   gate-2        clock tree    54,664      0.056      0.000     0.050     n/a      n/a        613,423
+   gate-2        global route  56,945      -0.016     -0.016    0.050     n/a      n/a        619,215
    ============= ============= =========== ========== ========= ========= ======== ========== ============
 
 2. Records
@@ -121,3 +127,9 @@ for byte, so their rows repeat route-6's final figures.
 * rebuild-1.0.1: `rebuild-1.0.1.rst <rebuild-1.0.1.rst>`_, release 1.0.1
   built again from two clean clones on another machine, at eight threads
   and at four, which both signed off and gave route-6's stage digests.
+* route-6 tables: `route-6-tables.rst <route-6-tables.rst>`_, route-6's
+  cells by stage and class, flops by unit and enable group, and power by
+  class and unit, written by scripts/stage_tables.py.
+* gate-1 and gate-2: `gate-trials.rst <gate-trials.rst>`_, register bank
+  and SRAM port clock gates, spare cells and a wire limit, taken to global
+  route only.

@@ -50,7 +50,38 @@ freeze, at 31e6652 and de9e4f1, because route-2's slack report put the
 setup miss on the equalizer's and estimator's long paths and the size
 target called for dropping the delay-oriented mapping that those paths
 needed. A later RTL change needs a reason from a report, a review finding
-or a failing test. The changes since release 1.0 touch no RTL.
+or a failing test. The changes of release 1.0.1 touch no RTL. After it,
+the SRAM port clock gates changed the macro wrapper, for the clock-pin
+power that route-6's power table shows.
+
+## Work toward release 1.1
+
+Main carries the work toward release 1.1, which is not built through
+sign-off yet. The tag `v1.0.1` still builds release 1.0.1, and the committed
+views, records and figures below are release 1.0.1's. Route-6's
+measurements by stage, unit and power class
+([runs/route-6-tables.rst](runs/route-6-tables.rst), made by
+`scripts/stage_tables.py`) led to three changes on main:
+
+- register banks of eight or more flops under one enable are clocked
+  through a gate from synthesis instead of hold multiplexers, with every
+  test enable on scan_en (specification, section 8.3);
+- each SRAM port is clocked through a gate with its select as enable, since
+  the macro view charges its clock-pin energy on every edge (specification,
+  section 7);
+- 56 spare-cell groups (504 cells) sit in the band, and the outline is sized
+  at 46% with them (specification, sections 9.1 and 9.4).
+
+Trials gate-1 and gate-2 took these to global route
+([runs/gate-trials.rst](runs/gate-trials.rst)). At global route gate-1 had
+609,540 um2 of cells against route-6's 639,010 um2. The combination on main
+was not run, and is projected at about 621,000 um2 final, above the release
+1.1 target of 581,445 um2. The power of a gated layout was not measured.
+The sign-off checks size, structure, crossings, equiv, rtl and gatesim
+passed on gate-1's clock tree database, the bench passed on the changed
+RTL, and the four-state reset simulation passed on gate-2's synthesized
+netlist. The gate changes were read against the requirements by a reader
+with no part in them (design review, sections 3 and 4).
 
 ## Targets and results
 
@@ -99,6 +130,15 @@ macro h mod 2. Both figures are measured at the ports by the testbench.
 ## Open items
 
 Nothing is on the pending list. These weaknesses stand:
+
+- Release 1.1 is not built: the area target (at most 581,445 um2 of
+  function cells) is not met by the changes tried, the power of a gated
+  layout is not measured, and insertion delay, skew, clock slew and hold
+  are not measured on an extracted gated layout (gate trials record). A
+  clone of a bank gate drives 4.4 flops on average, so the clones
+  (1,885 on gate-1) take most of what the bank gates save.
+- No sign-off mode times scan_en at the clock gates on the exit from
+  shift, and no capture cycle is simulated (design review, finding G1).
 
 - Paths through the SRAMs, the power and the IR drop rest on the macro's
   typical-only timing view, scaled by a ratio of the kit's cell delays, and
