@@ -67,9 +67,8 @@ without taps, decaps and fill, and includes the antenna diodes.
 
 The bank gates take 4.6% off the area at global route, and far less than
 the 40,000 um2 that synthesis saved, because the tree's gate clones grow
-from 1,184 to 1,885. The flops of one enable are spread among those of
-other gates (the three lanes share their part of the band), so a clone
-drives 4.4 flops on average, and the 80 um span of a clone cluster, not its
+from 1,184 to 1,885. The flops of one enable are spread among the other
+flops of their unit, so a clone drives 4.4 flops on average, and the 80 um span of a clone cluster, not its
 8 sinks, sets the count. Clone slew at tt is 0.125 ns at worst on gate-2's
 tree estimate against the 0.15 ns limit, which leaves no room to widen the
 span. Table 3.2 gives the tree and the diodes.
@@ -93,6 +92,11 @@ placement came out 20,559 um2 larger than gate-1's. Net of the spares
 route, so the limit was taken out again. On gate-1 the nets over 500 um
 held 4,735 of the diodes, up to 55 on one capture flop's D pin behind an
 SRAM pin buffer.
+
+The placement of gate-2 by unit (scripts/unit_map.py on its placed
+database) is gate-2_place.png in this folder.
+
+.. image:: gate-2_place.png
 
 A third trial, global placement that keeps none of its repair buffers, was
 started and stopped before its placement ended, so it gave no figure.
