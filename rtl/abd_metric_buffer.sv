@@ -78,6 +78,7 @@ module abd_metric_buffer
 
     abd_sram_256x32 u_sram (
       .clk           (clk),
+      .rst_n         (rst_n),
       .scan_en       (scan_en),
       .write_enable  (macro_write),
       .write_address (write_row),

@@ -42,6 +42,7 @@ module abd_sample_buffer
 
     abd_sram_256x32 u_sram (
       .clk           (clk),
+      .rst_n         (rst_n),
       .scan_en       (scan_en),
       .write_enable  (macro_write),
       .write_address (write_index[7:0]),

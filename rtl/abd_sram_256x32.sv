@@ -4,6 +4,7 @@
 
 module abd_sram_256x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
 
   input  logic        write_enable,
@@ -17,20 +18,34 @@ module abd_sram_256x32 (
 
   logic write_clock;
   logic read_clock;
+  logic write_enable_last;
+  logic read_enable_last;
 
-  // Each port is clocked only in the cycles that select it. The macro's
-  // clock pins draw the same energy on every edge whether or not the port
-  // is selected, and the ports are idle in most cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable_last <= 1'b0;
+      read_enable_last  <= 1'b0;
+    end else begin
+      write_enable_last <= write_enable;
+      read_enable_last  <= read_enable;
+    end
+  end
+
+  // Each port is clocked only in the cycles that select it and in the one
+  // after. The macro's clock pins draw the same energy on every edge whether
+  // or not the port is selected, and the ports are idle in most cycles. The
+  // trailing edge deselects the port, because the macro keeps a selected
+  // port's word line open while its clock is low.
   abd_clock_gate u_write_clock_gate (
     .clk         (clk),
-    .enable      (write_enable),
+    .enable      (write_enable | write_enable_last),
     .test_enable (scan_en),
     .gated_clock (write_clock)
   );
 
   abd_clock_gate u_read_clock_gate (
     .clk         (clk),
-    .enable      (read_enable),
+    .enable      (read_enable | read_enable_last),
     .test_enable (scan_en),
     .gated_clock (read_clock)
   );
