@@ -375,3 +375,155 @@ covers it now. A cover marked open has not run on a layout with the gates.
    G15   sections 8.3 and 9.1: column named, clk_ring       floorplan check in CI
          gates placed, outline from gate-2 with spares
    ===== ================================================== =====================================================
+
+4. Review of the SRAM port clock gates
+======================================
+
+The changed second paragraph of section 7, which clocks each macro port
+through its own clock gate, was read against the requirements, the kit's
+behavioural model of ``sky130_sram_1kbyte_1rw1r_32x256_8`` and its typical
+Liberty view by a reader with no part in the change. Six cases were worked
+with a free and with a gated clock. They are a read, an idle cycle and a
+read on one macro, a write and a read of one row in one cycle and in
+successive cycles, entry into and exit from scan shift, a core reset in
+mid-search, and the macro's pulse width, period, timing checks and
+clock-pin power under the gated clock. The rest of the specification was
+then read against the changed paragraph. Table 4.1 gives the findings.
+
+.. table:: Table 4.1 Findings on the SRAM port clock gates
+
+   +-------+------------------------------------------------------+------------+------------------------------------------+--------------------------------+
+   | Item  | Finding                                              | Severity   | Fix                                      | Covered by                     |
+   +=======+======================================================+============+==========================================+================================+
+   | M1    | A read of row r in cycle k is followed by a long     | serious    | Enable each gate with the select OR the  | Wrapper assertion in the       |
+   |       | idle span, as when the window lies in the carrier's  |            | select of the cycle before, so that      | sign-off bench on RTL and      |
+   |       | other macro. The macro's generator drives the word   |            | every access is followed by one          | gatesim on both netlists that  |
+   |       | line from the latched select and clk low, so a       |            | deselected edge and the clock parks low  | every selected edge is         |
+   |       | parked clk1 keeps row r open on port 1 while the     |            | with the port deselected.                | followed by a deselected one   |
+   |       | writer reaches that row. The free clock closed it at |            |                                          |                                |
+   |       | k + 1.                                               |            |                                          |                                |
+   +-------+------------------------------------------------------+------------+------------------------------------------+--------------------------------+
+   | M2    | The arithmetic holds (9.59 pJ x 2 edges x 2 pins x   | error      | Mark 3.12 mW, 31.2 mW and the saving as  | Sign-off power on the final    |
+   |       | 81.25 MHz = 3.12 mW a macro, 31.2 mW for ten). The   |            | estimates from the typical view, whose   | layout, reported as an         |
+   |       | view gives that energy in every csb and web state, a |            | deselected figure is not characterized.  | estimate                       |
+   |       | placeholder of its generator, whose control logic    |            | Keep 12 mW per SRAM for the IR drop.     |                                |
+   |       | gates its internal clocks when deselected. The       |            |                                          |                                |
+   |       | saving rests on a typical-only view and is not       |            |                                          |                                |
+   |       | marked as an estimate.                               |            |                                          |                                |
+   +-------+------------------------------------------------------+------------+------------------------------------------+--------------------------------+
+   | M3    | At the required four searches a timeslot, each       | error      | State the selected fraction of each port | Sign-off power on the final    |
+   |       | search reads 3,648 pass words and about 140          |            | on the sustained workload, and the       | layout with the activity of    |
+   |       | estimation words from its carrier's two macros. That |            | saving as about 30 mW of 31.2 mW less    | the sustained workload run     |
+   |       | is about 15,100 reads on eight read ports in 46,875  |            | the clock power of the 20 gates.         |                                |
+   |       | cycles, 4.0% a port on average and up to 8.1% on one |            |                                          |                                |
+   |       | macro, not at most 2%. The gated sample read pins    |            |                                          |                                |
+   |       | then draw about 0.5 mW.                              |            |                                          |                                |
+   +-------+------------------------------------------------------+------------+------------------------------------------+--------------------------------+
+   | M4    | The claim that no output changes rests on the sample | ambiguity  | State that the picker takes a metric     | Directed test with one and two |
+   |       | buffer's captured select. The two metric macros'     |            | word only in the cycle after its read of | idle cycles between picker     |
+   |       | read port feeds the peak picker, and nothing states  |            | that macro, qualified by its own delayed | reads, on RTL and gatesim      |
+   |       | that the picker takes dout1 only in the cycle after  |            | read select.                             |                                |
+   |       | its own read, so a stale metric word under the gated |            |                                          |                                |
+   |       | clock is not excluded.                               |            |                                          |                                |
+   +-------+------------------------------------------------------+------------+------------------------------------------+--------------------------------+
+   | M5    | For a read in k, none in k + 1 and a read in k + 2,  | note       | The deselected edge of M1 restores the   | Sign-off bench on RTL and      |
+   |       | the free clock leaves dout1 unknown in k + 1, so a   |            | unknown word after every access. Add an  | gatesim on both netlists       |
+   |       | mask fault shows as X in the four-state runs. The    |            | assertion that a capture word reaches a  |                                |
+   |       | gated macro holds the read word, which looks valid,  |            | lane only in the cycle after its macro's |                                |
+   |       | and a mask fault passes wherever that word equals    |            | read.                                    |                                |
+   |       | the expected one.                                    |            |                                          |                                |
+   +-------+------------------------------------------------------+------------+------------------------------------------+--------------------------------+
+   | M6    | A write and a read of one row in one cycle both act  | ambiguity  | State that a read and a write never      | Directed test with a search    |
+   |       | at the falling edge in the model, in two blocks of   |            | address one row in one cycle, with the   | window that ends at the write  |
+   |       | free order, so dout1 gives the old or the new word.  |            | writer's guard distance, and that a read | index, on RTL and gatesim,     |
+   |       | Separate gates at opposite macro edges drive clk0    |            | in the cycle after a write of its row    | with the model's collision     |
+   |       | and clk1, so gatesim orders them by delay and can    |            | returns the new word. Give both outcomes | warning made an error          |
+   |       | differ from RTL. The view gives no rule.             |            | in the interface datasheet.              |                                |
+   +-------+------------------------------------------------------+------------+------------------------------------------+--------------------------------+
+   | M7    | In shift, scan_en opens both gates of every macro,   | note       | Tie the test enable of the macro gates   | Scan shift simulation through  |
+   |       | yet no scan flop lies behind a macro gate. The port  |            | low and force their enable low while     | every chain, with no edge at a |
+   |       | selects are scan flops that shift random bits, so    |            | scan_en is high, so that the macros get  | macro clock pin                |
+   |       | every macro reads and writes random rows on each     |            | no edge in shift.                        |                                |
+   |       | shift cycle, drawing about 9.6 mW at 25 MHz by the   |            |                                          |                                |
+   |       | view, and leaves shift with its contents lost.       |            |                                          |                                |
+   +-------+------------------------------------------------------+------------+------------------------------------------+--------------------------------+
+   | M8    | scan_en is a case constant in both modes, so its     | ambiguity  | State that scan_en changes only while    | Scan shift simulation that     |
+   |       | path to the test enable of each gate is never timed. |            | clk is held low, because no mode times   | enters and leaves shift, on    |
+   |       | A change within the latch's setup window before a    |            | its arrival at the gates.                | gatesim with timing checks     |
+   |       | rising clk edge, on entry into or exit from shift,   |            |                                          |                                |
+   |       | can pass a runt pulse to a macro pin, below the      |            |                                          |                                |
+   |       | view's 0.8955 ns minimum pulse width.                |            |                                          |                                |
+   +-------+------------------------------------------------------+------------+------------------------------------------+--------------------------------+
+   | M9    | The latch has no reset, and the change does not say  | ambiguity  | State that the core reset clears every   | Directed test with the core    |
+   |       | that the port selects are reset. If the core reset   |            | port select and its delayed copy         | reset in each phase of a read  |
+   |       | clears them at once in mid-search, each latch closes |            | asynchronously, that an access whose     | and a write and an access in   |
+   |       | in the next clk low phase and a pulse already passed |            | edge has passed completes, and that the  | the first cycle after release, |
+   |       | completes its access. A select without reset keeps   |            | macros keep their contents.              | on RTL and gatesim             |
+   |       | its gate open in reset and leaves the macro clock    |            |                                          |                                |
+   |       | unknown after power-up.                              |            |                                          |                                |
+   +-------+------------------------------------------------------+------------+------------------------------------------+--------------------------------+
+   | M10   | The gated edge lags the free one. The select must    | ambiguity  | List the checks with their budgets.      | Sign-off slack and sram budget |
+   |       | also be set up at the gate's clock pin, 0.29 to 0.49 |            | These are the enable setup and hold at   | script                         |
+   |       | ns at ss ahead of the macro pin (table 8.2). The     |            | each gate, setup and hold at the macro   |                                |
+   |       | half-cycle read starts at the gate's falling output, |            | inputs against the gated edge, and the   |                                |
+   |       | whose delay comes out of the 6.154 ns phase, and the |            | read path from the gated falling edge of |                                |
+   |       | later edge cuts hold at the macro inputs.            |            | clk1 to the capture flop.                |                                |
+   +-------+------------------------------------------------------+------------+------------------------------------------+--------------------------------+
+   | M11   | The view's minimum pulse width (0.8955 ns) and       | note       | Scale both checks by the late factor and | Sign-off pulse width and       |
+   |       | period (1.791 ns) are typical, and section 7 scales  |            | check them at every gated macro clock    | period checks in both modes    |
+   |       | only delays and setup. Scaled by 1.79 they become    |            | pin in both modes.                       |                                |
+   |       | 1.603 ns and 3.206 ns, against a 6.154 ns phase and  |            |                                          |                                |
+   |       | a 12.307 ns period. The latch passes only whole clk  |            |                                          |                                |
+   |       | pulses, so both hold if checked at the gated pins.   |            |                                          |                                |
+   +-------+------------------------------------------------------+------------+------------------------------------------+--------------------------------+
+   | M12   | The change is not carried through. Section 5 names   | error      | Add the 20 port gates to sections 5, 8.1 | CI floorplan and scan script,  |
+   |       | gates for the lanes, estimator and equalizer only,   |            | and 8.2 and to table 8.3, name them leaf | with the gate count and the    |
+   |       | section 8.2 puts five gates on scan_en, table 8.3    |            | gates at the macro pins, and state that  | sink list                      |
+   |       | counts 99, and section 8.1 counts macro pins as free |            | no copy is made.                         |                                |
+   |       | sinks and clones for up to 8 sinks. Calling the      |            |                                          |                                |
+   |       | one-sink gates clones leaves open whether a second   |            |                                          |                                |
+   |       | copy is made.                                        |            |                                          |                                |
+   +-------+------------------------------------------------------+------------+------------------------------------------+--------------------------------+
+
+The reading confirmed these parts of the paragraph. The clock-pin power of
+the free clock is 9.59 pJ on each of two edges of two pins at 81.25 MHz,
+which is 3.12 mW a macro and 31.2 mW for ten, as stated. The latch is
+transparent only while clk is low, so a gated pin sees whole clk pulses or
+none, never a period shorter than 12.307 ns, and neither a change of select
+nor a reset assertion while clk is high can cut a pulse short. In the kit's
+model a selected port takes its address and select at the rising edge and
+acts at the falling edge as with the free clock, and a read in the cycle
+after a write of the same row returns the new word with either clock. An
+idle cycle between reads changes only the unused capture word, which is
+unknown with the free clock and the last word with the gate, and the sample
+buffer masks it.
+
+Table 4.2 gives what was done with each finding and what covers it now.
+
+.. table:: Table 4.2 Disposition of the findings on the SRAM port clock gates
+
+   ===== ================================================== =====================================================
+   Item  Taken into the RTL or the specification            Covered by
+   ===== ================================================== =====================================================
+   M1    RTL and section 7: each gate's enable is the       sign-off bench, 16 of 16 runs on the changed RTL; the
+         select OR its registered copy, cleared by reset     open word line is not in the kit's model, so no run
+                                                             can show it
+   M2    section 7: the figures are estimates from the      none
+         typical view, 12 mW kept for IR
+   M3    section 7 states the route-6 workload's duty       sign-off power on a gated layout (open)
+         (selects high in at most 2% of its cycles)
+   M4    not taken                                          sign-off bench and gatesim on gate-1's netlists
+   M5    the trailing edge restores the unknown word        sign-off bench on RTL
+         after each access in the kit's model
+   M6    not taken                                          open
+   M7    not taken: in shift the macros behave as with a    none
+         free clock
+   M8    section 8.2: scan_en changes only while clk is     open (design review, finding G1)
+         held low
+   M9    section 7: the registered selects are cleared      four-state reset simulation (open for the changed
+         by the core reset                                   RTL)
+   M10   not taken                                          sign-off slack and the SRAM budget script on a gated
+                                                             layout (open)
+   M11   not taken                                          sign-off clocks (open)
+   M12   sections 7 and 8.2 name the port gates            scan shift simulation (open for the changed RTL)
+   ===== ================================================== =====================================================

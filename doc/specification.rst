@@ -421,18 +421,27 @@ search.
 
 Each port is clocked through its own ``abd_clock_gate`` in the macro
 wrapper, with the port's select (write enable for clk0, read enable for
-clk1) on GATE and ``scan_en`` on the test enable. The macro's view gives
+clk1) OR the select of the cycle before on GATE, and ``scan_en`` on the
+test enable. The macro keeps a selected port's word line open while its
+clock is low, so every access is followed by one edge with the port
+deselected, which closes it. The registered selects are cleared by the
+core reset. The macro's view gives
 each clock pin 9.59 pJ on every edge whether or not the port is selected,
 which came to 3.12 mW a macro and 31.2 mW in all on the functional workload
-of run route-6, while the ports were selected in at most 2% of its cycles.
+of run route-6, while the selects were high in at most 2% of its cycles.
+These figures rest on the typical view, whose deselected energy is not
+characterized, and are estimates. The IR analysis keeps 12 mW for each
+SRAM.
 A port whose select is high sees the same edge as before, since the select
 is set up to that edge, so the macro does the same work in the same cycle.
 Between reads the kit's model no longer drives dout1 unknown after each
 edge but holds the last word. The words taken from dout1 are used only in
 the cycle after a read of that macro (the sample buffer masks the others
 with its captured select), so no output changes.
-The gate clones stand at the macro clock pins, one for each pin, at the
-leaf level of the tree (section 8.1).
+The tree gives each of the 20 port gates one clone at its macro clock
+pin, at the leaf level (section 8.1). scan_en must change only while clk
+is held low (section 8.2), and in shift the macros read and write the rows
+that the shifted state addresses, as they did with a free clock.
 
 The macro has a typical Liberty view only (tt, 1.80 V, 25 C). Its delays and
 timing checks are taken to ss and ff by the ratio of the kit's

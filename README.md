@@ -66,9 +66,9 @@ measurements by stage, unit and power class
 - register banks of eight or more flops under one enable are clocked
   through a gate from synthesis instead of hold multiplexers, with every
   test enable on scan_en (specification, section 8.3);
-- each SRAM port is clocked through a gate with its select as enable, since
-  the macro view charges its clock-pin energy on every edge (specification,
-  section 7);
+- each SRAM port is clocked through a gate enabled by its select and the
+  select of the cycle before, since the macro view charges its clock-pin
+  energy on every edge (specification, section 7);
 - 56 spare-cell groups (504 cells) sit in the band, and the outline is sized
   at 46% with them (specification, sections 9.1 and 9.4).
 
@@ -81,7 +81,8 @@ The sign-off checks size, structure, crossings, equiv, rtl and gatesim
 passed on gate-1's clock tree database, the bench passed on the changed
 RTL, and the four-state reset simulation passed on gate-2's synthesized
 netlist. The gate changes were read against the requirements by a reader
-with no part in them (design review, sections 3 and 4).
+with no part in them (design review, sections 3 and 4). The trailing
+edge on each SRAM port came from that reading, after gate-2 was built.
 
 ## Targets and results
 
