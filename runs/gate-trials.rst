@@ -104,8 +104,9 @@ started and stopped before its placement ended, so it gave no figure.
 4. Open
 =======
 
-* The combination now on main (gate-1, SRAM port gates, spares, no wire
-  limit) has not been run. By the figures above its area at global route
+* The combination now on main (gate-1, SRAM port gates with a trailing
+  edge after each access, which adds 20 flops, spares, no wire limit) has
+  not been run. By the figures above its area at global route
   is about 614,000 um2, and with route-6's 7,043 um2 from global route to
   final about 621,000 um2, against the release 1.1 target of 581,445 um2.
   The area target is not met by these changes.
