@@ -520,8 +520,8 @@ Table 4.2 gives what was done with each finding and what covers it now.
          free clock
    M8    section 8.2: scan_en changes only while clk is     open (design review, finding G1)
          held low
-   M9    section 7: the registered selects are cleared      four-state reset simulation (open for the changed
-         by the core reset                                   RTL)
+   M9    section 7: the registered selects are cleared      four-state reset simulation of the changed RTL's
+         by the core reset                                   synthesized netlist: 4,525 edges, none unknown
    M10   not taken                                          sign-off slack and the SRAM budget script on a gated
                                                              layout (open)
    M11   not taken                                          sign-off clocks (open)
