@@ -4,7 +4,7 @@
 
 DESIGN      ?= kottayam_abd
 DESIGN_JSON ?= design.json
-THREADS     ?= 4
+THREADS     ?= 8
 
 BUILD_DIR   := build/$(DESIGN)
 export DESIGN DESIGN_JSON THREADS BUILD_DIR

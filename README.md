@@ -213,8 +213,8 @@ project's sign-off. `.ci/run` installs the Debian packages that it uses.
 | `make proofs`, `make proofs-bad` | SymbiYosys equivalence proofs of surviving mutants; the same proofs on planted mutants, which must fail |
 | `make cases` | writes the test vectors |
 
-`THREADS` sets the threads of OpenROAD and of the sign-off command, four
-unless given. The layout is the same at eight threads and at four (run
+`THREADS` sets the threads of OpenROAD and of the sign-off command, eight
+unless given (four up to release 1.0.1). The layout is the same at eight threads and at four (run
 rebuild-1.0.1). Route-6 and route-7 each took about 2 h 45 min of runs at
 `THREADS=8`, side by side on one machine: 1 h 55 min to the views (global
 placement 13 min, detailed routing 33 min, the ECO 52 min) and 46 min for
