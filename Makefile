@@ -72,7 +72,7 @@ cts: tree
 	    "STAGE=cts STAGE_DB=4_cts.odb MODE=shift $(OPENROAD) flow/stages/report_mode.tcl"
 
 grt: cts
-	@$(STAGE) grt -inputs "flow/stages/grt.tcl $(FLOW_LIB) $(SDC) $(BUILD_DIR)/4_cts.odb" \
+	@$(STAGE) grt -inputs "flow/stages/grt.tcl flow/$(DESIGN)/antenna.tcl $(FLOW_LIB) $(SDC) $(BUILD_DIR)/4_cts.odb" \
 	    -outputs "$(BUILD_DIR)/5_1_grt.odb" -- \
 	    "$(OPENROAD) flow/stages/grt.tcl"
 

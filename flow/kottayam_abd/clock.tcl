@@ -29,6 +29,12 @@ set branch_buffer  sky130_fd_sc_hd__clkbuf_16
 set leaf_buffer    sky130_fd_sc_hd__clkbuf_8
 set gate_cell      sky130_fd_sc_hd__sdlclkp_4
 
+# Up to about 13 fF sdlclkp_1 is as fast as sdlclkp_4 at ss (0.31 against
+# 0.30 ns) in 3.75 um2 less. A clone's load is taken as 1.8 fF a sink and
+# 0.17 fF a micron of its span.
+set small_gate_cell  sky130_fd_sc_hd__sdlclkp_1
+set small_gate_load  13.0
+
 set tap_columns    8
 set tap_rows       2
 set spine_count    4
@@ -235,7 +241,12 @@ proc build_core_clock {port} {
             } else {
                 set name [string map {.u_cell {}} [$owner getName]]_clone_$count
                 set net [new_net $name]
-                set leaf [new_cell $::gate_cell $name $centre]
+                set xs [lsort -real [lmap member $cluster {lindex $member 0}]]
+                set ys [lsort -real [lmap member $cluster {lindex $member 1}]]
+                set extent [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+                set load [expr {1.8 * [llength $cluster] + 0.17 * $extent}]
+                set master [expr {$load <= $::small_gate_load ? $::small_gate_cell : $::gate_cell}]
+                set leaf [new_cell $master $name $centre]
                 [$leaf findITerm GATE] connect [[$owner findITerm GATE] getNet]
                 [$leaf findITerm SCE] connect [[$owner findITerm SCE] getNet]
                 [$leaf findITerm GCLK] connect $net

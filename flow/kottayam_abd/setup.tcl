@@ -38,6 +38,11 @@ set withdrawn_macros {sky130_sram_2kbyte_1rw1r_32x512_8}
 set block_macro      sky130_sram_1kbyte_1rw1r_32x256_8
 set macro_antenna_gate_area 0.06
 
+# Global route puts a buffer with a larger input gate at the sink of a net
+# with one sink that took this many diodes or more (flow/kottayam_abd/antenna.tcl).
+set antenna_buffer_cell        sky130_fd_sc_hd__buf_8
+set antenna_buffer_min_diodes  10
+
 set dont_use_cells {
     sky130_fd_sc_hd__probe_p_*
     sky130_fd_sc_hd__probec_p_*

@@ -76,16 +76,30 @@ estimate_parasitics -global_routing
 set diode_cell sky130_fd_sc_hd__diode_2
 # Diodes may join the short nets of the macro pin buffers, which are kept
 # from repair, so those nets are opened to antenna repair alone.
-set kept_nets {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isDoNotTouch]} {
-        $net setDoNotTouch 0
-        lappend kept_nets $net
+proc repair_antennas_with_kept_nets {diode_cell} {
+    set kept_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend kept_nets $net
+        }
+    }
+    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+    foreach net $kept_nets {
+        $net setDoNotTouch 1
     }
 }
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-foreach net $kept_nets {
-    $net setDoNotTouch 1
+repair_antennas_with_kept_nets $diode_cell
+
+# A long net to one small gate takes a buffer at the gate in place of its
+# diodes (flow/kottayam_abd/antenna.tcl), and repair runs again.
+source flow/$::env(DESIGN)/antenna.tcl
+global_route -start_incremental
+set replaced [antenna_buffers $diode_cell $antenna_buffer_cell $antenna_buffer_min_diodes]
+detailed_placement
+global_route -end_incremental
+if {$replaced > 0} {
+    repair_antennas_with_kept_nets $diode_cell
 }
 check_antennas
 estimate_parasitics -global_routing
