@@ -65,6 +65,16 @@ for byte, so their rows repeat route-6's final figures.
    gate-2        placed        51,820      -0.103     -0.415    0.090     n/a      n/a        556,410
    gate-2        clock tree    54,664      0.056      0.000     0.050     n/a      n/a        613,423
    gate-2        global route  56,945      -0.016     -0.016    0.050     n/a      n/a        619,215
+   E             global place  49,359      -0.800     -7.119    0.046     n/a      n/a        526,017
+   E             placed        50,926      -0.035     -0.082    0.083     n/a      n/a        540,486
+   E             clock tree    53,734      0.045      0.000     0.053     n/a      n/a        597,173
+   E             global route  60,959      0.004      0.000     0.051     n/a      n/a        615,334
+   X             global place  45,392      -125.2     -174,886  0.010     n/a      n/a        497,547
+   aT            global route  54,708      -0.076     -0.130    0.055     n/a      n/a        599,798
+   zE            clock tree    53,724      0.021      0.000     0.051     n/a      n/a        591,971
+   zE            global route  55,071      0.010      0.000     0.049     n/a      n/a        598,319
+   zE2           clock tree    53,708      0.046      0.000     0.052     n/a      n/a        594,424
+   zE2           global route  55,048      0.026      0.000     0.053     n/a      n/a        600,824
    ============= ============= =========== ========== ========= ========= ======== ========== ============
 
 2. Records
@@ -132,4 +142,6 @@ for byte, so their rows repeat route-6's final figures.
   class and unit, written by scripts/stage_tables.py.
 * gate-1 and gate-2: `gate-trials.rst <gate-trials.rst>`_, register bank
   and SRAM port clock gates, spare cells and a wire limit, taken to global
-  route only.
+  route only, and the trials E, X, aT, zE and zE2 after them (global
+  placement without its repair buffers, antenna buffers, small gate
+  clones).

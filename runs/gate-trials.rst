@@ -117,3 +117,69 @@ started and stopped before its placement ended, so it gave no figure.
 * Insertion delay, skew, clock slew, hold, electrical rules and antenna
   were not measured on an extracted gated layout. The latest leaf mean at
   the tree stage rose by about 0.19 ns over route-6's.
+
+5. Trials after gate-2
+======================
+
+Run E built main at a5013af (gate-1, the SRAM port gates with their
+trailing edge, the spares and the outline of gate-2, no wire limit) from a
+clean clone at eight threads, and was stopped in detailed routing once the
+trials below had given their figures. Three further changes were tried on
+it, each judged at global route. Table 5.1 gives the stage reports, in the
+terms of Table 3.1.
+
+.. table:: Table 5.1 Stage reports of run E and the trials after it
+
+   ============ ============ ======== =========== ========= ==========
+   Run          Stage        Cells    Area (um2)  WNS (ns)  Hold (ns)
+   ============ ============ ======== =========== ========= ==========
+   E            global place 49,359   526,017     -0.800    0.046
+   E            placed       50,926   540,486     -0.035    0.083
+   E            clock tree   53,734   597,173     0.045     0.053
+   E            global route 60,959   615,334     0.004     0.051
+   X            global place 45,392   497,547     -125.2    0.010
+   aT           global route 54,708   599,798     -0.076    0.055
+   zE           clock tree   53,724   591,971     0.021     0.051
+   zE           global route 55,071   598,319     0.010     0.049
+   zE2          clock tree   53,708   594,424     0.046     0.052
+   zE2          global route 55,048   600,824     0.026     0.053
+   ============ ============ ======== =========== ========= ==========
+
+* X: global placement kept none of the buffers and resizes of its timing
+  repair (``-keep_resize_below_overflow 0``), which had added 28,318 um2 in
+  run E. The placement came out 28,470 um2 smaller, but with no buffer on
+  the high-fanout nets (worst slack -125 ns), and the placement stage's
+  repair_design made no progress on 47,114 nets in 25 minutes, where run
+  E's whole placement stage took under two minutes. The trial was stopped
+  there, so it gave no figure after placement.
+* aT: global route on gate-1's clock tree database with the antenna
+  buffers of flow/kottayam_abd/antenna.tcl. Global route's repair had put
+  4,042 of gate-1's 6,274 diodes on nets with 20 or more, nearly all of
+  them one-sink nets of 650 to 1,500 um from an SRAM pin buffer or a
+  placement buffer to a capture flop's D pin (gate area 0.159 um2, for
+  example u_sample_buffer capture bit 0, 1,115 um from its macro's pin
+  buffer, 55 diodes). Each diode adds only about 174 to the side-area
+  ratio that met1 to met4 allow, and with met4 as the top signal layer the
+  router has no layer above such a run for a jumper. A buf_8 at the sink
+  (gate area 0.7425 um2) took the place of 5,175 diodes on 202 nets, and
+  antenna repair then added 70. Global route came out 9,742 um2 smaller
+  than gate-1's, with the same slack.
+* zE: run E's placement with the antenna buffers and every clone of four
+  sinks or fewer as sdlclkp_1. The clock tree came out 5,202 um2 smaller,
+  but the latest leaf mean rose from 3.423 to 3.488 ns, set by a
+  sdlclkp_1 clone of u_sample_in whose four sinks spread over 75 um.
+* zE2: as zE, with sdlclkp_1 only where the clone's load, taken as 1.8 fF
+  a sink and 0.17 fF a micron of its span, is 13 fF or less, where it is
+  as fast as sdlclkp_4 at ss. 665 of the 1,911 clones took sdlclkp_1, the
+  latest leaf mean stayed at 3.420 ns, and 236 nets took a buf_8 in place
+  of 6,141 diodes (64 more diodes after). Global route came out 14,510 um2
+  below run E's, with 1,100 diodes against 7,221. Both changes are on main
+  (1ef78e1).
+
+At global route zE2 holds 600,824 um2, of which 4,134 um2 are spare cells.
+With route-6's 7,043 um2 from global route to the final layout, the
+function would end near 603,700 um2, above the release 1.1 target of
+581,445 um2. The clone count sets most of the remainder: 1,911 clones of
+the bank and unit gates at 18.8 to 22.5 um2 each hold about 40,500 um2,
+against route-6's 1,184, because the flops of one enable are spread among
+the flops of other enables.
