@@ -526,7 +526,8 @@ clkbuf_16 (the runs record of route-3 gives the trials).
    branch  clkbuf_16 for up to 10 leaves within 400 um                1 to 10      0.22 to 0.49
    leaf    clkbuf_8 for up to 16 free sinks within 100 um             1 to 16      0.19 to 0.41
    clone   sdlclkp_4, a copy of the clock gate, for up to 8 gated     1 to 8       0.29 to 0.49
-           sinks within 80 um, driven by a branch in place of a leaf
+           sinks within 80 um, driven by a branch in place of a leaf;
+           sdlclkp_1 where the load is 13 fF or less
    ======= ========================================================== ============ ============
 
 The sizes follow from the sink spread and the ss delays of the cells. The
@@ -536,6 +537,9 @@ about 0.2 pF (1 mm of met3 or met4) takes about 0.45 ns at ss, against
 1.5 mm of wire. A leaf of 16 sinks within 100 um (width plus height) is
 about 50 fF, and a gate clone, which drives less than clkbuf_8, takes 8
 sinks within 80 um, which keeps every clock pin's slew at tt under 150 ps.
+A clone whose load, taken as 1.8 fF a sink and 0.17 fF a micron of its
+span, is 13 fF or less is an sdlclkp_1, which is as fast as sdlclkp_4 at
+that load at ss (0.31 against 0.30 ns) and 3.75 um2 smaller.
 Groups are cut across their longer side in proportion to the parts they
 need. Cloning each gate at the leaves gives gated and free sinks the same
 depth.
@@ -705,6 +709,14 @@ Samples enter at the middle of the west edge, reports and the ring leave at
 the middle of the east edge, and the clocks, resets and scan ports sit on the
 south edge in the macro gap nearest the centre of the register mass. Signals
 route on met1 to met4.
+
+With met4 as the top signal layer, a long run on met3 or met4 has no layer
+above it for a jumper, and a diode_2 raises the side-area ratio that the
+rule allows by only about 174 after the first. A net of 1 mm to one flop's
+D pin (gate area 0.159 um2) therefore takes up to 55 diodes. Where global
+route's antenna repair gives a net with one sink ten diodes or more, the
+diodes are taken out and a buf_8 (gate area 0.7425 um2) is placed at the
+sink, and repair runs again for what remains.
 
 The power grid uses met1 rails, met4 vertical straps (1.6 um wide, 54.4 um
 pitch) and met5 horizontal straps (3.2 um wide, 54.4 um pitch). The met5

@@ -52,18 +52,23 @@ CLASSES = [
     ("pin",            "SRAM pin buffers"),
     ("port",           "port buffers"),
     ("tie",            "tie cells"),
+    ("antenna_buffer", "antenna buffers, routing"),
     ("diode_route",    "antenna diodes, routing"),
     ("diode_eco",      "antenna diodes, ECO"),
     ("removed",        "cells removed"),
     ("resized",        "resized cells"),
 ]
 
+# Classes that the tables leave out when no stage adds them
+OPTIONAL_CLASSES = {"antenna_buffer"}
+
 # Name of each step's new cells, as the flow scripts and the tools give them
 NAME_RULES = [
-    (r"^(clk_|clkbuf_)|_clock_gate_clone_\d+$",              "clock"),
+    (r"^(clk_|clkbuf_)|_clone_\d+$",                         "clock"),
     (r"^hold\d+$",                                           "hold"),
     (r"^pin_buffer_\d+$",                                    "pin"),
     (r"^(input|output)\d+$",                                 "port"),
+    (r"^antenna_buffer_\d+$",                                "antenna_buffer"),
     (r"^ANTENNA_eco_\d+$",                                   "diode_eco"),
     (r"^ANTENNA_\d+$",                                       "diode_route"),
     (r"^(rebuffer|split|clone)\d+$",                         "setup"),
@@ -72,14 +77,21 @@ NAME_RULES = [
 
 # Log lines that count each step's new cells
 LOG_COUNTS = {
-    "hold":        r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers",
-    "setup":       r"\[INFO RSZ-0040\] Inserted (\d+) buffers",
-    "slew":        r"\[INFO RSZ-0038\] Inserted (\d+) buffers in \d+ nets",
-    "port":        r"\[INFO RSZ-002[78]\] Inserted (\d+) \S+ (?:input|output) buffers",
-    "pin":         r"^place: (\d+) macro pin buffers",
-    "tie":         r"\[INFO RSZ-0042\] Inserted (\d+) tie",
-    "diode_route": r"\[INFO GRT-0015\] Inserted (\d+) diodes",
-    "diode_eco":   r"^eco: (\d+) diodes at ",
+    "hold":           r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers",
+    "setup":          r"\[INFO RSZ-0040\] Inserted (\d+) buffers",
+    "slew":           r"\[INFO RSZ-0038\] Inserted (\d+) buffers in \d+ nets",
+    "port":           r"\[INFO RSZ-002[78]\] Inserted (\d+) \S+ (?:input|output) buffers",
+    "pin":            r"^place: (\d+) macro pin buffers",
+    "tie":            r"\[INFO RSZ-0042\] Inserted (\d+) tie",
+    "diode_route":    r"\[INFO GRT-0015\] Inserted (\d+) diodes",
+    "diode_eco":      r"^eco: (\d+) diodes at ",
+    "antenna_buffer": r"^antenna: (\d+) nets ",
+    "spare":          r"^spares: \d+ groups, (\d+) cells",
+}
+
+# Log lines that count cells of a step that a later step removed
+LOG_REMOVED = {
+    "diode_route": r"^antenna: \d+ nets .* in place of (\d+) diodes",
 }
 LOG_RESIZES = {
     "repair_design":  r"\[INFO RSZ-0039\] Resized (\d+) instances",
@@ -91,10 +103,15 @@ DIODE = r"__diode_\d+$"
 TIE = r"__conb_\d+$"
 BUFFER = r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$"
 FLOP = r"__s?e?df(\w+?)_\d+$"
+GATE = r"__\w*lclkp\w*_\d+$"
+SPARE = r"^spare_\d+_"
+GATE_CLONE = r"_clone_\d+$"
+RTL_GATE_CLONE = r"_clock_gate_clone_\d+$"
 CLOCK_PINS = {"CLK", "CLK_N", "clk0", "clk1"}
 
 TOP = "top level and repair"
 SHARED = "clock tree, shared"
+SPARES = "spare cells"
 UNIT_ORDER = [
     "u_sample_in", "u_sample_buffer", "u_search_ctrl",
     "g_lane[0].u_lane", "g_lane[1].u_lane", "g_lane[2].u_lane",
@@ -131,8 +148,8 @@ def unit_of(name):
 def unit_key(unit):
     if unit in UNIT_ORDER:
         return (0, UNIT_ORDER.index(unit), unit)
-    if unit in (SHARED, TOP):
-        return (2, [SHARED, TOP].index(unit), unit)
+    if unit in (SHARED, TOP, SPARES):
+        return (2, [SHARED, TOP, SPARES].index(unit), unit)
     return (1, 0, unit)
 
 
@@ -193,6 +210,7 @@ def run_synthesis(revision, build, work):
     cut = re.search(r"^\s*yosys dfflibmap\b", script, re.M)
     if not cut:
         fail(f"flow/stages/synth.tcl at {revision} has no dfflibmap step")
+    gated = re.search(r"^\s*yosys clockgate\b", script[:cut.start()], re.M) is not None
     flops = work / "flops.json"
     script = script[:cut.start()] + (
         "\nyosys delete {t:$_*} {t:$_*DFF*} %d\n"
@@ -207,7 +225,7 @@ def run_synthesis(revision, build, work):
         tree, work / "yosys.out", env=env)
     if "End of script" not in (work / "yosys.log").read_text(errors="replace"):
         fail("yosys did not reach the end of the cut synthesis script")
-    return flops
+    return flops, gated
 
 
 # ------------------------------------------------------------------------------
@@ -272,6 +290,10 @@ def is_function(cell):
     return cell[1] != "BLOCK" and not is_physical(cell[0])
 
 
+def is_spare(name):
+    return re.search(SPARE, plain(name)) is not None
+
+
 def step_of(name, master):
     if re.search(TIE, master):
         return "tie"
@@ -279,6 +301,8 @@ def step_of(name, master):
         if re.search(pattern, plain(name)):
             if step.startswith("diode") != bool(re.search(DIODE, master)):
                 fail(f"{name} is named as {step} but is a {master}")
+            if re.search(GATE_CLONE, plain(name)) and not re.search(GATE, master):
+                fail(f"{name} is named as a clock gate clone but is a {master}")
             return step
     return None
 
@@ -311,6 +335,7 @@ def log_sum(text, pattern):
 def stage_changes(before, after, database, log_text):
     table = {key: [0, 0.0] for key, _ in CLASSES}
     physical = [0, 0.0]
+    spare = [0, 0.0]
     steps = {}
     removed_masters = {}
     for name, cell in after.cells.items():
@@ -322,6 +347,11 @@ def stage_changes(before, after, database, log_text):
                 physical[0] += 1
                 physical[1] += cell[2]
                 continue
+            if is_spare(name):
+                steps["spare"] = steps.get("spare", 0) + 1
+                spare[0] += 1
+                spare[1] += cell[2]
+                continue
             step, key = classify(after, database, name)
             steps[step] = steps.get(step, 0) + 1
             table[key][0] += 1
@@ -331,6 +361,8 @@ def stage_changes(before, after, database, log_text):
                 fail(f"{database}: {name} changed from {old[0]} to {cell[0]}")
             if is_physical(cell[0]):
                 physical[1] += cell[2] - old[2]
+            elif is_spare(name):
+                spare[1] += cell[2] - old[2]
             else:
                 table["resized"][0] += 1
                 table["resized"][1] += cell[2] - old[2]
@@ -340,6 +372,9 @@ def stage_changes(before, after, database, log_text):
         if is_physical(cell[0]):
             physical[0] -= 1
             physical[1] -= cell[2]
+        elif is_spare(name):
+            spare[0] -= 1
+            spare[1] -= cell[2]
         elif cell[1] == "BLOCK":
             fail(f"{database}: macro {name} removed")
         else:
@@ -354,24 +389,30 @@ def stage_changes(before, after, database, log_text):
         if step == "slew" and database == "3_1_global":
             continue
         logged = log_sum(log_text, pattern)
+        taken = log_sum(log_text, LOG_REMOVED[step]) if step in LOG_REMOVED else 0
         found = steps.get(step, 0)
-        if found > logged:
-            fail(f"{database}: {found} new cells named as {step}, the log reports {logged}")
-        if found < logged:
-            notes.append(f"{database} keeps {found} of the {logged} {step} cells that its log reports")
+        if found > logged - taken:
+            fail(f"{database}: {found} new cells named as {step}, the log reports {logged}"
+                 + (f" less {taken} removed" if taken else ""))
+        if found < logged - taken:
+            notes.append(f"{database} keeps {found} of the {logged - taken} {step} cells that its log reports"
+                         + (f" after it removed {taken}" if taken else ""))
     resizes = {step: log_sum(log_text, pattern) for step, pattern in LOG_RESIZES.items()}
-    return table, physical, notes, resizes, removed_masters
+    return table, physical, spare, notes, resizes, removed_masters
 
 
 def totals(stage):
-    function = [cell for cell in stage.cells.values() if is_function(cell)]
+    function = [cell for name, cell in stage.cells.items() if is_function(cell) and not is_spare(name)]
     diodes = [cell for cell in function if re.search(DIODE, cell[0])]
     physical = [cell for cell in stage.cells.values() if is_physical(cell[0])]
+    spares = [cell for name, cell in stage.cells.items() if is_spare(name)]
     return {
         "cells":    len(function),
         "area":     sum(cell[2] for cell in function),
         "diodes":   len(diodes),
         "diode_area": sum(cell[2] for cell in diodes),
+        "spares":   len(spares),
+        "spare_area": sum(cell[2] for cell in spares),
         "physical": len(physical),
         "macros":   sum(1 for cell in stage.cells.values() if cell[1] == "BLOCK"),
     }
@@ -504,7 +545,12 @@ def read_power(folder, signoff, final, limits):
             fail(f"{name} of the power run is not in 6_final")
         master_type = final.cells[names[name]][1]
         group = groups.get(name, set())
-        unit = clock_units[name] if "clock" in group and master_type != "BLOCK" else unit_of(name)
+        if is_spare(name):
+            unit = SPARES
+        elif "clock" in group and master_type != "BLOCK":
+            unit = clock_units[name]
+        else:
+            unit = unit_of(name)
         row = table.setdefault(unit, {key: 0.0 for key in ("tree", "pins", "registers", "logic", "sram", "stated")})
         mw = total * 1e3
         if master_type == "BLOCK":
@@ -616,7 +662,8 @@ def section(title):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build", type=Path)
-    parser.add_argument("signoff", type=Path)
+    parser.add_argument("signoff", type=Path, nargs="?")
+    parser.add_argument("--last", default="6_final", choices=[name for name, _, column in DATABASES if column])
     parser.add_argument("--run", default="this build")
     parser.add_argument("--revision", default="HEAD")
     parser.add_argument("--limits", type=Path, default=REPOSITORY / "signoff" / "kottayam_abd.limits.toml")
@@ -625,13 +672,26 @@ def main():
     args = parser.parse_args()
     start = time.time()
 
+    # A build that has not reached 6_final is measured up to --last, without
+    # the power tables, which need the sign-off of the final layout.
     build = args.build.resolve()
-    signoff = args.signoff.resolve()
-    needed = [build / f"{name}.odb" for name, _, _ in DATABASES]
-    needed += [build / "logs" / f"{log}.log" for _, log, column in DATABASES if column]
-    needed += [build / "setup" / "macros.txt", build / "reports" / "synth_cells.rpt", args.limits]
-    needed += [signoff / "power" / name for name in ("power.tcl", "clocks.log")]
-    needed += [signoff / "report.json"]
+    last = args.last
+    databases = DATABASES[:[name for name, _, _ in DATABASES].index(last) + 1]
+    columns = COLUMNS[:COLUMNS.index(databases[-1][2]) + 1]
+    with_power = last == "6_final"
+    if with_power and args.signoff is None:
+        fail("the power tables need the sign-off folder of 6_final")
+    if not with_power and args.signoff is not None:
+        fail(f"the power tables need 6_final, so no sign-off folder goes with --last {last}")
+    final_label = "the final layout" if with_power else last
+
+    needed = [build / f"{name}.odb" for name, _, _ in databases]
+    needed += [build / "logs" / f"{log}.log" for _, log, column in databases if column]
+    needed += [build / "setup" / "macros.txt", build / "reports" / "synth_cells.rpt"]
+    if with_power:
+        signoff = args.signoff.resolve()
+        needed += [args.limits, signoff / "report.json"]
+        needed += [signoff / "power" / name for name in ("power.tcl", "clocks.log")]
     missing = [str(path) for path in needed if not path.is_file()]
     if missing:
         fail("missing inputs: " + ", ".join(missing))
@@ -646,36 +706,44 @@ def main():
 
     # The power run takes longest, so it starts first.
     with concurrent.futures.ThreadPoolExecutor(max_workers=min(4, max(1, args.jobs))) as pool:
-        power_job = pool.submit(run_power, signoff, work)
+        power_job = pool.submit(run_power, signoff, work) if with_power else None
         synthesis_job = pool.submit(run_synthesis, args.revision, build, work)
-        dump_jobs = {name: pool.submit(dump_stage, build / f"{name}.odb", work) for name, _, _ in DATABASES}
+        dump_jobs = {name: pool.submit(dump_stage, build / f"{name}.odb", work) for name, _, _ in databases}
         dumps = {name: job.result() for name, job in dump_jobs.items()}
-        flops_json = synthesis_job.result()
-        power_folder = power_job.result()
+        flops_json, gated_in_synthesis = synthesis_job.result()
+        power_folder = power_job.result() if with_power else None
 
     # Cells by class and stage
-    changes = {column: {key: [0, 0.0] for key, _ in CLASSES} for column in COLUMNS}
-    physical = {column: [0, 0.0] for column in COLUMNS}
-    resizes = {column: {step: 0 for step in LOG_RESIZES} for column in COLUMNS}
-    removed = {column: {} for column in COLUMNS}
+    changes = {column: {key: [0, 0.0] for key, _ in CLASSES} for column in columns}
+    physical = {column: [0, 0.0] for column in columns}
+    spares = {column: [0, 0.0] for column in columns}
+    resizes = {column: {step: 0 for step in LOG_RESIZES} for column in columns}
+    removed = {column: {} for column in columns}
     notes = []
     contents = {}
     previous = None
     first = None
-    for name, log, column in DATABASES:
+    bank_clones = 0
+    antenna_removed = 0
+    for name, log, column in databases:
         stage = Stage(dumps[name])
         contents[name] = totals(stage)
         if previous is None:
             first = stage
         else:
             log_text = (build / "logs" / f"{log}.log").read_text(errors="replace")
-            table_part, physical_part, stage_notes, stage_resizes, stage_removed = \
+            table_part, physical_part, spare_part, stage_notes, stage_resizes, stage_removed = \
                 stage_changes(previous, stage, name, log_text)
             for key in table_part:
                 changes[column][key][0] += table_part[key][0]
                 changes[column][key][1] += table_part[key][1]
             physical[column][0] += physical_part[0]
             physical[column][1] += physical_part[1]
+            spares[column][0] += spare_part[0]
+            spares[column][1] += spare_part[1]
+            bank_clones += sum(1 for cell in stage.cells if cell not in previous.cells
+                               and re.search(GATE_CLONE, plain(cell)) and not re.search(RTL_GATE_CLONE, plain(cell)))
+            antenna_removed += log_sum(log_text, LOG_REMOVED["diode_route"])
             for step in stage_resizes:
                 resizes[column][step] += stage_resizes[step]
             for master, count in stage_removed.items():
@@ -691,28 +759,34 @@ def main():
         previous = stage
         previous_name = name
     final = stage
-    if contents["1_scan"]["macros"] != contents["6_final"]["macros"]:
-        fail("the macro count changes between 1_scan and 6_final")
+    if contents["1_scan"]["macros"] != contents[last]["macros"]:
+        fail(f"the macro count changes between 1_scan and {last}")
 
     # Flops by unit and kind, and gating at the scan netlist
     units = {}
     flop_names = set()
+    spare_flops = 0
     for name, cell in final.cells.items():
         kind = flop_kind(cell[0])
-        if kind:
+        if kind and is_spare(name):
+            spare_flops += 1
+        elif kind:
             row = units.setdefault(unit_of(name), {"reset": 0, "set": 0, "none": 0, "gated": 0})
             row[kind] += 1
             flop_names.add(plain(name))
     gate_nets = {net for name, cell in first.cells.items() if "lclkp" in cell[0] for net in first.outputs(name)}
+    port_nets = set(first.ports.values())
     scan_flops = 0
     for name, cell in first.cells.items():
-        if flop_kind(cell[0]):
+        if flop_kind(cell[0]) and not is_spare(name):
             scan_flops += 1
             clock_net = next((net for direction, pin, net in cell[3] if pin == "CLK"), None)
             if clock_net in gate_nets:
                 units.setdefault(unit_of(name), {"reset": 0, "set": 0, "none": 0, "gated": 0})["gated"] += 1
+            elif clock_net not in port_nets:
+                fail(f"1_scan: {name} is clocked by {clock_net}, which neither a port nor a clock gate drives")
     if scan_flops != len(flop_names):
-        fail(f"1_scan holds {scan_flops} flops and 6_final {len(flop_names)}")
+        fail(f"1_scan holds {scan_flops} flops and {last} {len(flop_names)}")
 
     synthesis_flops, groups = enable_groups(flops_json)
     unmatched = [name for name in synthesis_flops if name not in flop_names]
@@ -726,85 +800,125 @@ def main():
         if entry["width"] >= 8:
             row["wide"] += entry["width"]
 
-    power, groups_mw, figures, workload = read_power(power_folder, signoff, final, args.limits)
+    if with_power:
+        power, groups_mw, figures, workload = read_power(power_folder, signoff, final, args.limits)
 
     # ------------------------------------------------------------------
     # Document
     # ------------------------------------------------------------------
 
     run_name = args.run
+    source = "build and sign-off" if with_power else f"build up to {last}"
+    contents_line = "cells, registers and power" if with_power else "cells and registers"
     out = [
-        f".. Generated by scripts/stage_tables.py from {run_name}'s build and sign-off. Do not edit.",
+        f".. Generated by scripts/stage_tables.py from {run_name}'s {source}. Do not edit.",
         ".. " + "=" * 76,
-        f".. {run_name}-tables.rst  cells, registers and power of {run_name}",
+        f".. {run_name}-tables.rst  {contents_line} of {run_name}",
         ".. " + "=" * 76,
         "",
     ]
     heading = f"{run_name[:1].upper()}{run_name[1:]}: cells by stage, registers and power"
+    if not with_power:
+        heading = f"{run_name[:1].upper()}{run_name[1:]}: cells by stage and registers"
     out += ["=" * len(heading), heading, "=" * len(heading), ""]
-    scan, final_totals = contents["1_scan"], contents["6_final"]
+    scan, final_totals = contents["1_scan"], contents[last]
     added_area = final_totals["area"] - scan["area"]
     added_diodes = final_totals["diode_area"] - scan["diode_area"]
-    out.append(paragraph(
-        f"These tables measure the stage databases of {run_name}, its synthesis at revision "
-        f"{args.revision} up to flop mapping, and its sign-off power run. Area is the area of "
+    if with_power:
+        measured = (f"These tables measure the stage databases of {run_name}, its synthesis at revision "
+                    f"{args.revision} up to flop mapping, and its sign-off power run.")
+    else:
+        measured = (f"These tables measure the stage databases of {run_name} up to {last} and its "
+                    f"synthesis at revision {args.revision} up to flop mapping. The power tables are "
+                    f"left out, because the power run needs the sign-off of 6_final.")
+    summary = (
+        f"{measured} Area is the area of "
         f"the cell outlines in the LEF, without the {final_totals['macros']} SRAM macros. From "
-        f"the scan netlist to the final layout the function cells grow from "
+        f"the scan netlist to {final_label} the function cells grow from "
         f"{number(scan['area'])} um2 to {number(final_totals['area'])} um2. That is "
         f"{number(added_area)} um2 added, of which {number(added_diodes)} um2 is antenna "
-        f"diodes, so {number(added_area - added_diodes)} um2 of logic, buffers and clock cells."))
+        f"diodes, so {number(added_area - added_diodes)} um2 of logic, buffers and clock cells.")
+    if final_totals["spares"]:
+        summary += (
+            f" The {number(final_totals['spares'])} spare cells take another "
+            f"{number(final_totals['spare_area'])} um2 and are not function cells, so {final_label} "
+            f"holds {number(final_totals['area'] + final_totals['spare_area'])} um2 of cells in all.")
+    out.append(paragraph(summary))
 
     # Databases
     out.append(section("1. Stage databases"))
     synth_cells, synth_area, synth_sequential = synthesis_report(build)
-    out.append(paragraph(
+    with_spares = any(contents[name]["spares"] for name, _, _ in databases)
+    text = (
         "Each database holds the cells in the table below. Cells and area count every cell "
         "except taps, decaps and fillers, so the antenna diodes are included, and they are also "
         "given apart. The synthesis row comes from the synthesis report, before each flop was "
-        f"replaced by its scan version, and {number(synth_sequential)} um2 of its area is flops."))
-    rows = [["1_synth (report)", number(synth_cells), number(synth_area), "0", "0", "0"]]
-    for name, _, _ in DATABASES:
+        f"replaced by its scan version, and {number(synth_sequential)} um2 of its area is flops.")
+    if with_spares:
+        text += " Spare cells are not counted in cells and area, and have columns of their own."
+    out.append(paragraph(text))
+    rows = [["1_synth (report)", number(synth_cells), number(synth_area), "0", "0"]
+            + (["0", "0"] if with_spares else []) + ["0"]]
+    for name, _, _ in databases:
         entry = contents[name]
         rows.append([name, number(entry["cells"]), number(entry["area"]), number(entry["diodes"]),
-                     number(entry["diode_area"]), number(entry["physical"])])
+                     number(entry["diode_area"])]
+                    + ([number(entry["spares"]), number(entry["spare_area"])] if with_spares else [])
+                    + [number(entry["physical"])])
     out.append(table("Table 1.1 Cells in each database",
-                     ["Database", "Cells", "Area (um2)", "Diodes", "Diode area (um2)", "Tap, decap, fill"], rows))
+                     ["Database", "Cells", "Area (um2)", "Diodes", "Diode area (um2)"]
+                     + (["Spares", "Spare area (um2)"] if with_spares else []) + ["Tap, decap, fill"], rows))
 
     # Classes
     out.append(section("2. Cells added by stage"))
-    out.append(paragraph(
+    text = (
         "Each column holds the change from the database before it. The 3_place column counts "
-        "from 1_scan through floorplan, global placement, stitching and placement, and the "
-        "6_final column is the ECO. A new cell is classed by the name that its flow step gives "
+        "from 1_scan through floorplan, global placement, stitching and placement"
+        + (", and the 6_final column is the ECO" if "6_final" in columns else "")
+        + ". A new cell is classed by the name that its flow step gives "
         "it, and a repair buffer also by what it drives. Removed cells and the area change of "
         "resized cells have rows of their own, and each total matches the change between the "
-        "databases of Table 1.1. The cells that each stage added are counted in Table 2.1."))
+        "databases of Table 1.1.")
+    if with_spares:
+        text += " Spare cells are given apart below the total, like taps, decaps and fill."
+    out.append(paragraph(text + " The cells that each stage added are counted in Table 2.1."))
+    shown = [(key, label) for key, label in CLASSES if key not in OPTIONAL_CLASSES
+             or any(changes[column][key][0] or changes[column][key][1] for column in columns)]
     for index in (0, 1):
         rows = []
-        for key, label in CLASSES:
+        for key, label in shown:
             if key == "resized" and index == 0:
                 continue
-            values = [changes[column][key][index] for column in COLUMNS]
+            values = [changes[column][key][index] for column in columns]
             rows.append([label] + [number(value) for value in values] + [number(sum(values))])
         values = [sum(changes[column][key][index] for key, _ in CLASSES if not (index == 0 and key == "resized"))
-                  for column in COLUMNS]
+                  for column in columns]
         rows.append(["function cells, total"] + [number(value) for value in values] + [number(sum(values))])
-        values = [physical[column][index] for column in COLUMNS]
+        if with_spares:
+            values = [spares[column][index] for column in columns]
+            rows.append(["spare cells, apart"] + [number(value) for value in values] + [number(sum(values))])
+        values = [physical[column][index] for column in columns]
         rows.append(["tap, decap and fill, apart"] + [number(value) for value in values] + [number(sum(values))])
         if index == 0:
-            values = [changes[column]["resized"][0] for column in COLUMNS]
+            values = [changes[column]["resized"][0] for column in columns]
             rows.append(["resized cells, not added"] + [number(value) for value in values] + [number(sum(values))])
-            out.append(table("Table 2.1 Cells added by class and stage", ["Class"] + COLUMNS + ["Total"], rows))
+            out.append(table("Table 2.1 Cells added by class and stage", ["Class"] + columns + ["Total"], rows))
             out.append(paragraph("Table 2.2 gives the area of the same cells in um2."))
         else:
-            out.append(table("Table 2.2 Area added by class and stage (um2)", ["Class"] + COLUMNS + ["Total"], rows))
+            out.append(table("Table 2.2 Area added by class and stage (um2)", ["Class"] + columns + ["Total"], rows))
 
-    out.append(paragraph("The classes are told apart by these rules."))
-    for text in (
+    with_buffers = "antenna_buffer" in dict(shown)
+    clock_rule = (
         "The clock tree holds the cells that flow/kottayam_abd/clock.tcl names ``clk_`` (trunk, "
         "spine, tap, branch, leaf and balance buffers) and ``_clock_gate_clone_``, the tree "
         "builder's ``clkbuf_`` cells on clk_ring, the ECO's balance buffers, and every repair "
-        "buffer whose loads, followed through buffers, are only clock pins.",
+        "buffer whose loads, followed through buffers, are only clock pins.")
+    if bank_clones:
+        clock_rule = clock_rule.replace("``_clock_gate_clone_``", "``_clone_``") + (
+            " A ``_clone_`` cell is a leaf copy of a clock gate of the RTL or of synthesis, and "
+            "the gate that it replaces counts as a removed cell.")
+    rules = [
+        clock_rule,
         "Hold buffers are the ``hold`` cells of repair_timing -hold. One counts as on a shift "
         "path when every load at the end of its buffer chain is the SCD pin of a flop or a "
         "scan_out port, in the database where it first appears.",
@@ -816,24 +930,45 @@ def main():
         "SRAM pin buffers are the ``pin_buffer_`` cells of flow/stages/place.tcl, port buffers "
         "the ``input`` and ``output`` cells of buffer_ports, and tie cells the conb_1 copies "
         "of repair_tie_fanout.",
+    ]
+    if with_spares:
+        rules.append(
+            "Spare cells are the ``spare_`` groups that flow/kottayam_abd/spares.tcl places in "
+            "the band during placement, each with its own tie cell. They are kept from repair "
+            "and are not function cells.")
+    if with_buffers:
+        rules.append(
+            "Antenna buffers are the ``antenna_buffer_`` cells of flow/kottayam_abd/antenna.tcl. "
+            "Global route puts one at the sink of a long net with one sink and removes the "
+            "diodes that its first antenna repair had put on that net.")
+    rules += [
         "Routing diodes are the ``ANTENNA_`` cells of repair_antennas in global and detailed "
         "routing, and ECO diodes the ``ANTENNA_eco_`` cells that the ECO places at gate pins.",
         "A resized cell keeps its name under another master. Both repair_design and setup "
         "repair resize, and the databases cannot tell which step did it, so Table 2.3 gives "
         "the counts that the logs report for each.",
-    ):
+    ]
+    out.append(paragraph("The classes are told apart by these rules."))
+    for text in rules:
         out.append(bullet(text))
     out.append("")
-    out.append(paragraph(
-        "The count of every class named by a step was checked against the stage logs (hold, "
-        "setup, slew and load, port and pin buffers, tie cells and diodes). A class that holds "
+    checked = ["hold", "setup", "slew and load", "port and pin buffers", "tie cells"]
+    checked += ["antenna buffers"] if with_buffers else []
+    checked += ["spare cells"] if with_spares else []
+    text = (
+        f"The count of every class named by a step was checked against the stage logs "
+        f"({', '.join(checked)} and diodes). A class that holds "
         "more cells than its log reports stops the generator, and one that holds fewer is "
         "listed below Table 2.3. The buffers of global placement cannot be checked, because "
-        "its log counts the cells of every repair round that it tried."))
+        "its log counts the cells of every repair round that it tried.")
+    if antenna_removed:
+        text += (f" The routing diodes are checked against the count that global route logs less "
+                 f"the {number(antenna_removed)} that the antenna buffers replaced.")
+    out.append(paragraph(text))
 
     out.append(paragraph("The stage logs report the resizes of Table 2.3 by step."))
     rows = []
-    for column in COLUMNS:
+    for column in columns:
         rows.append([column, number(resizes[column]["repair_design"]), number(resizes[column]["repair_timing"]),
                      number(changes[column]["resized"][0]), number(changes[column]["resized"][1])])
     out.append(table("Table 2.3 Resized cells",
@@ -845,7 +980,7 @@ def main():
         out.append("")
     out.append(paragraph("Table 2.4 lists the cells that each stage removed."))
     rows = []
-    for column in COLUMNS:
+    for column in columns:
         if removed[column]:
             listed = ", ".join(f"{count} {master}" for master, count in
                                sorted(removed[column].items(), key=lambda item: (-item[1], item[0]))[:4])
@@ -854,11 +989,14 @@ def main():
 
     # Registers
     out.append(section("3. Flip-flops by unit"))
-    out.append(paragraph(
+    text = (
         "The unit is the first part of the instance path, or the first two parts for a "
-        "generate block. The kind of each flop comes from its master in the final layout, and "
+        f"generate block. The kind of each flop comes from its master in {final_label}, and "
         "a flop counts as behind a gate when a clock gate of the scan netlist drives its clock "
-        "pin. Table 3.1 gives the flops of each unit."))
+        "pin.")
+    if spare_flops:
+        text += f" The {number(spare_flops)} spare flops are left out."
+    out.append(paragraph(text + " Table 3.1 gives the flops of each unit."))
     rows = []
     names_sorted = sorted(set(units) | set(enables), key=unit_key)
     sums = [0, 0, 0, 0, 0]
@@ -871,12 +1009,17 @@ def main():
     out.append(table("Table 3.1 Flip-flops by unit and kind",
                      ["Unit", "Reset (sdfrtp)", "Set (sdfstp)", "Neither (sdfxtp)", "Total", "Behind a gate"], rows))
 
-    out.append(paragraph(
+    text = (
         "The enable flops of the kit are not used, so synthesis holds a flop with an enable by a "
         "multiplexer from Q back to D. The enables were read from the flow's own synthesis "
         "script, stopped before dfflibmap, as the enable net of each $_DFFE_, $_SDFFE_, "
         "$_SDFFCE_ or $_DFFSRE_ cell in its module. Flops of one module instance that share an "
-        "enable net and polarity form a group. Table 3.2 counts the groups of each unit by width."))
+        "enable net and polarity form a group.")
+    if gated_in_synthesis:
+        text += (" The script's clockgate step comes before that point, so the flops of a gated "
+                 "bank have no enable left, and the groups are the enables that stay with a "
+                 "multiplexer.")
+    out.append(paragraph(text + " Table 3.2 counts the groups of each unit by width."))
     rows = []
     sums = [0] * (2 + len(BUCKETS))
     for unit in names_sorted:
@@ -889,60 +1032,61 @@ def main():
                      ["Unit", "Flops with enable"] + [f"Groups of {label}" for label, _, _ in BUCKETS]
                      + ["Flops in groups of 8+"], rows))
     out.append(paragraph(
-        f"Synthesis holds {number(len(synthesis_flops))} flops before mapping and the final layout "
+        f"Synthesis holds {number(len(synthesis_flops))} flops before mapping and {final_label} "
         f"{number(len(flop_names))}, because the optimization after dfflibmap merges or removes "
         f"some. Of the synthesis flops, {number(len(unmatched))} have no flop of the same name in "
-        f"the final layout. The widest groups are listed in Table 3.3, some of them under the "
+        f"{final_label}. The widest groups are listed in Table 3.3, some of them under the "
         f"internal names that synthesis gives a net without a name in the RTL."))
     widest = sorted(groups.values(), key=lambda entry: (-entry["width"], entry["net"]))[:12]
     out.append(table("Table 3.3 Widest enable groups", ["Enable net", "Flops"],
                      [[f"``{entry['net']}``", number(entry["width"])] for entry in widest]))
 
     # Power
-    out.append(section("4. Power by unit"))
-    stated_mw = sum(row["stated"] for row in power.values())
-    liberty_mw = sum(row["sram"] for row in power.values())
-    out.append(paragraph(
-        f"The sign-off's own power script was run again in a copy, on the same database, "
-        f"parasitics and activity ({workload}), and gives {figures['power_mw']:.1f} mW in all. "
-        f"The SRAMs take {liberty_mw:.2f} mW from their Liberty model and {stated_mw:.1f} mW "
-        f"from the power that the limits state for each macro. Those figures rest on the macro "
-        f"model and are estimates."))
-    out.append(paragraph(
-        "The clock network is counted in two parts. The tree cells are the sign-off's clock "
-        "group, which holds every cell with an output in a clock network (buffers and gate "
-        "clones). Their power includes the switching of the clock nets, so the wire and pin "
-        "capacitance of every flop and macro clock pin is in it. The flop clock pins are the "
-        "internal power that each flop draws from its clock alone. It was measured by setting "
-        "the toggle rate of every other pin of the flop to zero, with its duty kept, and taking "
-        "the internal power of the flop again. The registers column holds the rest of the power "
-        "of the flops. A tree cell belongs to a unit when every sink below it lies in that unit, "
-        "and the other tree cells are shared. Table 4.1 gives the split in mW at tt."))
-    keys = ["tree", "pins", "registers", "logic", "sram", "stated"]
-    rows = []
-    sums = [0.0] * (len(keys) + 1)
-    for unit in sorted(power, key=unit_key):
-        values = [power[unit][key] for key in keys]
-        values.append(sum(values))
-        sums = [a + b for a, b in zip(sums, values)]
-        rows.append([unit] + [number(value, 3) for value in values])
-    rows.append(["total"] + [number(value, 3) for value in sums])
-    out.append(table("Table 4.1 Power by unit (mW)",
-                     ["Unit", "Tree cells", "Flop clock pins", "Registers", "Logic", "SRAM, Liberty",
-                      "SRAM, stated", "Total"], rows))
-    clock_network = sums[0] + sums[1]
-    out.append(paragraph(
-        f"Table 4.2 compares the sign-off's groups with this split. Without the SRAMs, the logic "
-        f"and clock take {number(sums[-1] - sums[4] - sums[5], 2)} mW, of which the clock network "
-        f"takes {number(clock_network, 2)} mW."))
-    rows = [
-        ["clock network", number(figures["clock_power_mw"], 3), number(clock_network, 3)],
-        ["registers", number(figures["sequential_power_mw"], 3), number(sums[2], 3)],
-        ["combinational logic", number(figures["combinational_power_mw"], 3), number(sums[3], 3)],
-        ["SRAMs", number(figures["macro_power_mw"], 3), number(sums[4] + sums[5], 3)],
-        ["total", number(figures["power_mw"], 3), number(sums[-1], 3)],
-    ]
-    out.append(table("Table 4.2 Power groups (mW)", ["Group", "Sign-off", "Flop clock pins moved"], rows))
+    if with_power:
+        out.append(section("4. Power by unit"))
+        stated_mw = sum(row["stated"] for row in power.values())
+        liberty_mw = sum(row["sram"] for row in power.values())
+        out.append(paragraph(
+            f"The sign-off's own power script was run again in a copy, on the same database, "
+            f"parasitics and activity ({workload}), and gives {figures['power_mw']:.1f} mW in all. "
+            f"The SRAMs take {liberty_mw:.2f} mW from their Liberty model and {stated_mw:.1f} mW "
+            f"from the power that the limits state for each macro. Those figures rest on the macro "
+            f"model and are estimates."))
+        out.append(paragraph(
+            "The clock network is counted in two parts. The tree cells are the sign-off's clock "
+            "group, which holds every cell with an output in a clock network (buffers and gate "
+            "clones). Their power includes the switching of the clock nets, so the wire and pin "
+            "capacitance of every flop and macro clock pin is in it. The flop clock pins are the "
+            "internal power that each flop draws from its clock alone. It was measured by setting "
+            "the toggle rate of every other pin of the flop to zero, with its duty kept, and taking "
+            "the internal power of the flop again. The registers column holds the rest of the power "
+            "of the flops. A tree cell belongs to a unit when every sink below it lies in that unit, "
+            "and the other tree cells are shared. Table 4.1 gives the split in mW at tt."))
+        keys = ["tree", "pins", "registers", "logic", "sram", "stated"]
+        rows = []
+        sums = [0.0] * (len(keys) + 1)
+        for unit in sorted(power, key=unit_key):
+            values = [power[unit][key] for key in keys]
+            values.append(sum(values))
+            sums = [a + b for a, b in zip(sums, values)]
+            rows.append([unit] + [number(value, 3) for value in values])
+        rows.append(["total"] + [number(value, 3) for value in sums])
+        out.append(table("Table 4.1 Power by unit (mW)",
+                         ["Unit", "Tree cells", "Flop clock pins", "Registers", "Logic", "SRAM, Liberty",
+                          "SRAM, stated", "Total"], rows))
+        clock_network = sums[0] + sums[1]
+        out.append(paragraph(
+            f"Table 4.2 compares the sign-off's groups with this split. Without the SRAMs, the logic "
+            f"and clock take {number(sums[-1] - sums[4] - sums[5], 2)} mW, of which the clock network "
+            f"takes {number(clock_network, 2)} mW."))
+        rows = [
+            ["clock network", number(figures["clock_power_mw"], 3), number(clock_network, 3)],
+            ["registers", number(figures["sequential_power_mw"], 3), number(sums[2], 3)],
+            ["combinational logic", number(figures["combinational_power_mw"], 3), number(sums[3], 3)],
+            ["SRAMs", number(figures["macro_power_mw"], 3), number(sums[4] + sums[5], 3)],
+            ["total", number(figures["power_mw"], 3), number(sums[-1], 3)],
+        ]
+        out.append(table("Table 4.2 Power groups (mW)", ["Group", "Sign-off", "Flop clock pins moved"], rows))
 
     print("\n".join(out))
     print(f"stage_tables: {time.time() - start:.0f} s, work in {work}", file=sys.stderr)
