@@ -546,22 +546,22 @@ depth.
 
 With the gates of sections 7 and 8.3 the leaf level holds far more clones.
 Table 8.3 gives the tree as built at the tree stage, with placement
-estimates at ss, on runs route-6, gate-1 and gate-2. Clones count as
-leaves for the balancing chains below and for the ECO's delay buffers.
-Neither gate run was routed, so their insertion delay and skew on the
-extraction are still to be measured by the clock check.
+estimates at ss, on runs route-6 and route-8 and the trials gate-1 and
+gate-2. Clones count as leaves for the balancing chains below and for the
+ECO's delay buffers.
 
 .. table:: Table 8.3 Core clock tree by run
 
-   ============================ ============ ============ ============
-   Quantity                     route-6      gate-1       gate-2
-   ============================ ============ ============ ============
-   taps                         27           30           30
-   branches                     203          267          251
-   leaves                       1,536        2,092        2,084
-   of them gate clones          1,184        1,885        1,912
-   latest leaf mean, ns         3.327        3.531        3.513
-   ============================ ============ ============ ============
+   ============================ ============ ============ ============ ============
+   Quantity                     route-6      gate-1       gate-2       route-8
+   ============================ ============ ============ ============ ============
+   taps                         27           30           30           28
+   branches                     203          267          251          252
+   leaves                       1,536        2,092        2,084        2,089
+   of them gate clones          1,184        1,885        1,912        1,911
+   of them sdlclkp_1            0            0            0            665
+   latest leaf mean, ns         3.327        3.531        3.513        3.420
+   ============================ ============ ============ ============ ============
 
 The trunks run up the gap on met3 and met4 at twice the width and spacing,
 and so do the spine and tap nets. Chains of clkbuf_2 at the inputs of early

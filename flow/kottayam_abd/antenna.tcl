@@ -82,3 +82,26 @@ proc antenna_buffers {diode_cell buffer_cell min_diodes} {
     puts "antenna: $replaced nets with $min_diodes or more diodes and one sink take a $buffer_cell at the sink in place of $removed diodes"
     return $replaced
 }
+
+# repair_antennas names a new diode ANTENNA_<n> from the first free index on
+# and does not check the names after it, so a gap left by the removed diodes
+# makes it create a duplicate name in a later stage, and it crashes
+# (detailed routing on run route-8, setDiodeLoc on a null instance). The
+# remaining diodes are renumbered from 1 in their order.
+proc renumber_diodes {} {
+    set diodes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> index]} {
+            lappend diodes [list $index $inst]
+        }
+    }
+    set next 1
+    foreach diode [lsort -integer -index 0 $diodes] {
+        set inst [lindex $diode 1]
+        if {[lindex $diode 0] != $next && ![$inst rename ANTENNA_$next]} {
+            error "antenna: cannot rename [$inst getName] to ANTENNA_$next"
+        }
+        incr next
+    }
+    puts "antenna: [llength $diodes] diodes numbered from 1"
+}

@@ -101,6 +101,7 @@ global_route -end_incremental
 if {$replaced > 0} {
     repair_antennas_with_kept_nets $diode_cell
 }
+renumber_diodes
 check_antennas
 estimate_parasitics -global_routing
 
