@@ -289,7 +289,10 @@ proc move_spef_loads {source target moves} {
     set added {}
     foreach move $moves {
         lassign $move instance pin new_instance new_pin
-        if {![regexp -line "^\\*(\\d+) [regsub -all {[][\\.*+?^$(){}|]} $instance {\\&}]\$" $names -> index]} {
+        # The SPEF escapes the hierarchy dots of a flat name, which the
+        # database keeps bare.
+        set spef_instance [string map {. \\.} $instance]
+        if {![regexp -line "^\\*(\\d+) [regsub -all {[][\\.*+?^$(){}|]} $spef_instance {\\&}]\$" $names -> index]} {
             error "eco: $instance is not in the name map of $source"
         }
         set new_index [incr last]
@@ -311,13 +314,15 @@ proc move_spef_loads {source target moves} {
 # Core clock skew
 # ------------------------------------------------------------------------------
 
-# Each leaf of the core clock (a leaf buffer or a gate clone) with the
+# Each leaf of the core clock (a leaf buffer or a clone of a unit, bank or
+# SRAM port gate) with the
 # earliest and latest arrival at ss of the sinks it drives
 proc core_leaves {} {
     set leaves {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {![string match clk_leaf_* $name] && ![string match *_clock_gate_clone_* $name]} {
+        set clone [expr {[string match *_clone_* $name] && [string match *lclkp* [[$inst getMaster] getName]]}]
+        if {![string match clk_leaf_* $name] && !$clone} {
             continue
         }
         set output [$inst findITerm X]
