@@ -257,7 +257,7 @@ views-check: views
 # Full sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff clock-check spare-check sram-budgets
+.PHONY: signoff clock-check spare-check sram-budgets scan-enable-check
 
 FINAL_DB := $(BUILD_DIR)/6_final.odb
 
@@ -270,6 +270,13 @@ spare-check:
 sram-budgets:
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_MODE=$(CHECK_MODE) $(OPENROAD) scripts/sram_budgets.tcl
 
+# Runs on the final database and its views' parasitics unless told
+# otherwise. SCAN_ENABLE_LIMIT replaces the limit for a trial.
+scan-enable-check: CHECK_DB = $(FINAL_DB)
+scan-enable-check: CHECK_SPEF = $(VIEW_DIR)/$(DESIGN).$(or $(CHECK_CORNER),ss).spef
+scan-enable-check:
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$(CHECK_CORNER) SCAN_ENABLE_LIMIT=$(SCAN_ENABLE_LIMIT) $(OPENROAD) scripts/scan_enable_check.tcl
+
 # Every check runs even when an earlier one fails, and the target fails at
 # the end if any did.
 signoff: eco gds views
@@ -278,6 +285,7 @@ signoff: eco gds views
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB) || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory clock-check CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD_DIR)/views/$(DESIGN).ss.spef || failed="$$failed clock"; \
 	$(MAKE) --no-print-directory sram-budgets CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD_DIR)/views/$(DESIGN).ss.spef || failed="$$failed sram"; \
+	$(MAKE) --no-print-directory scan-enable-check CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD_DIR)/views/$(DESIGN).ss.spef || failed="$$failed scan-enable"; \
 	$(MAKE) --no-print-directory spare-check CHECK_DB=$(FINAL_DB) || failed="$$failed spares"; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD_DIR)/views/$(DESIGN).v || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory reset-sim NETLIST=$(BUILD_DIR)/views/$(DESIGN).v || failed="$$failed reset-sim"; \
