@@ -231,7 +231,7 @@ views-commit: views
 # The release notes list the rebuilt netlists, GDS and SPEF, which are not
 # committed, with their sizes and checksums. RUN names the build.
 RELEASE_RUN      ?= $(shell git rev-parse --short HEAD)
-RELEASE_MANIFEST ?= runs/release-manifest.rst
+RELEASE_MANIFEST ?= runs/release-manifest-1.1.rst
 RELEASE_FILES    := $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).pg.v $(BUILD_DIR)/6_final.gds \
                     $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN).$(corner).spef) \
                     $(addprefix $(VIEW_DIR)/,$(COMMITTED))

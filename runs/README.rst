@@ -111,9 +111,10 @@ for byte, so their rows repeat route-6's final figures.
   checkout, the first SIGNOFF PASS. Its picture is
   `route-5.png <route-5.png>`_, its sign-off console output
   `route-5-signoff.txt <route-5-signoff.txt>`_, and the release run's
-  `release-1.0-signoff.txt <release-1.0-signoff.txt>`_. The file table of
-  the release notes is release-manifest.rst, which ``make
-  release-manifest`` writes.
+  `release-1.0-signoff.txt <release-1.0-signoff.txt>`_. The file tables
+  of the release notes, which ``make release-manifest`` writes, are now
+  release-manifest-1.0.1.rst (route-7) and release-manifest-1.1.rst
+  (route-8).
 * rebuild-1.0: `rebuild-1.0.rst <rebuild-1.0.rst>`_, release 1.0 built again
   from a clean clone on another machine, which failed antenna and rebuilt.
 * trial-3a and trial-3b: two builds side by side after synthesis was made
@@ -131,9 +132,9 @@ for byte, so their rows repeat route-6's final figures.
   `route-7-signoff-1.txt <route-7-signoff-1.txt>`_ and
   `route-7-release-signoff-1.txt <route-7-release-signoff-1.txt>`_, and the
   stage digests `route-6-digests.txt <route-6-digests.txt>`_. Route-7
-  renewed signoff.csv and release-manifest.rst. Their first sign-off failed
-  on the timing model check, and their second, after the views were written
-  again, passed.
+  renewed signoff.csv and wrote release-manifest-1.0.1.rst. Their first
+  sign-off failed on the timing model check, and their second, after the
+  views were written again, passed.
 * rebuild-1.0.1: `rebuild-1.0.1.rst <rebuild-1.0.1.rst>`_, release 1.0.1
   built again from two clean clones on another machine, at eight threads
   and at four, which both signed off and gave route-6's stage digests.
