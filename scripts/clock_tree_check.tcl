@@ -83,6 +83,13 @@ set earliest {}
 set total 0.0
 foreach pin $sinks {
     set clocks [get_property $pin clocks]
+    # The spare flops have their clock tied, and every other sink has a clock.
+    if {$clocks eq ""} {
+        if {![string match spare_* [get_full_name $pin]]} {
+            incr missing
+        }
+        continue
+    }
     if {[lsearch -exact [get_property $clocks full_name] $clock_name] < 0} {
         continue
     }

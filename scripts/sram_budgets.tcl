@@ -83,8 +83,14 @@ proc group_pins {inst group} {
     return $pins
 }
 
+# OpenROAD's netlist writer gives an unconnected output a net of its own
+# (_NC<n>), which counts as open when nothing else is on it.
 proc pin_state {pin} {
-    if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} {
+        return open
+    }
+    if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
         return open
     }
     if {[sta::pin_sim_logic_value $pin] in {0 1}} {
