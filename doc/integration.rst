@@ -483,15 +483,31 @@ off.
 ===============================
 
 The figures above are release 1.0.1's. Main carries changes toward the
-next release that an integrator will see once it is built and signed off.
-They are not yet in the committed views.
+next release that an integrator will see once it is signed off. Run
+route-8 built them, and its views are the ones committed on main, but its
+sign-off failed (route-8 record), so they are not a release.
 
-* The die shrinks with the cell area. On run gate-2 the core is
-  2,801.86 x 1,865.92 um (route-6: 2,822.10 x 1,879.52 um), with the same
-  two macro rows, pin edges and grid (specification, section 9).
+* The die shrinks with the cell area. On route-8 the die is 2,822.465 x
+  1,888.310 um and the core 2,802.32 x 1,865.92 um (route-6: 2,842.605 x
+  1,901.735 um and 2,822.10 x 1,879.52 um), with the same two macro rows,
+  pin edges and grid (specification, section 9). The pins move with the
+  outline: on route-8 the west pins lie at y 918.3 to 968.7 um, the east
+  pins at y 918.3 to 970.0 um and the south pins at x 1,661.8 to
+  1,690.7 um, and the south pins come in another order, so their positions
+  must be taken from the abstract.
+* On route-8 the core clock's insertion delay is 3.251 ns and its skew
+  0.492 ns at ss (1.820 and 0.273 ns at tt, 1.202 and 0.177 ns at ff), by
+  the clock check on the extracted layout. The clk_ring figures are not
+  usable yet, because its bank gates drive their flops through no tree.
+* The block draws 146.5 mW at tt on the sign-off workload with 120 mW
+  taken for the SRAMs (route-6: 181.6 mW), and the static drop is 0.083%
+  on VPWR and 0.067% on VGND. Every SRAM port group meets its budget in
+  both modes (``make sram-budgets``).
 * Register banks and both ports of every SRAM are clocked through gates
   whose test enable is ``scan_en``, so ``scan_en`` must change only while
-  ``clk`` is held low (specification, sections 7, 8.2 and 8.3).
+  ``clk`` is held low, and ``clk`` must stay low 14.452 ns at ss after the
+  change on route-8 (specification, sections 7, 8.2 and 8.3). The chains
+  hold 9,082 flops, six of 1,257, one of 1,254 and one of 286.
 * 56 spare-cell groups lie in the band on a grid of 4 rows by 14 columns,
   each with two ``sky130_fd_sc_hd__inv_2``, two ``nand2_2``, two
   ``nor2_2``, one ``mux2_1``, one ``sdfxtp_1`` and one ``conb_1``, 504 cells

@@ -23,6 +23,10 @@ inputs the release builds from.
                                                     on another machine failed (rebuild-1.0)
    ========= ======== ============== ============== =====================================
 
+Main carries the changes toward release 1.1, which run route-8 built but
+did not sign off (its run record), so there is no release 1.1 yet and the
+views committed on main are route-8's.
+
 The commits after a999ba0 up to the tag change only the committed views,
 the views stage and its check, the pending list and the records, none of
 which a stage before the views reads. The records and these notes follow
@@ -87,7 +91,7 @@ Table 2.1 gives the size and SHA-256 of each rebuilt file of route-7. Route-6
 gave the same files, byte for byte (run route-6, section 5). The SPEF files
 carry no date, so a rebuild of the same layout gives the same files.
 
-.. include:: ../runs/release-manifest.rst
+.. include:: ../runs/release-manifest-1.0.1.rst
 
 2.4 Rebuilding
 --------------
@@ -95,7 +99,8 @@ carry no date, so a rebuild of the same layout gives the same files.
 A clean checkout of ``v1.0.1`` (commit 0052925) with build/ a link to an
 empty folder outside the checkout rebuilds every file with ``make views``
 and ``make signoff THREADS=8``. The placer, the router and repair run
-threaded, at four threads when ``THREADS`` is not given. Route-7 took 1 h 55 min to the views, 7 min to write
+threaded, at four threads when ``THREADS`` was not given (the Makefile's
+default up to release 1.0.1; it is eight on main). Route-7 took 1 h 55 min to the views, 7 min to write
 the corrected views again, and about 55 min, with three sign-off runs side by side, for the sign-off and the
 project's own checks.
 

@@ -563,6 +563,10 @@ ECO's delay buffers.
    latest leaf mean, ns         3.327        3.531        3.513        3.420
    ============================ ============ ============ ============ ============
 
+On the extracted layouts the clock check gave 3.189 ns of insertion delay
+and 0.508 ns of skew at ss on route-6, and 3.251 ns and 0.492 ns on
+route-8, after the ECO's delay buffers at 22 early leaves.
+
 The trunks run up the gap on met3 and met4 at twice the width and spacing,
 and so do the spine and tap nets. Chains of clkbuf_2 at the inputs of early
 leaves bring every leaf's mean up to a target 0.15 ns below the latest leaf
@@ -589,9 +593,14 @@ bank gates of section 8.3, the SRAM port gates of section 7 and every
 clone of them. scan_en is a static test control. It must change only while
 clk is held low, and a capture cycle is taken with scan_mode = 1 and
 scan_en = 0, in which every gate follows its functional enable. Neither
-sign-off mode times the scan_en change itself. Eight chains are stitched by location after global
-placement: seven of 1,255 flops on clk, in vertical stripes of the core,
-and one of 286 flops on clk_ring (run route-6, 9,071 flops in all). Each
+sign-off mode times the scan_en change itself. After a change clk must stay
+low for as long as scan_en takes to settle at every test enable, with the
+setup of each gate's latch and each flop's scan enable: 14.452 ns at ss on
+run route-8 (``make scan-enable-check``), within the 20 ns low phase of the
+25 MHz shift clock. Eight chains are stitched by location after global
+placement: on run route-8 six of 1,257 flops and one of 1,254 on clk, in
+vertical stripes of the core, and one of 286 flops on clk_ring (9,082
+flops in all; route-6 had seven of 1,255 and 9,071). Each
 chain runs north through the west half of its stripe and back south through
 the east half, so both ends lie near the scan pins on the south edge. No
 chain ends on the first stage of a synchronizer.
@@ -643,7 +652,11 @@ Flops that are gated stop drawing clock power in the cycles in which their
 enable is low, and 4,234 hold multiplexers are gone. Of the 9,071 flops, 732 stay on the free clocks. The bench and
 the bit-accurate model are unchanged by the gates, because the register
 contents are the same in every cycle. The three clk_ring gates stand
-below the ring's root buffer, and the tree builder buffers behind each.
+below the ring's root buffer. On run route-8 the tree builder took them as
+sinks of the root net and built no tree behind them, so each drove its
+flops directly (up to 670 fF, and 9.97 ns of slew at ss), and the ring's
+slew, pulse width and port skew failed sign-off. The ring's banks need a
+tree behind each gate or their multiplexers back.
 
 9. Floorplan
 ============
@@ -656,19 +669,20 @@ OpenROAD's ``initialize_floorplan -utilization`` counts it: the standard-cell
 area of the netlist that enters layout plus the macro area, over the core
 area. The spare cells of section 9.4 are added in placement, so the
 floorplan counts their area with the netlist. Table 9.1 derives the outline
-from the netlist of run gate-2 (register bank and SRAM port clock gates),
+from the netlist of run route-8 (register bank and SRAM port clock gates),
 beside release 1.0.1's from run route-6.
 
 .. table:: Table 9.1 Outline
 
    ============================================ ========================= =========================
-   Quantity                                     gate-2                    route-6
+   Quantity                                     route-8                   route-6
    ============================================ ========================= =========================
-   standard-cell area after scan replacement    0.4968 mm2                0.5361 mm2
+   standard-cell area after scan replacement    0.4972 mm2                0.5361 mm2
    spare cells                                  0.0041 mm2                none
    macro area, 10 x 479.78 x 397.5 um           1.907 mm2                 1.907 mm2
-   core area at 46%                             5.228 mm2                 5.304 mm2
-   core, width x height                         2,801.86 x 1,865.92 um    2,822.10 x 1,879.52 um
+   core area at 46%                             5.229 mm2                 5.304 mm2
+   core, width x height                         2,802.32 x 1,865.92 um    2,822.10 x 1,879.52 um
+   die, width x height                          2,822.47 x 1,888.31 um    2,842.61 x 1,901.74 um
    core margin to the die edge                  10 um                     10 um
    ============================================ ========================= =========================
 
@@ -689,7 +703,7 @@ need vertical straps. Table 9.2 gives the spacing.
    Quantity                                     Value
    ============================================ =================
    row length, 5 macros and 4 gaps of 60 um     2,638.9 um
-   space at each row end                        81.5 um (gate-2), about 92 um (route-6)
+   space at each row end                        81.7 um (route-8), about 92 um (route-6)
    outer channels (write edge of every macro)   50 um
    central band between the rows                about 985 um
    halo round each macro                        10 um

@@ -12,7 +12,8 @@ Kottayam-ABD runs
 Each row is one run of the flow on the committed RTL and scripts, named in
 the records below. WNS and TNS are setup slack at ss_100C_1v60 in mode func
 from the stage's own report, hold is the worst hold slack at ff_n40C_1v95,
-and area is the standard-cell area without taps, decaps and fill. Slack is
+and area is the standard-cell area without taps, decaps and fill, with
+the spare cells from gate-2 on (4,134 um2). Slack is
 estimated from placement up to the clock tree, from global routes at global
 route and extracted after routing, with the platform's rules up to route-3
 and the kit's rules by corner from route-4. The sign-off
@@ -75,6 +76,11 @@ for byte, so their rows repeat route-6's final figures.
    zE            global route  55,071      0.010      0.000     0.049     n/a      n/a        598,319
    zE2           clock tree    53,708      0.046      0.000     0.052     n/a      n/a        594,424
    zE2           global route  55,048      0.026      0.000     0.053     n/a      n/a        600,824
+   route-8       global place  49,359      -0.800     -7.119    0.046     n/a      n/a        526,017
+   route-8       placed        50,926      -0.035     -0.082    0.083     n/a      n/a        540,486
+   route-8       clock tree    53,708      0.046      0.000     0.052     n/a      n/a        594,424
+   route-8       global route  55,048      0.026      0.000     0.053     0        n/a        600,824
+   route-8       final         55,438      0.223      0.000     0.052     0        0          607,964
    ============= ============= =========== ========== ========= ========= ======== ========== ============
 
 2. Records
@@ -146,3 +152,12 @@ for byte, so their rows repeat route-6's final figures.
   route only, and the trials E, X, aT, zE and zE2 after them (global
   placement without its repair buffers, antenna buffers, small gate
   clones).
+* route-8: `route-8.rst <route-8.rst>`_, main with the clock gates, spares,
+  antenna buffers and small clones, built from a clean clone with ``make
+  views`` and ``make signoff``, whose sign-off failed at the unbuffered
+  clk_ring gates and one shift hold path. Its pictures are
+  `route-8_place.png <route-8_place.png>`_ (placement by unit) and
+  `route-8.png <route-8.png>`_ (routed), its sign-off console output
+  `route-8-signoff.txt <route-8-signoff.txt>`_, the faults rerun with the
+  mended clock check `route-8-faults.txt <route-8-faults.txt>`_, and its
+  tables `route-8-tables.rst <route-8-tables.rst>`_ (scripts/stage_tables.py).

@@ -9,6 +9,8 @@ ten `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
 ![Routed block](runs/route-6.png)
 
+Release 1.0.1's layout is above; main's run route-8 is in runs/route-8.png.
+
 The block is **signed off** as release 1.0.1, the annotated tag `v1.0.1` on
 commit 0052925. Its design inputs are those of commit a999ba0, and the
 commits after it change only the committed views, the views stage and its
@@ -56,12 +58,11 @@ power that route-6's power table shows.
 
 ## Work toward release 1.1
 
-Main carries the work toward release 1.1, which is not built through
-sign-off yet. The tag `v1.0.1` still builds release 1.0.1, and the committed
-views, records and figures below are release 1.0.1's. Route-6's
-measurements by stage, unit and power class
-([runs/route-6-tables.rst](runs/route-6-tables.rst), made by
-`scripts/stage_tables.py`) led to three changes on main:
+Main carries release 1.1's changes, which are built but **not signed off**.
+The tag `v1.0.1` still builds release 1.0.1, and the committed views on
+main are run route-8's, not a release's. Route-6's measurements by stage,
+unit and power class ([runs/route-6-tables.rst](runs/route-6-tables.rst),
+made by `scripts/stage_tables.py`) led to these changes:
 
 - register banks of eight or more flops under one enable are clocked
   through a gate from synthesis instead of hold multiplexers, with every
@@ -70,26 +71,30 @@ measurements by stage, unit and power class
   select of the cycle before, since the macro view charges its clock-pin
   energy on every edge (specification, section 7);
 - 56 spare-cell groups (504 cells) sit in the band, and the outline is sized
-  at 46% with them (specification, sections 9.1 and 9.4).
+  at 46% with them (specification, sections 9.1 and 9.4);
+- global route puts a buf_8 at the sink of a one-sink net that would take
+  ten diodes or more, and small gate clones are sdlclkp_1.
 
-Trials gate-1 and gate-2 took these to global route
-([runs/gate-trials.rst](runs/gate-trials.rst)). At global route gate-1 had
-609,540 um2 of cells against route-6's 639,010 um2. The combination on main
-was not run, and is projected at about 621,000 um2 final, above the release
-1.1 target of 581,445 um2. The power of a gated layout was not measured.
-The sign-off checks size, structure, crossings, equiv, rtl and gatesim
-passed on gate-1's clock tree database, the bench passed on the changed
-RTL, and the four-state reset simulation passed on gate-2's synthesized
-netlist. The gate changes were read against the requirements by a reader
-with no part in them (design review, sections 3 and 4). The trailing
-edge on each SRAM port came from that reading, after gate-2 was built.
+Run route-8 built main at 48b2bfb from a clean clone
+([runs/route-8.rst](runs/route-8.rst)). Its sign-off ended `SIGNOFF FAIL
+kottayam_abd (not signed off): 26 passed; failed: slack, clocks,
+electrical, faults` ([runs/route-8-signoff.txt](runs/route-8-signoff.txt)).
+The three clk_ring bank gates drive their flops through no tree, which
+breaks slew, capacitance, pulse width and the ring's port skew, and three
+shift-mode hold paths from scan_in[4] miss by 0.011 ns at ff. Both stand in
+signoff/pending. Route-8 meets the power target (26.5 mW of logic and clock
+against 55.4 mW) and misses the area target (603,830 um2 of function cells
+against 581,445 um2) after the four attempts of the gate trials record
+([runs/gate-trials.rst](runs/gate-trials.rst)).
 
 ## Targets and results
 
 Each figure names the run that produced it; the runs record
 ([runs/README.rst](runs/README.rst)) gives the stages, commits and reports.
 Route-6 and route-7 gave the same layout, so each route-6 figure holds for
-both.
+both. The table gives release 1.0.1 (route-6), which is signed off; Table
+4.1 of the route-8 record and the list below it give main's route-8
+figures, which are not.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -112,6 +117,23 @@ both.
 | Timing models | within 20 ps of flat timing or more pessimistic | met: at most 0.005 ns at ss, 0.003 ns at tt, 0.000 ns at ff | route-6, views-check |
 | Repeatable build | two clean builds give one layout | 33 of 33 stage and hand-off digests equal in four clean builds, on two machines, at 8 and 4 threads | route-6, route-7 and rebuild-1.0.1, stage-digests |
 
+Route-8 (main at 48b2bfb, not signed off), beside route-6:
+
+| Target | Limit | Route-6 (1.0.1) | Route-8 (main) |
+|---|---|---|---|
+| Function cell area | at most 581,445 um2 (release 1.1) | 646,053 um2 | 603,830 um2, missed (plus 4,134 um2 of spares) |
+| Area added after the scan netlist | as small as the function allows | 109,933 um2 | 106,591 um2 |
+| Logic and clock power | at most 55.4 mW (release 1.1) | 61.6 mW | 26.5 mW, met (146.5 mW with 120 mW taken for the SRAMs) |
+| Setup, hold | no violation | +0.227 ns, +0.032 ns | +0.223 ns; shift hold -0.011 ns at ff (scan_in[4]) |
+| Core clock insertion, skew at ss | 3.5 ns, 0.6 ns | 3.189 ns, 0.508 ns | 3.251 ns, 0.492 ns |
+| Slew, load, clock pins | Liberty, SDC, 150 ps | met | missed at the three clk_ring bank gates |
+| Outline | 3:2, 46% | die 5,405,881 um2 | core 2,802.32 x 1,865.92 um, die 5,329,700 um2 |
+| Static IR drop | 3% per rail | 0.106% | 0.083% |
+| DRC, LVS, antenna | clean | clean | clean |
+| Scan | 8 chains, shifted | 9,071 flops | 9,082 flops, 56 spare flops off the chains |
+| scan_en settling | within the 20 ns low phase of the shift clock | 12.318 ns | 14.452 ns |
+| Timing models | within 20 ps of flat timing | met | met at ss and tt; ff fails at ring_out and scan_in[4] |
+
 Paths through the SRAMs rest on the macro's typical-only timing view,
 scaled by the block's own corner ratio (specification, section 7), and are
 estimates.
@@ -130,16 +152,24 @@ macro h mod 2. Both figures are measured at the ports by the testbench.
 
 ## Open items
 
-Nothing is on the pending list. These weaknesses stand:
+signoff/pending lists what route-8 left open: electrical, clocks and
+slack at the unbuffered clk_ring bank gates and the shift hold from
+scan_in[4], the views check at ff for the same two causes, and the release
+1.1 area target. These weaknesses stand as well:
 
-- Release 1.1 is not built: the area target (at most 581,445 um2 of
-  function cells) is not met by the changes tried, the power of a gated
-  layout is not measured, and insertion delay, skew, clock slew and hold
-  are not measured on an extracted gated layout (gate trials record). A
-  clone of a bank gate drives 4.4 flops on average, so the clones
-  (1,885 on gate-1) take most of what the bank gates save.
-- No sign-off mode times scan_en at the clock gates on the exit from
-  shift, and no capture cycle is simulated (design review, finding G1).
+- The clk_ring bank gates need a tree behind them, or the ring's banks
+  must keep their multiplexers. `yosys clockgate` did not take a cell
+  selection to leave the ring out, and neither way was run.
+- The flow repairs hold against the functional SDC only, so shift-mode
+  hold at the scan inputs is first seen at sign-off.
+- The scan_en tree is a chain of about 14 buffers from repair_design, so
+  clk must stay low 14.452 ns after a scan_en change at ss (route-8). No
+  capture cycle is simulated (design review, finding G1).
+- No second clean build of route-8's commit was compared; run I was stopped
+  in global placement once route-8's sign-off had failed.
+- The gate clones (1,911 on route-8, about 40,500 um2) take much of what
+  the bank gates save, because the flops of one enable lie among those of
+  other enables.
 
 - Paths through the SRAMs, the power and the IR drop rest on the macro's
   typical-only timing view, scaled by a ratio of the kit's cell delays, and
@@ -208,6 +238,7 @@ project's sign-off. `.ci/run` installs the Debian packages that it uses.
 | `make scan-sim`, `make reset-sim` | scan shift through every chain; four-state reset simulation of a netlist |
 | `make views-commit`, `make views-check` | copy the built LEF, Liberty and SDC into views/; compare the LEF pins with the placed pins, and each model port with flat timing (at most 20 ps kinder) and the budgets |
 | `make sram-budgets` | each SRAM port group's largest read delay or setup time at ss at which every path through it still meets setup |
+| `make scan-enable-check` | the time clk must stay low after a scan_en change at every clock gate and scan flop at ss, against the 20 ns low phase of the shift clock |
 | `make stage-digests` | SHA-256 of every stage database (as DEF), netlist, SPEF, GDS and view, to compare two builds |
 | `make equalizer-test`, `make equalizer-test-bad` | the equalizer alone at its path metric bound against the model; the same on a copy with 23-bit metrics, which must fail |
 | `make proofs`, `make proofs-bad` | SymbiYosys equivalence proofs of surviving mutants; the same proofs on planted mutants, which must fail |
