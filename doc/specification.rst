@@ -655,8 +655,10 @@ contents are the same in every cycle. The three clk_ring gates stand
 below the ring's root buffer. On run route-8 the tree builder took them as
 sinks of the root net and built no tree behind them, so each drove its
 flops directly (up to 670 fF, and 9.97 ns of slew at ss), and the ring's
-slew, pulse width and port skew failed sign-off. The ring's banks need a
-tree behind each gate or their multiplexers back.
+slew, pulse width and port skew failed sign-off. The ring's banks
+therefore keep their hold multiplexers: after synthesis the ring's gates
+are taken out and their 282 flops go back on clk_ring, so the bank gates
+are those of clk alone (trial K, taken to the clock tree stage).
 
 9. Floorplan
 ============

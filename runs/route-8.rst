@@ -167,12 +167,15 @@ final GDS) is route-8.png.
 6. Open
 =======
 
-* The clk_ring bank gates need a tree behind them, or the ring's banks
-  must stay on hold multiplexers. ``yosys clockgate`` takes no cell
-  selection here (a trial with ``* c:u_ring.* %d`` still made 119 gates),
-  so either gates.tcl turns the three ring gates back into multiplexers
-  or the tree stage runs TritonCTS from each ring gate's output. Neither
-  was run.
+* The clk_ring bank gates are taken out again on main after route-8:
+  flow/stages/gates.tcl puts their 282 flops back on clk_ring with a hold
+  multiplexer each (``yosys clockgate`` took no cell selection to leave
+  the ring out; a trial with ``* c:u_ring.* %d`` still made 119 gates).
+  Trial K took this to the clock tree stage only. The ring's tree builder
+  then made 41 buffers, the worst ring clock pin slew was 0.131 ns on
+  placement estimates, sign-off structure and equiv passed on its clock
+  tree database, and the area there was 597,456 um2 against route-8's
+  594,424. It was not routed or signed off.
 * The shift-mode hold miss at scan_in[4] needs hold repair against the
   shift SDC, which the flow does not do.
 * No second clean build of the final commit was compared.

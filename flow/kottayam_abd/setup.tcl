@@ -70,6 +70,8 @@ set fast_modules  {abd_prefix_adder*}
 set bank_gate_cell       sky130_fd_sc_hd__sdlclkp_1
 set bank_gate_min_flops  8
 set bank_gate_and        sky130_fd_sc_hd__and2_1
+set ring_clock           clk_ring
+set ring_hold_mux       sky130_fd_sc_hd__mux2_1
 
 set tie_cell    {sky130_fd_sc_hd__conb_1 HI LO}
 

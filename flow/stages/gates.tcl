@@ -28,6 +28,57 @@ proc clock_gates {} {
 }
 
 # ------------------------------------------------------------------------------
+# Ring banks
+# ------------------------------------------------------------------------------
+
+# The ring's tree builder takes a clock gate as a sink and builds nothing
+# behind it, so on run route-8 each clk_ring bank gate drove its flops
+# directly (up to 670 fF). The ring runs at 10 MHz and its banks save little
+# clock power, so their flops go back on clk_ring with a hold multiplexer
+# each, as before the gates.
+set ring_net [$block findNet $ring_clock]
+set mux_master [$db findMaster $ring_hold_mux]
+set ring_gates 0
+set ring_flops 0
+foreach gate [clock_gates] {
+    if {[[$gate findITerm CLK] getNet] ne $ring_net} {
+        continue
+    }
+    set enable [[$gate findITerm GATE] getNet]
+    set gated [[$gate findITerm GCLK] getNet]
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set flop [$iterm getInst]
+        set data [$flop findITerm D]
+        set output [$flop findITerm Q]
+        if {$data eq "NULL" || $output eq "NULL"} {
+            error "gates: [$flop getName] behind [$gate getName] has no D or Q"
+        }
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block [$flop getName]_q]
+        }
+        set name [$flop getName]_hold
+        set mux [odb::dbInst_create $block $mux_master $name]
+        set held [odb::dbNet_create $block ${name}_net]
+        [$mux findITerm A0] connect [$output getNet]
+        [$mux findITerm A1] connect [$data getNet]
+        [$mux findITerm S] connect $enable
+        [$mux findITerm X] connect $held
+        $data disconnect
+        $data connect $held
+        $iterm disconnect
+        $iterm connect $ring_net
+        incr ring_flops
+    }
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $gated
+    incr ring_gates
+}
+puts "gates: $ring_gates clk_ring gates taken out, $ring_flops flops back on hold multiplexers"
+
+# ------------------------------------------------------------------------------
 # Test enables
 # ------------------------------------------------------------------------------
 

@@ -157,9 +157,10 @@ slack at the unbuffered clk_ring bank gates and the shift hold from
 scan_in[4], the views check at ff for the same two causes, and the release
 1.1 area target. These weaknesses stand as well:
 
-- The clk_ring bank gates need a tree behind them, or the ring's banks
-  must keep their multiplexers. `yosys clockgate` did not take a cell
-  selection to leave the ring out, and neither way was run.
+- Main now puts the clk_ring banks back on hold multiplexers
+  (flow/stages/gates.tcl), since the ring's tree builder builds no tree
+  behind a gate. That change was taken to the clock tree stage only (trial
+  K in the route-8 record), so main is not built through sign-off with it.
 - The flow repairs hold against the functional SDC only, so shift-mode
   hold at the scan inputs is first seen at sign-off.
 - The scan_en tree is a chain of about 14 buffers from repair_design, so
