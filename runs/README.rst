@@ -81,8 +81,8 @@ for byte, so their rows repeat route-6's final figures.
    route-8       clock tree    53,708      0.046      0.000     0.052     n/a      n/a        594,424
    route-8       global route  55,048      0.026      0.000     0.053     0        n/a        600,824
    route-8       final         55,438      0.223      0.000     0.052     0        0          607,964
-   K             placed        51,087      -0.131     n/a       0.096     n/a      n/a        542,801
-   K             clock tree    53,893      0.052      n/a       0.051     n/a      n/a        597,456
+   K             placed        51,087      -0.131     -0.270    0.096     n/a      n/a        542,801
+   K             clock tree    53,893      0.052      0.000     0.051     n/a      n/a        597,456
    ============= ============= =========== ========== ========= ========= ======== ========== ============
 
 2. Records
