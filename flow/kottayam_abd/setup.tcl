@@ -75,6 +75,14 @@ set ring_hold_mux       sky130_fd_sc_hd__mux2_1
 
 set tie_cell    {sky130_fd_sc_hd__conb_1 HI LO}
 
+# Hold repair takes the scan inputs this much earlier than the
+# specification's budget (flow/lib/kit.tcl, scan_input_hold_budget).
+set scan_input_hold_ports {
+    clk      {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
+    clk_ring {scan_in[7]}
+}
+set scan_input_hold_margin 0.15
+
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------

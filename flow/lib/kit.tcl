@@ -35,6 +35,23 @@ proc read_mode {mode} {
     read_sdc constraints/$design.$mode.sdc
 }
 
+# Shift mode times each scan input against the register nearest the mean
+# clock arrival with every clock gate open, and functional mode against the
+# one nearest the mean with the gates following their enables, so the two
+# references differ. The flow repairs hold in functional mode only, and
+# route-8 missed shift hold at ff by 0.011 ns on three paths from one scan
+# input. The stages that repair hold take the scan inputs' hold budget
+# this much earlier than the specification's, with the same reference, so
+# that their repair covers the shift reference too. Sign-off reads only the
+# specification's constraints.
+proc scan_input_hold_budget {} {
+    global scan_input_hold_ports scan_input_hold_margin
+    dict for {clock ports} $scan_input_hold_ports {
+        set_input_delay {*}[at_mean_arrival $clock] -min \
+            [expr {-$scan_input_hold_margin}] [get_ports $ports]
+    }
+}
+
 # Layer values come from the platform's correlation. Long nets of a block
 # with macros run above met1, so the estimate averages the block's own layers.
 proc set_estimate_rc {} {

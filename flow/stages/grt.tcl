@@ -17,6 +17,7 @@ read_mode func
 # tree and the shift paths get hold repair. Sign-off holds them by case
 # analysis in each mode.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+scan_input_hold_budget
 set_estimate_rc
 
 # The platform's layer capacitances, read on global routes, put route-2's
