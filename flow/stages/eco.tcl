@@ -9,6 +9,30 @@ source flow/lib/report.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
+# A detailed route that stops on DRT-1231 leaves the router unable to route
+# again in the same session: on runs C, D and route-9 the second attempt
+# ended with thousands of shorts. So the session writes the database with
+# the pin's net unrouted and exits with code 3, and the stage runs this
+# script again with ECO_RESUME set, which routes that database afresh.
+set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
+
+if {$resume} {
+    read_db $build/5_4_eco.odb
+    set block [ord::get_db_block]
+    set eco_diodes 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^ANTENNA_eco_(\d+)$} [$inst getName] -> index]} {
+            set eco_diodes [expr {max($eco_diodes, $index)}]
+        }
+    }
+    set eco_route 0
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+    foreach master $npc_guarded_cells {
+        set_placement_padding -masters $master -left 1
+    }
+} else {
+
 read_db $build/5_3_fill.odb
 set block [ord::get_db_block]
 set eco_diodes 0
@@ -41,6 +65,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # SPEF files over the placement estimate, which repair uses for the nets
 # that it makes.
 read_stage_spef 5_3_fill
+}
 
 proc um {dbu} {
     return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
@@ -50,35 +75,36 @@ proc um {dbu} {
 # Detailed route of the changed nets
 # ------------------------------------------------------------------------------
 
-# The router can stop on a pin of an untouched net that has lost its access
-# point beside a new cell (DRT-1231). That net loses its wires too, and the
-# route is run again.
+# The router can stop on a pin of an untouched net that it rips up beside a
+# new cell and finds without an access point (DRT-1231). That net loses its
+# wires, and the route is taken up by a new session (see ECO_RESUME above).
 proc route_eco {} {
     set block [ord::get_db_block]
-    for {set attempt 0} {1} {incr attempt} {
-        set route [list detailed_route -droute_end_iter 64 -verbose 1 \
-            -output_drc $::build/reports/eco_drc.rpt]
-        set failed [catch {tee -variable route_log $route} message]
-        if {!$failed} {
-            break
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-        if {$attempt >= 3 || $pins eq ""} {
-            error "eco: detailed route failed: $message"
-        }
-        global_route -start_incremental
-        foreach {match pin} $pins {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            puts "eco: $pin has no access point, [$net getName] unrouted"
-        }
-        global_route -end_incremental
+    set route [list detailed_route -droute_end_iter 64 -verbose 1 \
+        -output_drc $::build/reports/eco_drc.rpt]
+    if {![catch {tee -variable route_log $route} message]} {
+        return
     }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$pins eq ""} {
+        error "eco: detailed route failed: $message"
+    }
+
+    global_route -start_incremental
+    foreach {match pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "eco: $pin has no access point, [$net getName] unrouted"
+    }
+    global_route -end_incremental
+    write_db $::build/5_4_eco.odb
+    puts "eco: routing again in a new session"
+    exit 3
 }
 
 # ------------------------------------------------------------------------------
@@ -351,6 +377,7 @@ proc core_skew {leaves} {
     return [list $earliest $latest]
 }
 
+if {!$resume} {
 set leaves [core_leaves]
 lassign [core_skew $leaves] earliest latest
 set skew [expr {$latest - $earliest}]
@@ -372,6 +399,7 @@ puts [format "eco: routed setup WNS %.3f ns, hold WNS %.3f ns, %d slew and %d ca
 # One round mends what extraction shows: slew and load first, then setup,
 # then hold, then antennas. Only new and resized cells move, and only their
 # nets are routed again.
+set eco_route 0
 if {$setup_wns < $eco_setup_margin || $hold_wns < 0.0 || $slew_misses > 0 || $cap_misses > 0 || $antenna_nets > 0
     || $skew > $eco_skew_target || $abutted > 0} {
 
@@ -491,7 +519,11 @@ if {$setup_wns < $eco_setup_margin || $hold_wns < 0.0 || $slew_misses > 0 || $ca
     puts "eco: $touched nets unrouted"
 
     global_route -end_incremental
+    set eco_route 1
+}
+}
 
+if {$resume || $eco_route} {
     route_eco
 
     # A gate pin that stays over the antenna rule after routing gets a diode
