@@ -92,7 +92,7 @@ eco: fill
 	    "STAGE_DB=5_3_fill.odb CORNER=ss $(OPENROAD) flow/stages/extract.tcl" \
 	    "STAGE_DB=5_3_fill.odb CORNER=ff $(OPENROAD) flow/stages/extract.tcl" \
 	    "rm -f $(BUILD_DIR)/5_4_eco.odb; $(OPENROAD) flow/stages/eco.tcl; rc=\$$?; \
-	     for attempt in 1 2 3; do [ \$$rc -eq 3 ] || break; ECO_RESUME=1 $(OPENROAD) flow/stages/eco.tcl; rc=\$$?; done; exit \$$rc" \
+	     if [ \$$rc -eq 3 ]; then ECO_RESUME=1 $(OPENROAD) flow/stages/eco.tcl; rc=\$$?; fi; exit \$$rc" \
 	    "STAGE_DB=6_final.odb CORNER=ss $(OPENROAD) flow/stages/extract.tcl" \
 	    "STAGE_DB=6_final.odb CORNER=ff $(OPENROAD) flow/stages/extract.tcl" \
 	    "STAGE=final STAGE_DB=6_final.odb STAGE_SPEF=6_final MODE=func $(OPENROAD) flow/stages/report_mode.tcl" \

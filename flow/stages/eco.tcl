@@ -9,16 +9,27 @@ source flow/lib/report.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-# A detailed route that stops on DRT-1231 leaves the router unable to route
-# again in the same session: on runs C, D and route-9 the second attempt
-# ended with thousands of shorts. So the session writes the database with
-# the pin's net unrouted and exits with code 3, and the stage runs this
-# script again with ECO_RESUME set, which routes that database afresh.
+# A detailed route that stops on DRT-1231 has already written the wires of
+# the regions it finished, violations included, and routing again from
+# there never cleared them: runs C, D and route-9 ended with thousands of
+# shorts. So each route starts from a saved copy of its database, and when
+# it stops, the session exits with code 3. The stage then runs this script
+# again with ECO_RESUME set, which takes every signal and clock wire off
+# that copy and routes the block whole along its guides, as the route stage
+# does.
 set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
 
 if {$resume} {
     read_db $build/5_4_eco.odb
     set block [ord::get_db_block]
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
+        }
+    }
+    puts "eco: resumed, $unrouted nets unrouted for a whole route"
     set eco_diodes 0
     foreach inst [$block getInsts] {
         if {[regexp {^ANTENNA_eco_(\d+)$} [$inst getName] -> index]} {
@@ -76,34 +87,20 @@ proc um {dbu} {
 # ------------------------------------------------------------------------------
 
 # The router can stop on a pin of an untouched net that it rips up beside a
-# new cell and finds without an access point (DRT-1231). That net loses its
-# wires, and the route is taken up by a new session (see ECO_RESUME above).
+# new cell and finds without an access point (DRT-1231). The route is then
+# taken up by a new session from the saved copy (see ECO_RESUME above).
 proc route_eco {} {
-    set block [ord::get_db_block]
+    write_db $::build/5_4_eco.odb
     set route [list detailed_route -droute_end_iter 64 -verbose 1 \
         -output_drc $::build/reports/eco_drc.rpt]
     if {![catch {tee -variable route_log $route} message]} {
         return
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$pins eq ""} {
+    if {$pins eq "" || $::resume} {
         error "eco: detailed route failed: $message"
     }
-
-    global_route -start_incremental
-    foreach {match pin} $pins {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        puts "eco: $pin has no access point, [$net getName] unrouted"
-    }
-    global_route -end_incremental
-    write_db $::build/5_4_eco.odb
-    puts "eco: routing again in a new session"
+    puts "eco: [lindex $pins 1] has no access point, routing again in a new session"
     exit 3
 }
 
