@@ -29,11 +29,16 @@ set branch_buffer  sky130_fd_sc_hd__clkbuf_16
 set leaf_buffer    sky130_fd_sc_hd__clkbuf_8
 set gate_cell      sky130_fd_sc_hd__sdlclkp_4
 
-# Up to about 13 fF sdlclkp_1 is as fast as sdlclkp_4 at ss (0.31 against
-# 0.30 ns) in 3.75 um2 less. A clone's load is taken as 1.8 fF a sink and
-# 0.17 fF a micron of its span.
+# A small clone is an sdlclkp_1, 3.75 um2 less than sdlclkp_4 and as fast
+# at ss up to about 13 fF. Its output slew at tt is 0.10 ns at 8.8 fF and
+# 0.23 ns at 22.9 fF, against the 150 ps limit at the clock pins. A clone's
+# load is taken as 1.8 fF a sink and 0.17 fF a micron of its span. On
+# route-9, clones taken as 11 to 13 fF gave up to 0.189 ns at tt, and those
+# of 9 fF or less at most 0.125 ns, so the limit is 9 fF. A clone that
+# clocks an SRAM port has one sink whose pin and wire the estimate does not
+# see (up to 0.154 ns at tt on route-9), and is never small.
 set small_gate_cell  sky130_fd_sc_hd__sdlclkp_1
-set small_gate_load  13.0
+set small_gate_load  9.0
 
 set tap_columns    8
 set tap_rows       2
@@ -245,6 +250,11 @@ proc build_core_clock {port} {
                 set ys [lsort -real [lmap member $cluster {lindex $member 1}]]
                 set extent [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
                 set load [expr {1.8 * [llength $cluster] + 0.17 * $extent}]
+                foreach member $cluster {
+                    if {[[[[lindex $member 2] getInst] getMaster] isBlock]} {
+                        set load inf
+                    }
+                }
                 set master [expr {$load <= $::small_gate_load ? $::small_gate_cell : $::gate_cell}]
                 set leaf [new_cell $master $name $centre]
                 [$leaf findITerm GATE] connect [[$owner findITerm GATE] getNet]
