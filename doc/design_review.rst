@@ -346,10 +346,10 @@ covers it now. A cover marked open has not run on a layout with the gates.
    ===== ================================================== =====================================================
    Item  Taken into the specification                       Covered by
    ===== ================================================== =====================================================
-   G1    section 8.2: scan_en changes only with clk held    scan_en settling check on route-8: clk held low
-         low, capture cycle defined, hold-low time stated    14.452 ns at ss (limit 20 ns); no capture-cycle
+   G1    section 8.2: scan_en changes only with clk held    scan_en settling check on route-9: clk held low
+         low, capture cycle defined, hold-low time stated    14.956 ns at ss (limit 20 ns); no capture-cycle
                                                              simulation exists (open)
-   G2    sections 1, 6.2 and 8.2: H = 3 as built, every     scan shift simulation of every chain on route-8's
+   G2    sections 1, 6.2 and 8.2: H = 3 as built, every     scan shift simulation of every chain on route-9's
          gate and clone on scan_en                           final netlist: 8 chains, 9,082 flops
    G3    not taken: no rule on the reset of enables         four-state reset simulation of gate-2's synthesized
                                                              netlist: 4,525 edges, none unknown
@@ -359,18 +359,20 @@ covers it now. A cover marked open has not run on a layout with the gates.
                                                              gate-2's synthesized netlist
    G6    section 8.3: latch phases of both forms, unit      sign-off equiv and rtl passed on run gate-1's
          enable named                                        clock tree database
-   G7    sections 8.1 and 8.3: a clone is driven by a       clock insertion and skew script on route-8: 3.251 ns,
-         branch in place of a leaf                           0.492 ns at ss
-   G8    section 8.1: Table 8.3 gives the tree of gate-1,   clock insertion and skew script on route-8's routed
-         gate-2 and route-8 at the tree stage                layout: 3.251 ns against 3.5 ns at ss
-   G9    section 8.1: clones count as leaves for the        sign-off clocks and electrical on route-8: failed at
-         chains and the ECO buffers                          the unbuffered clk_ring gates (pending list)
-   G10   section 8.3: the threshold's reason and the        sign-off power on route-8: 146.5 mW, clock network
-         clones' clock power                                 18.99 mW
+   G7    sections 8.1 and 8.3: a clone is driven by a       clock insertion and skew script on route-9: 3.443 ns,
+         branch in place of a leaf                           0.525 ns at ss
+   G8    section 8.1: Table 8.3 gives the tree of gate-1,   clock insertion and skew script on route-9's routed
+         gate-2, route-8 and route-9 at the tree stage       layout: 3.443 ns against 3.5 ns at ss
+   G9    section 8.1: clones count as leaves for the        sign-off electrical passed on route-9; sign-off
+         chains and the ECO buffers                          clocks open on clock pin slew at tt behind 16
+                                                             sdlclkp_1 clones (pending list, section 8.1 limit
+                                                             changed, not routed)
+   G10   section 8.3: the threshold's reason and the        sign-off power on route-9: 147.6 mW, clock network
+         clones' clock power                                 19.97 mW
    G11   not taken                                          open
    G12   not taken: the spare flop stays an sdfxtp_1        none
    G13   not taken                                          sign-off structure, equiv, constrained and lvs passed
-                                                             on route-8 with the spares in; spare check
+                                                             on route-9 with the spares in; spare check
    G14   section 8.3: the bank gates have no RTL instance   sign-off equiv, rtl and gatesim (24 of 24) passed on
                                                              run gate-1's clock tree database
    G15   sections 8.3 and 9.1: column named, clk_ring       floorplan check in CI
@@ -511,7 +513,7 @@ Table 4.2 gives what was done with each finding and what covers it now.
                                                              can show it
    M2    section 7: the figures are estimates from the      none
          typical view, 12 mW kept for IR
-   M3    section 7 states the route-6 workload's duty       sign-off power on route-8: macros 120.40 mW against
+   M3    section 7 states the route-6 workload's duty       sign-off power on route-9: macros 120.40 mW against
          (selects high in at most 2% of its cycles)          route-6's 151.26 mW
    M4    not taken                                          sign-off bench and gatesim on gate-1's netlists
    M5    the trailing edge restores the unknown word        sign-off bench on RTL
@@ -519,13 +521,13 @@ Table 4.2 gives what was done with each finding and what covers it now.
    M6    not taken                                          open
    M7    not taken: in shift the macros behave as with a    none
          free clock
-   M8    section 8.2: scan_en changes only while clk is     scan_en settling check on route-8 (finding G1); no
+   M8    section 8.2: scan_en changes only while clk is     scan_en settling check on route-9 (finding G1); no
          held low                                            gatesim run enters and leaves shift (open)
    M9    section 7: the registered selects are cleared      four-state reset simulation of the changed RTL's
          by the core reset                                   synthesized netlist: 4,525 edges, none unknown
-   M10   not taken                                          SRAM budget script on route-8, both modes pass; sign-off
+   M10   not taken                                          SRAM budget script on route-9, both modes pass; sign-off
                                                              slack passed every SRAM path
-   M11   not taken                                          sign-off clocks on route-8: the core clock items pass,
-                                                             clk_ring fails (pending list)
-   M12   sections 7 and 8.2 name the port gates             scan shift simulation on route-8's final netlist
+   M11   not taken                                          sign-off clocks on route-9: the clk_ring items pass,
+                                                             the core clock pin slew at tt is open (pending list)
+   M12   sections 7 and 8.2 name the port gates             scan shift simulation on route-9's final netlist
    ===== ================================================== =====================================================

@@ -11,18 +11,28 @@ Kottayam-ABD integration notes
 
 ``kottayam_abd`` is a flat hard block on sky130hd with ten
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros inside. Its die is
-2,842.605 x 1,901.735 um with the core about 10 um inside each edge (run
-route-6). Signals use met1 to met4, and met5 carries only the block's
-supply straps. The ports and their behaviour are given in the interface
-datasheet, section 2. The block is signed off: runs route-6 and route-7
-ended with SIGNOFF PASS, and release 1.0.1 is cut from them (section 9).
+2,824.275 x 1,889.520 um, and the core lies 10.0 to 10.9 um inside the
+edges (run route-9). Signals use met1 to met4, and met5 carries only the
+block's supply straps. The ports and their behaviour are given in the
+interface datasheet, section 2. The changes toward release 1.1 are built
+by run route-9, which is not signed off, so release 1.1 is not cut yet
+(section 10).
 
-The figures in these notes come from run route-6, measured on its final
-database with the views written from it by the views stage of the flow and
-checked by ``make views-check``, unless a section names route-5. Route-6
-and route-7 gave the same layout and views. Route-6 keeps route-3's
-floorplan, pins and grid, with a core 1.38 um wider. Paths through the
-SRAMs rest on the macro's typical-only timing view and are estimates.
+The figures in these notes come from run route-9, measured on its final
+database and on the views that the views stage of the flow writes from it,
+unless a section names another run. Route-9 keeps the macro rows, pin edges
+and power grid of release 1.0.1, but its outline was derived again at 46%
+from its own netlist and spare cells (specification, section 9.1). The core
+is 2,803.70 x 1,868.64 um, against 2,822.10 x 1,879.52 um on run route-6,
+which built release 1.0.1, so every pin has moved (section 2.1). Paths
+through the SRAMs rest on the macro's typical-only timing view and are
+estimates.
+
+Global route places a ``sky130_fd_sc_hd__buf_8`` at the sink of each long
+net with one sink that would otherwise take ten or more antenna diodes,
+because met4 is the top signal layer and leaves no layer above such a run
+for a jumper (specification, section 9.3). Route-9 holds 224 of these
+buffers, named ``antenna_buffer_N``.
 
 1.1 SRAM timing
 ---------------
@@ -49,13 +59,14 @@ Table 1.1 gives the values in use.
                                                           more uncertainty
    ============================ ================ ======== ================
 
-On the route-6 layout the loaded read delay from clk1 to dout1 is 0.627 to
-0.668 ns at ss. Each read leaves the macro after the falling edge of clk and
-is captured at the next rising edge, so it has half a period (6.154 ns) for
-the macro and the wire to its capture register.
+Each macro clock pin is driven by a clone of its port's clock gate
+(section 3.2). On the route-9 layout the loaded read delay from clk1 to
+dout1 is 0.628 to 0.658 ns at ss. Each read leaves the macro after the
+falling edge of clk and is captured at the next rising edge, so it has half
+a period (6.154 ns) for the macro and the wire to its capture register.
 
 Table 1.2 gives the budget of each macro port group at ss_100C_1v60 in
-mode func, from ``make sram-budgets`` on the route-6 database with its ss
+mode func, from ``make sram-budgets`` on the route-9 database with its ss
 parasitics. The budget of dout1 is the largest clock-to-dout delay at which
 every read capture from that macro still meets setup, which is the delay in
 use plus the worst slack of the paths from those pins. The budget of an
@@ -64,32 +75,32 @@ it still meets setup, which is the setup time in use (0.184 ns) plus the
 worst slack at those pins. Port 0 only writes, so dout0 is left open, web0
 is tied low and wmask0 is tied high, and none of them has a path.
 
-.. table:: Table 1.2 SRAM port budgets at ss, mode func, route-6
+.. table:: Table 1.2 SRAM port budgets at ss, mode func, route-9
 
    ============================ ======= ======= ======= ======= ======= =======
    Macro                        dout1   addr1   csb1    addr0   din0    csb0
                                 (ns)    (ns)    (ns)    (ns)    (ns)    (ns)
    ============================ ======= ======= ======= ======= ======= =======
-   u_sample_buffer.g_macro[0]   4.754   7.253   9.441   6.861   9.192   7.095
-   u_sample_buffer.g_macro[1]   4.948   8.423   10.914  7.539   8.218   7.548
-   u_sample_buffer.g_macro[2]   5.103   9.380   9.877   8.809   7.469   8.402
-   u_sample_buffer.g_macro[3]   5.283   8.459   9.655   8.029   6.984   8.081
-   u_sample_buffer.g_macro[4]   3.677   7.210   8.952   6.663   9.227   7.208
-   u_sample_buffer.g_macro[5]   4.546   8.087   10.351  7.431   8.345   7.999
-   u_sample_buffer.g_macro[6]   4.609   9.049   9.719   7.968   7.716   9.017
-   u_sample_buffer.g_macro[7]   5.066   8.289   9.366   7.605   6.935   8.181
-   u_metric_buffer.g_macro[0]   5.494   8.918   9.489   5.739   6.578   8.753
-   u_metric_buffer.g_macro[1]   5.481   9.258   8.918   4.759   6.700   7.523
+   u_sample_buffer.g_macro[0]   4.486   6.551   10.178  6.649   9.108   6.463
+   u_sample_buffer.g_macro[1]   4.786   7.496   10.417  7.708   8.197   6.854
+   u_sample_buffer.g_macro[2]   5.178   8.461   10.705  7.991   7.365   7.338
+   u_sample_buffer.g_macro[3]   4.888   9.052   10.624  9.164   6.604   8.368
+   u_sample_buffer.g_macro[4]   3.438   7.292   9.598   5.710   9.074   6.113
+   u_sample_buffer.g_macro[5]   4.587   7.834   10.567  6.554   8.065   6.536
+   u_sample_buffer.g_macro[6]   4.555   8.583   10.791  7.334   7.378   6.841
+   u_sample_buffer.g_macro[7]   4.843   9.169   9.804   8.931   6.669   8.112
+   u_metric_buffer.g_macro[0]   5.298   9.198   10.105  5.750   7.400   9.123
+   u_metric_buffer.g_macro[1]   5.382   9.529   9.133   4.508   6.718   8.413
    ============================ ======= ======= ======= ======= ======= =======
 
 The instances are named ``<macro>.u_sram.u_macro``. The smallest budgets
-are 3.677 ns at dout1 of sample buffer macro 4, where 0.656 ns is in use,
-and 4.759 ns at addr0 of metric macro 1, where 0.184 ns is in use. A view
+are 3.438 ns at dout1 of sample buffer macro 4, where 0.634 ns is in use,
+and 4.508 ns at addr0 of metric buffer macro 1, where 0.184 ns is in use.
+On route-6 they were 3.677 ns and 4.759 ns at the same pins. A view
 characterized at ss would have to give a longer read delay or setup time
-than these before any path through the macros failed. On route-5's layout
-every budget in scan shift (40 ns) was at least 13.9 ns larger; shift mode
-was not run on route-6. These figures rest on the scaled typical view and
-are estimates.
+than these before any path through the macros failed. In scan shift (40 ns)
+every budget is at least 13.9 ns larger than in functional operation. These
+figures rest on the scaled typical view and are estimates.
 
 2. Pins and port budgets
 ========================
@@ -99,46 +110,55 @@ are estimates.
 
 Pins are placed by the floorplan script on the middle of three edges, and
 none is on the north edge. Table 2.1 gives the sides, layers and positions
-(route-6, from the abstract, the same positions as route-5). Positions are
-pin centres, measured from the die origin at the south-west corner.
+(route-9, from its routed database). Positions are pin centres, measured
+from the die origin at the south-west corner.
 
 .. table:: Table 2.1 Pins by side
 
    ======= ====== ===== ====================================== ======================
    Side    Layer  Pins  Ports                                  Position (um)
    ======= ====== ===== ====================================== ======================
-   west    met3   38    sample_valid, sample_ready,            y 925.1 to 975.5
+   west    met3   38    sample_valid, sample_ready,            y 919.7 to 970.0
                         sample_data[35:0]
-   east    met3   39    report_valid, report_ready,            y 925.1 to 976.8
+   east    met3   39    report_valid, report_ready,            y 918.3 to 970.0
                         report_data[31:0], report_first,
                         ring_in, ring_shift, ring_load,
                         ring_out
-   south   met2   22    clk, rst_n, clk_ring, rst_ring_n,      x 1,671.4 to 1,700.4
+   south   met2   22    clk, rst_n, clk_ring, rst_ring_n,      x 1,663.1 to 1,692.1
                         scan_mode, scan_en, scan_in[7:0],
                         scan_out[7:0]
    west,   met5   2     VPWR, VGND                             section 4
    east
    ======= ====== ===== ====================================== ======================
 
-The macro rows leave a band from y = 458.9 to 1,442.4 um between them. The
-west and east pins lie within 27 um of its middle (y = 950.6 um), so the
+The west and east pins keep their 1.36 um pitch and the south pins their
+1.38 um pitch, but the pin placer gave every side another order than in
+release 1.0.1 (route-6: y 925.1 to 975.5 um west, y 925.1 to 976.8 um east,
+x 1,671.4 to 1,700.4 um south). No signal pin keeps its position, so each
+pin must be taken from the abstract of this release.
+
+The macro rows leave a band from y = 458.9 to 1,431.6 um between them. The
+west and east pins lie within 27 um of its middle (y = 945.2 um), so the
 sample and report buses enter the logic without crossing a macro. The south
 pins sit in the macro gap that is nearest to the centre of the register
-mass (the third gap from the west, between x = 1,660.1 and 1,720.4 um), so
+mass (the third gap from the west, between x = 1,651.9 and 1,712.1 um), so
 the clock trunk runs straight up into the band.
 
-``make views-check`` compared the abstract of route-5 with the placed pins
-and reported the following (route-6 reports an abstract of 2842.605 x
-1901.735 um and the same pins):
+``make views-check`` compares the abstract with the placed pins, and on
+route-9 it reported the following:
 
 .. code-block:: text
 
-   views: pass size           abstract 2840.915 x 1900.61 um, die 2840.915 x 1900.610 um
+   views: pass size           abstract 2824.275 x 1889.52 um, die 2824.275 x 1889.520 um
    views: pass pins           101 ports, each with a LEF pin on its layer and edge
    views: note sides            22 signal pins on the south met2
    views: note sides            39 signal pins on the east met3
    views: note sides            38 signal pins on the west met3
-   views: pass obstruction    met5 blocked over 71 strap shapes, none wider than 3.20 um
+   views: pass obstruction    met1 blocked over the block
+   views: pass obstruction    met2 blocked over the block
+   views: pass obstruction    met3 blocked over the block
+   views: pass obstruction    met4 blocked over the block
+   views: pass obstruction    met5 blocked over 72 strap shapes, none wider than 3.20 um
    views: abstract agrees with the placed pins
 
 2.2 Budgets
@@ -148,7 +168,7 @@ Table 2.2 gives the budgets of the functional mode. Every input is driven by
 a ``sky130_fd_sc_hd__buf_2`` and every output sees 25 fF. Input and output
 delays count from the mean arrival of the port's clock at the block's
 registers, so the chip's launching and capturing registers must be balanced
-to that arrival (section 3).
+to that arrival (section 3.1).
 
 .. table:: Table 2.2 Port budgets, mode func
 
@@ -175,15 +195,16 @@ every data port has 16 ns in and out, 40% of the 40 ns shift period.
 -----------------
 
 The timing models count every arc from the block's pins. The chip drives
-each input from a cell of its own and times that cell's delay itself: a
-``sky130_fd_sc_hd__buf_2`` on every data input, as the budgets assume, and a
-``sky130_fd_sc_hd__clkbuf_8`` leaf of its tree on ``clk`` and ``clk_ring``
-(section 3). The models count from the pins without these cells' delay.
-The clock arcs are timed with the edge that the leaf gives the clock pins,
-and the input constraints with the buf_2 driving each data pin's wire, with
-the buf_2's delay to the pin taken out again. The chip's registers that launch the block's
-inputs and capture its outputs are balanced to the mean arrival of section
-2.2, and the chip's own derates apply to them.
+each input from a cell of its own and times that cell's delay itself. That
+cell is a ``sky130_fd_sc_hd__buf_2`` on every data input, as the budgets
+assume, and a ``sky130_fd_sc_hd__clkbuf_8`` leaf of its tree on ``clk`` and
+``clk_ring`` (section 3). The models count from the pins without these
+cells' delay. The clock arcs are timed with the edge that the leaf gives the
+clock pins, and the input constraints with the buf_2 driving each data
+pin's wire, with the buf_2's delay to the pin taken out again. The chip's
+registers that launch the block's inputs and capture its outputs are
+balanced to the mean arrival of section 2.2, and the chip's own derates
+apply to them.
 
 The setup and hold constraints of the inputs carry the block's derates,
 because no cell derate of the chip reaches a constraint arc. The
@@ -193,69 +214,74 @@ late for setup and early for hold. Note that write_timing_model times the
 block with the SDC's derates set aside. The views stage therefore times the
 setup and hold paths of every input again, with the derates and without, and
 adds the difference to the written constraint. The figure without derates
-must equal the written one, or the stage stops. On route-6 the difference
-is largest on the setup of ring_shift, with 0.427 ns at ss, 0.226 ns at tt
-and 0.144 ns at ff.
+must equal the written one, or the stage stops. On route-9 the difference
+is largest on the setup of sample_data[32] at ss and tt, with 0.406 ns and
+0.213 ns, and on the setup of ring_load at ff, with 0.135 ns.
 
 The driver's waveform sets the slews along a pin's wire, so the views stage
 keeps the data inputs' driving cells while write_timing_model runs, and
-each input constraint then loses the driver's share: the difference between
-the arrival that the driver and an edge at the pin give the cells that the
-pin drives, the least for setup and the largest for hold. With an edge at
-the pin in place of the driver, the slew degraded along the wire a second
-time, and the ss model read the hold of sample_data[32], which reaches its
-first cell over 0.10 pF, 29 ps kinder than flat timing on route-6.
+each input constraint then loses the driver's share. That share is the
+difference between the arrival that the driver and an edge at the pin give
+the cells that the pin drives, the least for setup and the largest for
+hold. With an edge at the pin in place of the driver, the slew degraded
+along the wire a second time. On the first views of route-6 the ss model
+therefore read the hold of sample_data[32], which reaches its first cell
+over 0.10 pF, 29 ps kinder than flat timing.
 
 Table 2.3 gives the worst margin that the models leave each interface
 against the budgets, with the chip's drivers and registers applied as above,
-and the block's flat slack beside it (route-6, ``make views-check``). Setup is taken at ss_100C_1v60 and hold at
-ff_n40C_1v95. Flat slack is timed on the functional SDC of the views, with
-its driving cells. The last column gives the largest amount by which a model
-margin exceeds the flat slack of the same port, at any of the three corners.
+and the block's flat slack beside it (route-9, ``make views-check``). Setup
+is taken at ss_100C_1v60 and hold at ff_n40C_1v95. Flat slack is timed on
+the functional SDC of the views, with its driving cells. The last column
+gives the largest amount by which a model margin exceeds the flat slack of
+the same port, at any of the three corners.
 
-.. table:: Table 2.3 Interface margins of route-6
+.. table:: Table 2.3 Interface margins of route-9
 
    =================== ============ ============ ============ ============ ============
    Ports               Setup model  Setup flat   Hold model   Hold flat    Model over
                        at ss (ns)   at ss (ns)   at ff (ns)   at ff (ns)   flat (ns)
    =================== ============ ============ ============ ============ ============
-   sample_data         0.887        0.886        0.133        0.133        +0.002
-   sample_valid        1.969        1.968        0.355        0.356        +0.001
-   report_ready        0.904        0.903        0.485        0.485        +0.002
-   sample_ready        3.224        3.508        0.510        0.621        -0.105
-   report_valid        3.058        3.339        0.510        0.619        -0.103
-   report_data         3.907        4.192        0.112        0.223        -0.102
-   report_first        4.327        4.612        0.180        0.291        -0.104
-   ring_in             52.508       52.503       0.277        0.277        +0.005
-   ring_shift          46.410       46.404       0.470        0.470        +0.005
-   ring_load           46.251       46.246       0.476        0.477        +0.005
-   ring_out            52.572       52.747       0.392        0.459        -0.064
+   sample_data         0.414        0.412        0.347        0.347        +0.001
+   sample_valid        1.023        1.022        0.466        0.467        +0.001
+   report_ready        1.630        1.628        0.283        0.283        +0.001
+   sample_ready        1.933        2.227        0.788        0.901        -0.107
+   report_valid        3.069        3.359        0.497        0.611        -0.106
+   report_data         4.146        4.442        0.106        0.220        -0.108
+   report_first        4.218        4.513        0.172        0.288        -0.108
+   ring_in             52.329       52.319       0.335        0.335        +0.011
+   ring_shift          48.113       48.103       0.374        0.374        +0.011
+   ring_load           47.296       47.286       0.341        0.341        +0.011
+   ring_out            52.493       52.680       0.419        0.490        -0.066
    =================== ============ ============ ============ ============ ============
 
 ``make views-check`` compares every port at ss, tt and ff, and it fails when
 a model margin exceeds the flat slack of its port by more than 0.020 ns. It
 places the chip's edge at each pin where flat timing has it, at the first
 cells behind the pin less the wire delay that the model carries to them.
-On route-6 every port passed at every corner, the scan ports included, and
+On route-9 every port passed at every corner, the scan ports included, and
 the check closed with these lines:
 
 .. code-block:: text
 
-   views: note ss  flat             the model's margins exceed flat timing by at most 0.005 ns (scan_in[7] setup), limit 0.020 ns
+   views: note ss  flat             the model's margins exceed flat timing by at most 0.011 ns (ring_load setup), limit 0.020 ns
    views: the ss model agrees with flat timing and the functional budgets
-   views: note tt  flat             the model's margins exceed flat timing by at most 0.003 ns (ring_in setup), limit 0.020 ns
+   views: note tt  flat             the model's margins exceed flat timing by at most 0.003 ns (ring_load setup), limit 0.020 ns
    views: the tt model agrees with flat timing and the functional budgets
-   views: note ff  flat             the model's margins exceed flat timing by at most 0.000 ns (ring_in setup), limit 0.020 ns
+   views: note ff  flat             the model's margins exceed flat timing by at most 0.000 ns (sample_data[32] setup), limit 0.020 ns
    views: the ff model agrees with flat timing and the functional budgets
 
-At the inputs the models follow flat timing within 5 ps. At the outputs they
-lie 0.17 to 0.28 ns below flat timing at ss and about 0.10 ns below it at
-ff. Flat timing captures an output at the reference register's late clock
-arrival for setup and at its early arrival for hold, while the models take
-the chip's capturing register at its early arrival for setup and its late
-arrival for hold. The smallest margins are 0.887 ns of setup at sample_data
-(ss) and 0.112 ns of hold at report_data (ff). The clock caveat of section 3
-applies to every figure in this table.
+No model margin exceeds the flat slack of its port by more than 11 ps at
+ss, 3 ps at tt or 1 ps at ff, against the check's limit of 20 ps. At the
+inputs the models follow flat timing within 12 ps either way. At the
+outputs they lie 0.19 to 0.30 ns below flat timing at ss and 0.07 to
+0.12 ns below it at ff. Flat timing captures an output at the reference
+register's late clock arrival for setup and at its early arrival for hold,
+while the models take the chip's capturing register at its early arrival for
+setup and its late arrival for hold. The smallest margins are 0.414 ns of
+setup at sample_data (ss) and 0.106 ns of hold at report_data (ff), against
+0.887 ns and 0.112 ns on route-6. The macro caveat of section 3.1 applies
+to every figure in this table.
 
 3. Clocks
 =========
@@ -270,9 +296,12 @@ The chip drives both clock pins from a ``sky130_fd_sc_hd__clkbuf_8`` leaf of
 its tree. The leaf's delay and derates belong to the chip's tree, and the
 timing models count their clock arcs from the pin with the leaf's edge.
 
+3.1 Insertion delay
+-------------------
+
 Table 3.1 gives the insertion delay of ``clk`` from the block's pin to its
-sinks, the 8,805 flip-flop and macro clock pins, for the rising edge
-(route-6). The clock check rows come from the project's clock check on the
+sinks, the 8,816 flip-flop and macro clock pins, for the rising edge
+(route-9). The clock check rows come from the project's clock check on the
 extracted layout, with the SPEF of the views, which the kit's rules give for
 each corner (``make clock-check``, with ``CHECK_CORNER`` set to tt or ff for
 those rows). It takes the clock pins as driven by a
@@ -282,30 +311,66 @@ The model rows are the clock tree paths that the timing models carry. They
 are nominal and start at the pin with the leaf's edge, without the leaf's
 delay.
 
-.. table:: Table 3.1 Core clock insertion delay of route-6
+.. table:: Table 3.1 Core clock insertion delay of route-9
 
    =============== ============= =========== =========== =========== ===========
    Corner          Source        Mean (ns)   Min (ns)    Max (ns)    Skew (ns)
    =============== ============= =========== =========== =========== ===========
-   ss_100C_1v60    clock check   3.023       2.681       3.189       0.508
-   tt_025C_1v80    clock check   1.694       1.512       1.777       0.265
-   ff_n40C_1v95    clock check   1.123       1.007       1.182       0.175
-   ss_100C_1v60    timing model              2.417       2.900       0.483
-   tt_025C_1v80    timing model              1.354       1.606       0.252
-   ff_n40C_1v95    timing model              0.896       1.062       0.166
+   ss_100C_1v60    clock check   3.160       2.918       3.443       0.525
+   tt_025C_1v80    clock check   1.766       1.632       1.928       0.296
+   ff_n40C_1v95    clock check   1.165       1.072       1.268       0.195
+   ss_100C_1v60    timing model              2.636       3.136       0.500
+   tt_025C_1v80    timing model              1.465       1.747       0.282
+   ff_n40C_1v95    timing model              0.956       1.142       0.186
    =============== ============= =========== =========== =========== ===========
 
-At ss the clock check passes both limits, with 0.311 ns to spare on the
-insertion delay and 0.092 ns on the skew. Its latest sink is a channel
-estimator flip-flop (``u_channel_est.edge_imag[39]``) at 3.189 ns, and its
-earliest a report queue flip-flop (``u_report.queue_data[443]``) at
-2.681 ns. The check and the models differ by 0.26 to 0.29 ns at ss,
-0.16 to 0.17 ns at tt and 0.11 to 0.12 ns at ff. The difference is the
+At ss the clock check passes both limits, with 0.057 ns to spare on the
+insertion delay and 0.075 ns on the skew. Its latest sink is an equalizer
+flip-flop (``u_equalizer.decision[504]``) at 3.443 ns, and its earliest a
+lane flip-flop (``g_lane[0].u_lane.u_correlator.accumulator_real[53]``) at
+2.918 ns. Release 1.0.1 had 3.189 ns of insertion delay and 0.508 ns of
+skew at ss (route-6), so the chip's balancing of ``clk`` must be taken
+again from Table 3.1. The check and the models differ by 0.28 to 0.31 ns at
+ss, 0.17 to 0.18 ns at tt and 0.12 to 0.13 ns at ff. The difference is the
 leaf's delay, which the models leave to the chip, and the 5% late derate of
 the check's arrivals. The macro clock pins load the tree with the
 capacitance of the macro's typical view at every corner. The ``clk_ring``
-tree paths of the models are 1.332 to 1.827 ns at ss, 0.747 to 1.021 ns at
-tt and 0.492 to 0.672 ns at ff.
+tree paths of the models are 1.378 to 1.636 ns at ss, 0.756 to 0.905 ns at
+tt and 0.493 to 0.591 ns at ff.
+
+3.2 Clock gates
+---------------
+
+Registers of eight or more flops that share an enable are clocked through a
+``sky130_fd_sc_hd__sdlclkp`` gate that synthesis inserts in place of their
+hold multiplexers (specification, section 8.3). Each port of every SRAM is
+clocked through a gate of its own in the macro wrapper, whose enable is the
+port select OR the select of the cycle before, so that every access is
+followed by one edge with the port deselected (specification, section 7).
+The register ring's banks keep their hold multiplexers, so every gate is on
+``clk`` and none on ``clk_ring``. Every gate takes ``scan_en`` on its test
+enable (section 7). The tree copies each gate at its sinks as clones, which
+a branch drives in place of a leaf, so gated and free sinks have the same
+depth. On route-9 a clone whose estimated load was 13 fF or less is a
+``sky130_fd_sc_hd__sdlclkp_1`` and every other clone an ``sdlclkp_4``.
+Table 3.2 gives the gates of route-9 from its synthesis and its routed
+database, beside those of release 1.0.1.
+
+.. table:: Table 3.2 Clock gates
+
+   ============================================ ======== ========
+   Gates                                        route-9  route-6
+   ============================================ ======== ========
+   unit gates (three lanes, estimator,          5        5
+   equalizer)
+   register bank gates from synthesis           91       none
+   SRAM port gates                              20       none
+   gate clones at the leaves of clk             1,938    1,184
+   of them sdlclkp_1                            717      none
+   ============================================ ======== ========
+
+The gates set no timing that the chip must meet beyond the insertion delay
+and skew of section 3.1 and the rule on ``scan_en`` of section 7.
 
 4. Power grid
 =============
@@ -315,36 +380,49 @@ across the whole die and end at the west and east edges, where each strap
 end is a pin. Inside, the straps join met4 vertical straps (1.6 um wide,
 54.4 um pitch), which feed the met1 rails (0.48 um), and they cross the
 macros and join their met4 supply rings. The floorplan script sets the met5
-straps to 3.2 um at a 54.4 um pitch, offset by half a pitch.
-Table 4.1 gives the straps (route-5, from the abstract).
+straps to 3.2 um at a 54.4 um pitch, offset by half a pitch from the core
+edge. Table 4.1 gives the straps (route-9, from its routed database).
 
 .. table:: Table 4.1 met5 supply straps
 
    ====== ======= ============ ============ ==============================
    Net    Straps  Width (um)   Pitch (um)   Centre of the first strap (um)
    ====== ======= ============ ============ ==============================
-   VGND   35      3.2          54.4         y 38.08
+   VGND   34      3.2          54.4         y 38.08
    VPWR   34      3.2          54.4         y 65.28
    ====== ======= ============ ============ ==============================
 
 The nets alternate every 27.2 um. The chip's grid must meet every strap at
 both edges on met5, on the same y, because the block has no supply pin
-on any other layer or edge. The VPWR pin also holds a 1.6 um met5 shape at
-y = 32.3 um (x = 63.7 to 2,785.3 um) that reaches neither edge and takes no
-connection from the chip. Met5 is free between the straps, and the abstract
-blocks it over the 71 strap shapes only.
+on any other layer or edge. Two further met5 shapes reach neither edge and
+take no connection from the chip. The VPWR pin holds a 1.6 um shape at
+y = 32.3 um (x = 63.7 to 2,785.3 um, open from x = 228.5 to 230.1 um), and
+the VGND pin a 3.2 um shape at y = 1,847.9 um (x = 36.5 to 2,758.1 um, open
+from x = 310.1 to 311.7 um). Met5 is free between the straps, and the
+abstract blocks it over the 72 strap shapes only.
 
 The IR-drop limit is shared between the levels, because the drop in the
 chip grid up to the block's edge and the drop inside the block add. The
 block takes 3% of the supply as static drop on each rail, from its met5 pins
 to any cell or macro pin, with 12 mW for each SRAM (120 mW for the ten). The
 chip grid must hold its own drop at the block's edge within what is left of
-the chip's total budget after those 3%. On route-6 the sign-off's power and
-ir checks measured a block power of 181.6 mW at tt on the testbench's
-sustained workload and a worst static drop of 1.90 mV (0.106%). On route-5
-the drop was 1.87 mV (0.104%) on VPWR and 1.90 mV (0.106%) on VGND, both at
-SRAM pins of the sample buffer. These figures take the SRAMs at 12 mW each
-and are estimates.
+the chip's total budget after those 3%. Table 4.2 gives the figures of the
+sign-off's power and ir checks, at tt on the testbench's sustained workload.
+They take the SRAMs at 12 mW each and are estimates.
+
+.. table:: Table 4.2 Power and static drop
+
+   ============================ ================================ ==================
+   Quantity                     route-9                          route-6
+   ============================ ================================ ==================
+   block power                  147.6 mW                         181.6 mW
+   of it the ten SRAMs          120.4 mW
+   of it the clock network      20.0 mW
+   worst static drop            1.49 mV (0.083%) on VPWR, at     1.90 mV (0.106%)
+                                sample buffer macro 2
+   worst static drop on VGND    1.30 mV (0.072%), at sample
+                                buffer macro 6
+   ============================ ================================ ==================
 
 5. Resets
 =========
@@ -372,51 +450,115 @@ holds its defaults, so the block runs without any ring access. In test mode
 (``scan_mode`` high) the synchronizers are bypassed and both resets act
 directly.
 
+The four-state reset simulation (``make reset-sim``) ran route-9's netlist
+of the views for 2,017 clk and 246 clk_ring cycles after the resets. It
+checked the control outputs (``sample_ready``, ``report_valid``,
+``report_first``, ``report_data`` while valid and ``ring_out``) at both
+edges of their clocks, 4,525 edges in all, and none was unknown.
+``sample_ready`` was high at the fourth rising edge of clk after ``rst_n``
+rose.
+
 6. Register ring
 ================
 
 The block is one segment of the chip's daisy-chained register ring. Its
 ``ring_in`` takes the ``ring_out`` of the segment before it, and its
 ``ring_out`` feeds the segment after it. The host drives ``ring_shift`` and
-``ring_load`` of every segment at the same clk_ring edge. The segment is 173 bits long at four
-hypotheses (N = 109 + 16 H), and ``ring_out`` is the output of the segment's
-bit-0 flip-flop, so the block adds exactly one register stage and 173 shift
-cycles to the chain. A host that reaches a field of this block must shift
-past every segment between it and the end of the chain, and then past the
-lower bits of this segment. The status fields (bits 31:0) leave first. The
-field map is in the interface datasheet, section 4.
+``ring_load`` of every segment at the same clk_ring edge. The segment is
+N = 109 + 16 H bits long, which is 157 bits at the three hypotheses built,
+and ``ring_out`` is the output of the segment's bit-0 flip-flop. The block
+therefore adds one register stage and 157 shift cycles to the chain.
+A host that reaches a field of this block must shift past every segment
+between it and the end of the chain, and then past the lower bits of this
+segment. The status fields (bits 31:0) leave first. The field map is in the
+interface datasheet, section 4.
 
 7. Scan
 =======
 
 ``scan_mode`` high selects test mode and ``scan_en`` high shifts the chains,
-which are stitched by location after placement. Table 7.1 gives the chains
-as the scan shift simulation traced them on route-6's final netlist, 9,071
-flip-flops in all, so one load takes 1,255 shift cycles (50.2 us at 25 MHz).
+which are stitched by location after placement. ``scan_en`` also opens
+every clock gate (section 3.2), and neither sign-off mode times its change
+at the gates, so ``scan_en`` must change only while ``clk`` is held low.
+After a change ``clk`` must stay low for 14.956 ns at ss, until ``scan_en``
+has settled at every gate and flop with its setup (route-9,
+``make scan-enable-check``). This fits in the 20 ns low phase of the
+25 MHz shift clock. A capture cycle is taken with ``scan_mode`` high and
+``scan_en`` low, and in it every gate follows its functional enable. In
+shift the macros read and write the rows that the shifted state addresses.
+In functional operation ``scan_mode`` and ``scan_en`` must be low.
+
+Table 7.1 gives the chains as the scan shift simulation traced them on
+route-9's netlist of the views, 9,082 flip-flops in all, so one load takes
+1,257 shift cycles (50.3 us at 25 MHz).
 
 .. table:: Table 7.1 Scan chains
 
-   ========= ========== ======== ============================
-   Chain     Clock      Flops    Ports
-   ========= ========== ======== ============================
-   0 to 6    clk        1,255    scan_in[k], scan_out[k]
-   7         clk_ring   286      scan_in[7], scan_out[7]
-   ========= ========== ======== ============================
+   ========= ========== ============== ============================
+   Chain     Clock      Flops          Ports
+   ========= ========== ============== ============================
+   0 to 5    clk        1,257 each     scan_in[k], scan_out[k]
+   6         clk        1,254          scan_in[6], scan_out[6]
+   7         clk_ring   286            scan_in[7], scan_out[7]
+   ========= ========== ============== ============================
 
 Every chain starts and ends at the south pins. The simulation shifted
-512 bits through each of chains 0 to 6 and 1,481 through chain 7, and every
-bit arrived. In functional operation ``scan_mode`` and ``scan_en`` must be
-low.
+512 bits through each of chains 0 to 5, 515 through chain 6 and 1,483
+through chain 7, and every bit arrived. The 56 spare flip-flops of
+section 8 have their clock and scan enable tied and are on no chain.
+Release 1.0.1 had seven chains of 1,255 flops on clk and one of 286 on
+clk_ring (route-6).
 
-8. Hand-off views
+8. Spare cells
+==============
+
+The band between the macro rows holds 56 groups of spare cells for fixes in
+metal only, 504 cells in all. Table 8.1 gives a group.
+
+.. table:: Table 8.1 Spare cell group
+
+   ============================== =======
+   Cell                           Count
+   ============================== =======
+   sky130_fd_sc_hd__inv_2         2
+   sky130_fd_sc_hd__nand2_2       2
+   sky130_fd_sc_hd__nor2_2        2
+   sky130_fd_sc_hd__mux2_1        1
+   sky130_fd_sc_hd__sdfxtp_1      1
+   sky130_fd_sc_hd__conb_1        1
+   ============================== =======
+
+The groups stand on a grid of 4 rows and 14 columns, with their centres in
+rows at about y = 588, 827, 1,064 and 1,304 um and in columns about
+200 um apart from x = 110 to 2,714 um (route-9). Every input is tied to
+the low output of the group's own ``conb_1``, and every output is left open.
+The cells are named ``spare_G_KIND_I`` (``spare_12_nand2_0``), the tie cell
+``spare_G_tie`` and its net ``spare_G_tie_low``, so that a query on
+``spare_*`` finds them. They are marked dont_touch, and they are in both
+netlists and the GDS of the views. ``make spare-check`` lists each kind and
+each group's centre from a database, and on route-9's final database it
+closed with this line:
+
+.. code-block:: text
+
+   spares: 56 groups, 504 cells, 4134.0 um2, outputs open and inputs tied
+
+A fix in metal only clears dont_touch on what it rewires, moves the inputs
+it needs from the tie net to function nets, and connects the output. The
+spare flop's clock is tied, so it loads no leaf of the tree. A fix that
+uses the flop moves its CLK pin to a leaf net with room for one more sink,
+and its paths must then be timed again at ss and ff. The flop has no reset
+and is on no scan chain.
+
+9. Hand-off views
 =================
 
 ``make views`` writes the views from the final database into
 ``build/kottayam_abd/views``, and ``make gds`` writes the GDS beside the
-database. Table 8.1 lists the views. The LEF, Liberty and SDC files are also
+database. Table 9.1 lists the views. The LEF, Liberty and SDC files are also
 committed in ``views/``, and the sign-off compares them with a fresh build.
 
-.. table:: Table 8.1 Hand-off views
+.. table:: Table 9.1 Hand-off views
 
    ============================== ================================================ =========
    File                           Content                                          Committed
@@ -458,63 +600,105 @@ The views are rebuilt as follows:
   model margin exceeds flat timing by more than 20 ps at any corner.
 * ``make views-commit`` copies the committed views into ``views/``.
 
-9. Release
-==========
+10. Release
+===========
 
-Release 1.0.1 is the tag ``v1.0.1`` on commit 0052925, and its design inputs
-are those of commit a999ba0. Release 1.0 (tag ``v1.0``, commit 9985cfb) gave
-another layout in a clean rebuild on another machine (run rebuild-1.0) and
-did not sign off there, so 1.0.1 replaces it. The release notes
-(Kottayam-ABD release notes, section 1) name each release by tag and by
-commit, because a checkout can come without tags.
+Release 1.1 is not tagged yet, because run route-9 did not sign off. Run
+route-9 built main from a clean clone at commit 0af11f6, with build/ a link to an empty folder, at the
+Makefile's eight threads. Its first ECO retried a detailed route in the same
+session after the router met a pin without an access point, and it ended
+with about 4,950 shorts. The ECO stage was therefore built again at commit
+97619d4, which changes only that stage and its rule in the Makefile, and
+every stage before it was kept. That ECO routed the block whole in a new
+session and ended with no routing violation and no antenna violation. The
+views of route-9 are committed on main (commit c72d9db), and the sign-off
+ran on that commit. The release notes (Kottayam-ABD release notes,
+section 1) name each release by tag and by commit, because a checkout can
+come without tags.
+
+10.1 Sign-off
+-------------
+
+The sign-off of route-9 did not pass. Its verdict was:
+
+.. code-block:: text
+
+   SIGNOFF FAIL kottayam_abd (not signed off): 27 passed; failed: slack, electrical; open: clocks; not applicable: lock, frozen, levels, record
+
+Table 10.1 gives the items that did not pass.
+
+.. table:: Table 10.1 Sign-off items not passed on route-9
+
+   ============ ================================================= ========
+   Check        Item and result                                   Status
+   ============ ================================================= ========
+   slack        the pending row of slack has nothing failing      fail
+                under it and must be removed
+   electrical   the pending row of electrical has nothing         fail
+                failing under it and must be removed
+   clocks       clock pin slew at tt in modes func and shift,     open
+                188.65 ps at
+                ``g_lane[1].u_lane.u_metric.result_valid``
+                against at most 150 ps, 53 of 9,082 pins over
+   ============ ================================================= ========
+
+Every timing item of slack passed. The worst slacks of both modes are
+0.110 ns of setup at ss and 0.027 ns of hold at ff. The clock slew item is
+counted as open because the pending list held a clock row from route-8.
+That row now names this miss. The 53 pins lie behind 16
+``sdlclkp_1`` clones. Main now makes a clone an ``sdlclkp_1`` only up to
+9 fF and never at an SRAM clock pin, and no routed run has carried that
+change yet. The other 27 checks passed, among
+them bench, equiv, rtl, gatesim, drc, lvs, antenna, routing, power, ir and
+faults. The bench measured 6,521 cycles for a search and a sample read
+latency of 5 cycles.
+
+The project's own checks of ``make signoff`` ran after the command on the
+same build, and every one of them passed, with the figures of these notes.
+Table 10.2 gives them.
+
+.. table:: Table 10.2 Project checks on route-9
+
+   ============================ ================================================ ========
+   Check                        Result                                           Section
+   ============================ ================================================ ========
+   floorplan and scan targets   46.03% at the start, every target held           1
+   clock, ss                    insertion 3.443 ns, skew 0.525 ns                3.1
+   SRAM budgets, func, shift    every port group within its budget               1.1
+   scan_en settling             clk held low 14.956 ns after a change (20 ns)    7
+   spare cells                  56 groups, 504 cells, 4,134 um2                  8
+   scan shift simulation        8 chains, 9,082 flops                            7
+   four-state reset             4,525 edges, none unknown                        5
+   views                        abstract agrees, models within 11 ps of flat     2.3
+   ============================ ================================================ ========
+
+10.2 Changes for the chip
+-------------------------
+
+Release 1.1 changes what the chip sees in these ways:
+
+* the outline and every pin position, with a new pin order on each side
+  (sections 1 and 2.1);
+* the insertion delay and skew of ``clk`` (section 3.1);
+* the clock gates on register banks and SRAM ports, with the rule that
+  ``scan_en`` changes only while ``clk`` is held low (sections 3.2 and 7);
+* the scan chains, which now hold 9,082 flops and none of the spare flops
+  (section 7);
+* the spare cells (section 8).
+
+The port list, the budgets, the resets and the register ring are those of
+release 1.0.1. The datasheets of release 1.0.1 gave the ring segment as
+173 bits, but the RTL of both releases builds three hypotheses, so the
+segment is 157 bits (section 6).
 
 A clean checkout of the release with build/ an empty link rebuilds every
-view with ``make views`` and ``make signoff THREADS=8``. Two such builds on
-one machine, runs route-6 and route-7, gave equal databases at every stage
-(written as DEF), equal netlists, SPEF, views and GDS, and both signed off.
-``make stage-digests`` lists the SHA-256 of each of these files, so a chip
-team can compare its own rebuild with route-6's list
-(runs/route-6-digests.txt). The builds ran side by side at eight threads.
-Run rebuild-1.0.1 built the release again on another machine, once at eight
-threads and once at four, and both builds gave route-6's list and signed
-off.
+view with ``make views`` and ``make signoff``. ``make stage-digests`` lists
+the SHA-256 of every stage database (written as DEF), of the netlists, the
+SPEF, the views and the GDS, so a chip team can compare its own rebuild
+with another. Run route-10 built the same commits beside route-9 at four
+threads, and both gave the same 35 digests.
 
-10. Changes after release 1.0.1
-===============================
-
-The figures above are release 1.0.1's. Main carries changes toward the
-next release that an integrator will see once it is signed off. Run
-route-8 built them, and its views are the ones committed on main, but its
-sign-off failed (route-8 record), so they are not a release.
-
-* The die shrinks with the cell area. On route-8 the die is 2,822.465 x
-  1,888.310 um and the core 2,802.32 x 1,865.92 um (route-6: 2,842.605 x
-  1,901.735 um and 2,822.10 x 1,879.52 um), with the same two macro rows,
-  pin edges and grid (specification, section 9). The pins move with the
-  outline: on route-8 the west pins lie at y 918.3 to 968.7 um, the east
-  pins at y 918.3 to 970.0 um and the south pins at x 1,661.8 to
-  1,690.7 um, and the south pins come in another order, so their positions
-  must be taken from the abstract.
-* On route-8 the core clock's insertion delay is 3.251 ns and its skew
-  0.492 ns at ss (1.820 and 0.273 ns at tt, 1.202 and 0.177 ns at ff), by
-  the clock check on the extracted layout. The clk_ring figures are not
-  usable yet, because its bank gates drive their flops through no tree.
-* The block draws 146.5 mW at tt on the sign-off workload with 120 mW
-  taken for the SRAMs (route-6: 181.6 mW), and the static drop is 0.083%
-  on VPWR and 0.067% on VGND. Every SRAM port group meets its budget in
-  both modes (``make sram-budgets``).
-* Register banks and both ports of every SRAM are clocked through gates
-  whose test enable is ``scan_en``, so ``scan_en`` must change only while
-  ``clk`` is held low, and ``clk`` must stay low 14.452 ns at ss after the
-  change on route-8 (specification, sections 7, 8.2 and 8.3). The chains
-  hold 9,082 flops, six of 1,257, one of 1,254 and one of 286.
-* 56 spare-cell groups lie in the band on a grid of 4 rows by 14 columns,
-  each with two ``sky130_fd_sc_hd__inv_2``, two ``nand2_2``, two
-  ``nor2_2``, one ``mux2_1``, one ``sdfxtp_1`` and one ``conb_1``, 504 cells
-  in all. Their inputs are tied to the group's ``spare_G_tie_low`` and
-  their outputs are open. ``make spare-check`` lists each kind and each
-  group's centre from a database. A metal-only fix clears dont_touch on
-  what it rewires, moves the inputs it needs from the tie net to function
-  nets, and connects the output. A fix that uses the flop moves its CLK to
-  a leaf net with room for one more sink and its path is timed again at
-  both corners. The flop has no reset and is on no scan chain.
+Release 1.0.1 is the tag ``v1.0.1`` on commit 0052925, and its design inputs
+are those of commit a999ba0. Runs route-6 and route-7 built it and signed
+it off, and run rebuild-1.0.1 rebuilt it on another machine with the same
+result.

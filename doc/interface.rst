@@ -184,7 +184,7 @@ word in flight has been taken.
 
 The block's ring segment is a shift register of N = 109 + 16 H bits, H being
 the number of Doppler hypotheses (parameter ``HYPOTHESES`` of the package
-``abd_pkg``, 4 as built, so N = 173). At a rising edge of ``clk_ring`` with
+``abd_pkg``, 3 as built, so N = 157). At a rising edge of ``clk_ring`` with
 ``ring_shift`` high and ``ring_load`` low, every bit moves one place towards
 bit 0, ``ring_in`` enters at bit N − 1, and ``ring_out`` shows bit 0 (it is
 the output of the bit-0 flip-flop). A host therefore writes a field by

@@ -23,9 +23,11 @@ inputs the release builds from.
                                                     on another machine failed (rebuild-1.0)
    ========= ======== ============== ============== =====================================
 
-Main carries the changes toward release 1.1, which run route-8 built but
-did not sign off (its run record), so there is no release 1.1 yet and the
-views committed on main are route-8's.
+Main carries the changes toward release 1.1. Runs route-8 and route-9
+built them, and neither signed off (their run records), so there is no
+release 1.1 yet. The views committed on main are route-9's, from commit
+c72d9db. Main has changed the clock tree's clone sizing since (251671b),
+so a build of main's head gives another layout.
 
 The commits after a999ba0 up to the tag change only the committed views,
 the views stage and its check, the pending list and the records, none of

@@ -19,7 +19,8 @@ route and extracted after routing, with the platform's rules up to route-3
 and the kit's rules by corner from route-4. The sign-off
 figures of route-2, extracted with the kit's rules, are in its record.
 Route-7 and both builds of rebuild-1.0.1 gave route-6's final database byte
-for byte, so their rows repeat route-6's final figures.
+for byte, and route-10 gave route-9's, so their rows repeat those final
+figures.
 
 .. table:: Table 1.1 Runs
 
@@ -83,6 +84,12 @@ for byte, so their rows repeat route-6's final figures.
    route-8       final         55,438      0.223      0.000     0.052     0        0          607,964
    K             placed        51,087      -0.131     -0.270    0.096     n/a      n/a        542,801
    K             clock tree    53,893      0.052      0.000     0.051     n/a      n/a        597,456
+   route-9       global place  49,527      -1.433     -11.41    0.067     n/a      n/a        528,428
+   route-9       placed        51,087      -0.131     -0.270    0.096     n/a      n/a        542,801
+   route-9       clock tree    53,898      0.052      0.000     0.051     n/a      n/a        597,506
+   route-9       global route  55,353      0.002      0.000     0.051     0        n/a        604,028
+   route-9       final         55,879      0.110      0.000     0.028     0        0          611,146
+   route-10      final         55,879      0.110      0.000     0.028     0        0          611,146
    ============= ============= =========== ========== ========= ========= ======== ========== ============
 
 2. Records
@@ -165,3 +172,12 @@ for byte, so their rows repeat route-6's final figures.
   tables `route-8-tables.rst <route-8-tables.rst>`_ (scripts/stage_tables.py).
 * K: the clk_ring banks back on hold multiplexers, taken to the clock tree
   stage only; described in route-8.rst, section 6.
+* route-9 and route-10: `route-9.rst <route-9.rst>`_, main with the ring
+  on hold multiplexers and the scan inputs' hold budget, built twice from
+  clean clones at eight and four threads, with the same 35 stage digests
+  (`route-9-digests.txt <route-9-digests.txt>`_). The ECO met DRT-1231 and
+  now routes the block whole in a new session after it. The sign-off failed
+  on clock pin slew at tt behind small gate clones. Its pictures are
+  `route-9_place.png <route-9_place.png>`_ and `route-9.png <route-9.png>`_,
+  its console output `route-9-signoff.txt <route-9-signoff.txt>`_, and its
+  tables `route-9-tables.rst <route-9-tables.rst>`_.

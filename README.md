@@ -9,7 +9,7 @@ ten `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
 ![Routed block](runs/route-6.png)
 
-Release 1.0.1's layout is above; main's run route-8 is in runs/route-8.png.
+Release 1.0.1's layout is above; main's run route-9 is in runs/route-9.png.
 
 The block is **signed off** as release 1.0.1, the annotated tag `v1.0.1` on
 commit 0052925. Its design inputs are those of commit a999ba0, and the
@@ -60,7 +60,7 @@ power that route-6's power table shows.
 
 Main carries release 1.1's changes, which are built but **not signed off**.
 The tag `v1.0.1` still builds release 1.0.1, and the committed views on
-main are run route-8's, not a release's. Route-6's measurements by stage,
+main are run route-9's, not a release's. Route-6's measurements by stage,
 unit and power class ([runs/route-6-tables.rst](runs/route-6-tables.rst),
 made by `scripts/stage_tables.py`) led to these changes:
 
@@ -73,19 +73,26 @@ made by `scripts/stage_tables.py`) led to these changes:
 - 56 spare-cell groups (504 cells) sit in the band, and the outline is sized
   at 46% with them (specification, sections 9.1 and 9.4);
 - global route puts a buf_8 at the sink of a one-sink net that would take
-  ten diodes or more, and small gate clones are sdlclkp_1.
+  ten diodes or more, and small gate clones are sdlclkp_1;
+- the clk_ring banks stay on hold multiplexers, the stages that repair hold
+  take the scan inputs 0.15 ns earlier than their budget, and the ECO
+  routes the block whole in a new session when the router stops on a pin
+  without an access point (DRT-1231).
 
-Run route-8 built main at 48b2bfb from a clean clone
-([runs/route-8.rst](runs/route-8.rst)). Its sign-off ended `SIGNOFF FAIL
-kottayam_abd (not signed off): 26 passed; failed: slack, clocks,
-electrical, faults` ([runs/route-8-signoff.txt](runs/route-8-signoff.txt)).
-The three clk_ring bank gates drive their flops through no tree, which
-breaks slew, capacitance, pulse width and the ring's port skew, and three
-shift-mode hold paths from scan_in[4] miss by 0.011 ns at ff. Both stand in
-signoff/pending. Route-8 meets the power target (26.5 mW of logic and clock
-against 55.4 mW) and misses the area target (603,830 um2 of function cells
-against 581,445 um2) after the four attempts of the gate trials record
-([runs/gate-trials.rst](runs/gate-trials.rst)).
+Run route-9 built main from a clean clone, at commits 0af11f6 to c72d9db
+with every stage before the changed ECO kept, and run route-10 built the
+same commits beside it at four threads; both gave the same 35 stage digests
+([runs/route-9.rst](runs/route-9.rst)). Its sign-off ended `SIGNOFF FAIL
+kottayam_abd (not signed off): 27 passed; failed: slack, electrical; open:
+clocks` ([runs/route-9-signoff.txt](runs/route-9-signoff.txt)). Slack and
+electrical failed only on pending rows left from route-8 with nothing under
+them, which are now removed. Clocks is open: 53 clock pins saw up to
+188.65 ps of slew at tt against 150 ps, all behind 16 sdlclkp_1 gate
+clones. Commit 251671b limits those clones to 9 fF and keeps them off the
+SRAM clock pins, and no routed run has carried it. Route-9 meets the power
+target (27.6 mW of logic and clock against 55.4 mW) and misses the area
+target (607,012 um2 of function cells against 581,445 um2) after the four
+attempts of the gate trials record ([runs/gate-trials.rst](runs/gate-trials.rst)).
 
 ## Targets and results
 
@@ -93,7 +100,7 @@ Each figure names the run that produced it; the runs record
 ([runs/README.rst](runs/README.rst)) gives the stages, commits and reports.
 Route-6 and route-7 gave the same layout, so each route-6 figure holds for
 both. The table gives release 1.0.1 (route-6), which is signed off; Table
-4.1 of the route-8 record and the list below it give main's route-8
+4.1 of the route-9 record and the list below it give main's route-9
 figures, which are not.
 
 | Target | Limit | Measured | Run |
@@ -117,22 +124,24 @@ figures, which are not.
 | Timing models | within 20 ps of flat timing or more pessimistic | met: at most 0.005 ns at ss, 0.003 ns at tt, 0.000 ns at ff | route-6, views-check |
 | Repeatable build | two clean builds give one layout | 33 of 33 stage and hand-off digests equal in four clean builds, on two machines, at 8 and 4 threads | route-6, route-7 and rebuild-1.0.1, stage-digests |
 
-Route-8 (main at 48b2bfb, not signed off), beside route-6:
+Route-9 (main at c72d9db, not signed off), beside route-6:
 
-| Target | Limit | Route-6 (1.0.1) | Route-8 (main) |
+| Target | Limit | Route-6 (1.0.1) | Route-9 (main) |
 |---|---|---|---|
-| Function cell area | at most 581,445 um2 (release 1.1) | 646,053 um2 | 603,830 um2, missed (plus 4,134 um2 of spares) |
-| Area added after the scan netlist | as small as the function allows | 109,933 um2 | 106,591 um2 |
-| Logic and clock power | at most 55.4 mW (release 1.1) | 61.6 mW | 26.5 mW, met (146.5 mW with 120 mW taken for the SRAMs) |
-| Setup, hold | no violation | +0.227 ns, +0.032 ns | +0.223 ns; shift hold -0.011 ns at ff (scan_in[4]) |
-| Core clock insertion, skew at ss | 3.5 ns, 0.6 ns | 3.189 ns, 0.508 ns | 3.251 ns, 0.492 ns |
-| Slew, load, clock pins | Liberty, SDC, 150 ps | met | missed at the three clk_ring bank gates |
-| Outline | 3:2, 46% | die 5,405,881 um2 | core 2,802.32 x 1,865.92 um, die 5,329,700 um2 |
+| Function cell area | at most 581,445 um2 (release 1.1) | 646,053 um2 | 607,012 um2, missed (plus 4,134 um2 of spares) |
+| Area added after the scan netlist | as small as the function allows | 109,933 um2 | 106,654 um2 |
+| Logic and clock power | at most 55.4 mW (release 1.1) | 61.6 mW | 27.6 mW, met (147.6 mW with 120 mW taken for the SRAMs) |
+| Setup, hold | no violation | +0.227 ns, +0.032 ns | +0.110 ns, +0.027 ns (shift at ff) |
+| Core clock insertion, skew at ss | 3.5 ns, 0.6 ns | 3.189 ns, 0.508 ns | 3.443 ns, 0.525 ns |
+| Slew, load | Liberty and SDC limits | met | met |
+| Clock pin slew at tt | 150 ps | met (130 ps) | missed: 188.65 ps on 53 pins behind sdlclkp_1 clones |
+| Outline | 3:2, 46% | die 5,405,881 um2 | core 2,803.70 x 1,868.64 um, die 5,336,524 um2 |
 | Static IR drop | 3% per rail | 0.106% | 0.083% |
 | DRC, LVS, antenna | clean | clean | clean |
 | Scan | 8 chains, shifted | 9,071 flops | 9,082 flops, 56 spare flops off the chains |
-| scan_en settling | within the 20 ns low phase of the shift clock | 12.318 ns | 14.452 ns |
-| Timing models | within 20 ps of flat timing | met | met at ss and tt; ff fails at ring_out and scan_in[4] |
+| scan_en settling | within the 20 ns low phase of the shift clock | 12.318 ns | 14.956 ns |
+| Timing models | within 20 ps of flat timing | met | met at ss, tt and ff |
+| Repeatable build | two clean builds give one layout | 33 of 33 digests | 35 of 35 digests (route-9 at 8 threads, route-10 at 4) |
 
 Paths through the SRAMs rest on the macro's typical-only timing view,
 scaled by the block's own corner ratio (specification, section 7), and are
@@ -152,23 +161,25 @@ macro h mod 2. Both figures are measured at the ports by the testbench.
 
 ## Open items
 
-signoff/pending lists what route-8 left open: electrical, clocks and
-slack at the unbuffered clk_ring bank gates and the shift hold from
-scan_in[4], the views check at ff for the same two causes, and the release
-1.1 area target. These weaknesses stand as well:
+signoff/pending lists what route-9 left open: the clock pin slew at tt
+behind the small gate clones, and the release 1.1 area target. These
+weaknesses stand as well:
 
-- Main now puts the clk_ring banks back on hold multiplexers
-  (flow/stages/gates.tcl), since the ring's tree builder builds no tree
-  behind a gate. That change was taken to the clock tree stage only (trial
-  K in the route-8 record), so main is not built through sign-off with it.
-- The flow repairs hold against the functional SDC only, so shift-mode
-  hold at the scan inputs is first seen at sign-off.
+- The clone limit of 9 fF (251671b) was tried on route-9's placed
+  database only (443 sdlclkp_1 clones in place of 717); it has not been
+  routed or signed off.
+- Route-9's insertion delay is 3.443 ns at ss, 57 ps under the limit.
+- The ECO's router stopped on a pin whose net and cells it had not
+  changed (DRT-1231), here and on runs C and D. The cause was not found.
+  The ECO now routes the saved database whole in a new session after such
+  a stop, which takes about 30 minutes more.
+- The flow repairs hold against the functional SDC only. The scan inputs
+  get a 0.15 ns hold budget in the flow for shift mode's other reference
+  register; other shift-only hold paths are first seen at sign-off.
 - The scan_en tree is a chain of about 14 buffers from repair_design, so
-  clk must stay low 14.452 ns after a scan_en change at ss (route-8). No
+  clk must stay low 14.956 ns after a scan_en change at ss (route-9). No
   capture cycle is simulated (design review, finding G1).
-- No second clean build of route-8's commit was compared; run I was stopped
-  in global placement once route-8's sign-off had failed.
-- The gate clones (1,911 on route-8, about 40,500 um2) take much of what
+- The gate clones (1,938 on route-9, about 41,000 um2) take much of what
   the bank gates save, because the flops of one enable lie among those of
   other enables.
 
