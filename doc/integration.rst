@@ -647,8 +647,8 @@ Every timing item of slack passed. The worst slacks of both modes are
 counted as open because the pending list held a clock row from route-8.
 That row now names this miss. The 53 pins lie behind 16
 ``sdlclkp_1`` clones. Main now makes a clone an ``sdlclkp_1`` only up to
-9 fF and never at an SRAM clock pin, and no routed run has carried that
-change yet. The other 27 checks passed, among
+9 fF and never at an SRAM clock pin. That change is routed (trial N in the
+route-9 record) but not signed off. The other 27 checks passed, among
 them bench, equiv, rtl, gatesim, drc, lvs, antenna, routing, power, ir and
 faults. The bench measured 6,521 cycles for a search and a sample read
 latency of 5 cycles.

@@ -181,3 +181,6 @@ figures.
   `route-9_place.png <route-9_place.png>`_ and `route-9.png <route-9.png>`_,
   its console output `route-9-signoff.txt <route-9-signoff.txt>`_, and its
   tables `route-9-tables.rst <route-9-tables.rst>`_.
+* N: 251671b (clone limit 9 fF) from route-9's placed database through
+  detailed routing and fill, stopped in its ECO; described in route-9.rst,
+  section 3.

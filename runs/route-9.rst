@@ -116,7 +116,13 @@ twenty SRAM port clones gave 0.126 to 0.154 ns. Since 251671b the tree
 takes sdlclkp_1 only up to 9 fF and never for a clone with a macro sink.
 On route-9's placed database the tree stage then made 443 sdlclkp_1
 clones in place of 717, about 1,000 um2 more, with the latest leaf mean
-unchanged at 3.503 ns. No routed run has carried that change.
+unchanged at 3.503 ns. Trial N built 251671b from route-9's placed
+database through detailed routing and fill, and was stopped in its ECO by
+the end of the session. On its filled database, extracted at tt with the
+kit's rules and timed in mode func by a short OpenSTA script (not the
+sign-off), no clock pin is over 150 ps (worst 0.126 ns). The same script
+on route-9's filled database finds 47 pins over (worst 0.181 ns), against
+the sign-off's 53 on the final layout. Trial N was not signed off.
 
 The other 27 checks passed, among them bench (16 of 16), equiv, rtl,
 gatesim (24 of 24), lvs (10 of 10), drc, antenna, routing, placement,
@@ -185,7 +191,8 @@ final GDS) is route-9.png.
 6. Open
 =======
 
-* The clock pin slew fix (251671b) is not routed or signed off.
+* The clock pin slew fix (251671b) was routed by trial N and timed there
+  by an own script only; it is not signed off.
 * The insertion delay is 3.443 ns against 3.5 ns at ss.
 * The ECO's whole reroute after DRT-1231 was seen on this layout only.
   Why the router lost the access point of a pin whose net and cells were

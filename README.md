@@ -89,7 +89,7 @@ electrical failed only on pending rows left from route-8 with nothing under
 them, which are now removed. Clocks is open: 53 clock pins saw up to
 188.65 ps of slew at tt against 150 ps, all behind 16 sdlclkp_1 gate
 clones. Commit 251671b limits those clones to 9 fF and keeps them off the
-SRAM clock pins, and no routed run has carried it. Route-9 meets the power
+SRAM clock pins; it is routed (trial N) but not signed off. Route-9 meets the power
 target (27.6 mW of logic and clock against 55.4 mW) and misses the area
 target (607,012 um2 of function cells against 581,445 um2) after the four
 attempts of the gate trials record ([runs/gate-trials.rst](runs/gate-trials.rst)).
@@ -165,9 +165,10 @@ signoff/pending lists what route-9 left open: the clock pin slew at tt
 behind the small gate clones, and the release 1.1 area target. These
 weaknesses stand as well:
 
-- The clone limit of 9 fF (251671b) was tried on route-9's placed
-  database only (443 sdlclkp_1 clones in place of 717); it has not been
-  routed or signed off.
+- The clone limit of 9 fF (251671b) gives 443 sdlclkp_1 clones in place
+  of 717. Trial N routed it from route-9's placement, and an own OpenSTA
+  script found no clock pin over 150 ps at tt before the ECO (route-9: 47);
+  it has not been signed off.
 - Route-9's insertion delay is 3.443 ns at ss, 57 ps under the limit.
 - The ECO's router stopped on a pin whose net and cells it had not
   changed (DRT-1231), here and on runs C and D. The cause was not found.
