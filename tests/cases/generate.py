@@ -182,7 +182,7 @@ def case_workload(hypotheses):
     sigma = 5.0
     carriers = {c: Carrier(sigma, frame_slots(0, 7)) for c in range(4)}
     noise_only = {(1, 2), (3, 4)}
-    for c, index in request_order(range(4), 7, 0x55):
+    for c, index in request_order(range(4), 7, 0xFF):
         if (c, index) in noise_only:
             continue
         burst = Burst(lag=int(rng.randint(0, 336)), sequence=int(rng.randint(0, 3)),
@@ -193,7 +193,7 @@ def case_workload(hypotheses):
             burst.path_delay = int(rng.randint(1, 5))
             burst.path_gain = 0.4 * np.exp(1j * rng.uniform(0, 2 * np.pi))
         carriers[c].slots[index].burst = burst
-    config = model.Config(hypotheses=hypotheses, slot_mask=[0x55] * 4)
+    config = model.Config(hypotheses=hypotheses, slot_mask=[0xFF] * 4)
     return [build_segment(rng, config, carriers)]
 
 
