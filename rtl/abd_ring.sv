@@ -107,8 +107,13 @@ module abd_ring
 
   logic                               toggle_synced;
   logic                               toggle_seen;
+  logic                               ring_running;
+  logic                               ring_running_last;
   logic [1:0]                         startup_count;
-  logic                               copy;
+  logic                               copy_request;
+  logic [1:0]                         sample_age;
+  logic                               commit;
+  logic [SEGMENT_BITS-1:STATUS_BITS]  configuration_sample;
   logic [SEGMENT_BITS-1:STATUS_BITS]  configuration_copy;
 
   abd_sync u_toggle_sync (
@@ -118,29 +123,71 @@ module abd_ring
     .data_out (toggle_synced)
   );
 
-  // After a core reset the copy waits for the synchronizer to refill, so the
-  // toggle it then sees is not taken for a new load and the copy is made once
-  assign copy = (toggle_synced != toggle_seen) | (startup_count == 2'd2);
+  abd_sync u_running_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (ring_rst_n),
+    .data_out (ring_running)
+  );
+
+  // A ring in reset holds its toggle at 0, so the core expects 0 when the ring
+  // returns, and the clear of a toggle at 1 is never taken for a load. After a
+  // core reset the copy waits for both synchronizers to refill.
+  assign copy_request = ring_running & ((toggle_synced != toggle_seen) | (startup_count == 2'd2));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      toggle_seen   <= 1'b0;
-      startup_count <= 2'd0;
+      toggle_seen       <= 1'b0;
+      ring_running_last <= 1'b0;
+      startup_count     <= 2'd0;
     end else begin
-      toggle_seen <= toggle_synced;
+      toggle_seen       <= ring_running & toggle_synced;
+      ring_running_last <= ring_running;
       if (startup_count != 2'd3) begin
         startup_count <= startup_count + 2'd1;
       end
     end
   end
 
+  // The ring's registers are sampled every cycle until a copy is due, so the
+  // sample kept is the one taken as the synchronized toggle arrived, a clk
+  // cycle or more after the load. A ring reset that could have met that
+  // sample shows on ring_running within two more cycles, and the sample is
+  // then dropped, so a copy never holds bits that the reset was clearing.
+  always_ff @(posedge clk) begin
+    if (!copy_request && sample_age == 2'd0) begin
+      configuration_sample <= configuration;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_age <= 2'd0;
+    end else if (!ring_running || sample_age == 2'd2) begin
+      sample_age <= 2'd0;
+    end else if (copy_request || sample_age != 2'd0) begin
+      sample_age <= sample_age + 2'd1;
+    end
+  end
+
+  assign commit = ring_running & (sample_age == 2'd2);
+
+  // Copy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       configuration_copy <= CONFIGURATION_DEFAULT;
-      status_snapshot    <= '0;
-    end else if (copy) begin
-      configuration_copy <= configuration;
-      status_snapshot    <= {stall_count, drop_count, detect_count};
+    end else if (commit) begin
+      configuration_copy <= configuration_sample;
+    end
+  end
+
+  // Each copy captures the counters, and so does a ring reset, which may have
+  // cleared the toggle of a load before the core saw it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_snapshot <= '0;
+    end else if (commit || (ring_running_last && !ring_running)) begin
+      status_snapshot <= {stall_count, drop_count, detect_count};
     end
   end
 

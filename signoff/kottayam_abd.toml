@@ -135,16 +135,21 @@ from   = ["u_ring.load_toggle"]
 reason = "each ring load toggles this flag, which abd_sync brings into clk in two stages"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_reset_sync.stage_2"]
+reason = "the ring domain's reset, as its synchronizer releases it, is brought into clk by abd_sync in two stages"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_ring.configuration"]
-to     = ["u_ring.configuration_copy"]
-reason = "the core copies the ring's configuration only on the synchronized load toggle, and the ring holds it unchanged until the next load"
+to     = ["u_ring.configuration_sample"]
+reason = "the core samples the ring's configuration until the synchronized load toggle arrives and keeps the sample taken at that edge, a clk cycle or more after the load (the crossing's maximum delay is one clk period); the ring holds the registers until the next load, and a sample that a ring reset could have met is dropped on the synchronized ring reset before it is used"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_ring.status_snapshot"]
 to     = ["u_ring.segment"]
-reason = "held data: the snapshot changes only within 6 clk cycles after a load toggle, and the ring reads it at the next load, at least two clk_ring cycles (200 ns) later; the collision rule is tested by the status and ring_reset bench runs"
+reason = "held data: the snapshot changes only within 6 clk cycles after a load or 4 clk cycles after the ring reset asserts, and the ring reads it only at a load, at least two clk_ring cycles (200 ns) after the previous load and from the third clk_ring edge after its reset ends; the status and ring reset bench runs and the ring reset test exercise it"
 
 [[crossing]]
 scheme = "reset"
