@@ -139,8 +139,9 @@ function:
 early: global
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_1_global.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
-ci: model-test equalizer-test function ci-flow early
-	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/3_1_global.odb
+# The floorplan check runs after stitching, so that it judges the chain count
+ci: model-test equalizer-test ring-reset-test function ci-flow early stitch
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/3_2_stitch.odb
 
 # ------------------------------------------------------------------------------
 # Equivalence proofs of surviving mutants
@@ -171,6 +172,28 @@ equalizer-test:
 # Passes only when the bench fails on a copy with narrower path metrics
 equalizer-test-bad:
 	sh tests/equalizer/run.sh $(EQUALIZER_DIR)/bits-$(EQUALIZER_BAD_BITS) $(EQUALIZER_BAD_BITS)
+
+# ------------------------------------------------------------------------------
+# Ring reset against the configuration crossing
+# ------------------------------------------------------------------------------
+
+.PHONY: ring-reset-test ring-reset-test-bad
+
+RING_RESET_DIR     := build/ring_reset
+RING_RESET_BAD_REV ?= 152b63d
+
+ring-reset-test:
+	sh tests/ring_reset/run.sh $(RING_RESET_DIR)/current
+
+# Passes only when the test fails on the ring unit of RING_RESET_BAD_REV,
+# the last commit before the core held back its copy around a ring reset
+ring-reset-test-bad:
+	@mkdir -p $(RING_RESET_DIR)
+	git show $(RING_RESET_BAD_REV):rtl/abd_ring.sv > $(RING_RESET_DIR)/abd_ring_bad.sv
+	@status=0; sh tests/ring_reset/run.sh $(RING_RESET_DIR)/bad $(RING_RESET_DIR)/abd_ring_bad.sv || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "ring-reset: the test fails on $(RING_RESET_BAD_REV), as it should"; \
+	elif [ $$status -eq 0 ]; then echo "ring-reset: the test passed on $(RING_RESET_BAD_REV), it should fail"; exit 1; \
+	else echo "ring-reset: the test could not run on $(RING_RESET_BAD_REV)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Gate-level simulation
