@@ -27,8 +27,12 @@ covers it. R14 to R16 came from a second reading of the plan.
          n + 1 was also found in slot n at a far lag                       number from the frame strobe
    R3    A linear byte metric clipped 6 dB over the threshold    serious   Logarithmic metric code, threshold in the same code,    bench run doppler (near trains 30 dB
          and a near train filled many lags with 255                        hypothesis and sequence chosen at full precision        over the threshold)
-   R4    After a reset of one domain the core's configuration    serious   Copy-pending bit after a core reset, defaults and one   bench runs ring_reset and resets
-         depended on the parity of earlier loads                           own load after a ring reset
+   R4    After a reset of one domain the core's configuration    serious   One copy after a core reset, once both synchronizers    bench runs ring_reset and resets; ring
+         depended on the parity of earlier loads, a ring reset             refill. After a ring reset the core keeps its copy      reset test, cases 1 to 3
+         could erase the capture of a load just before it, and a           until the own load, expects the toggle at 0 while the
+         copy could meet the reset's clear                                 synchronized ring reset is low, drops a sample that the
+                                                                           reset could have met, and captures its counters at the
+                                                                           reset
    R5    The first two strobes after reset queued searches of    serious   Only numbered timeslots whose strobe came after the     four-state reset simulation, bench run
          timeslots never written                                           reset make requests                                     core_reset
    R6    Back-to-back input overwrote a window, and a decoder    serious   Overwrite guard on sample_ready, two requests per       bench run overrun

@@ -290,7 +290,9 @@ The core clock ``clk`` (12.307 ns, 81.25 MHz) is shared with the TRX front
 end and the channel decoder without resynchronization, so the block's
 insertion delay must balance with theirs. The block's limits are 3.5 ns of
 insertion delay and 0.6 ns of skew at ss. ``clk_ring`` (100 ns) is
-asynchronous to ``clk`` and has one root buffer at its pin.
+asynchronous to ``clk`` and has one root buffer at its pin. ``clk_ring`` may
+be held in either phase. The core keeps the configuration that it last
+copied, and after a core reset it copies the ring's registers as they stand.
 
 The chip drives both clock pins from a ``sky130_fd_sc_hd__clkbuf_8`` leaf of
 its tree. The leaf's delay and derates belong to the chip's tree, and the

@@ -57,7 +57,8 @@ Both streams follow the usual valid/ready rules. A word moves at a rising
 edge of ``clk`` at which valid and ready are both high. Once ``report_valid``
 is high, it stays high and ``report_data`` and ``report_first`` stay unchanged
 until the word is taken. ``sample_ready`` does not depend on ``sample_valid``
-or ``sample_data`` in the same cycle.
+or ``sample_data`` in the same cycle. ``report_valid``, ``report_data`` and
+``report_first`` do not depend on ``report_ready`` in the same cycle.
 
 Table 2.2 gives the sample word. Each word carries one symbol of one carrier,
 as two half-symbol samples, the first of which is the earlier one. Samples
@@ -128,20 +129,27 @@ report of such a timeslot carries no meaning.
 request waiting or being searched, the carrier's next write index equals the
 start S of its oldest such request. The guard acts on every carrier at once,
 because ``sample_ready`` cannot depend on the carrier of the word that is
-offered. Each cycle in which the guard goes from released to holding adds
-one to ``stall_count``. At the nominal rate of one word per carrier per 300
-clk cycles, the guard never holds. When the decoder stalls, the guard holds
-the input before a carrier can make a third request, so ``drop_count`` rises
-only when strobe words of a carrier come closer than about 100 words.
-Both counters change one clk cycle after their event.
+offered. In every other cycle from the third rising edge of clk after
+``rst_n`` rises (section 6.1), ``sample_ready`` is high, except while an echo
+word is in flight (section 3.5). Each cycle in which the guard goes from
+released to holding adds one to ``stall_count``. At the nominal rate of one
+word per carrier per 300 clk cycles, the guard never holds. When the decoder
+stalls, the guard holds the input before a carrier can make a third request,
+so ``drop_count`` rises only when strobe words of a carrier come closer than
+about 100 words. Both counters change one clk cycle after their event.
+``detect_count`` counts a report with the detect flag at the edge at which its
+header enters the report buffer.
 
 3.4 Reports and the search time
 -------------------------------
 
 A search ends with its report (section 5), which is placed in a report buffer
 of 22 words. A search whose report finds too little room waits until there is
-room. A request is retired once its report is in the buffer, and the next
-request is then taken. Words leave the buffer in order on the report stream.
+room. The words of a report enter the buffer one a cycle, and the request
+retires at the edge after its last word enters. The next request is then
+taken. With the buffer empty, the request retires n edges after the edge at
+which ``report_valid`` rises with the header, n being 1 or 11. Words leave the
+buffer in order on the report stream.
 
 The search time of a request is counted in clk cycles from the edge at which
 its strobe word is accepted, or from the edge at which the previous report's
@@ -156,12 +164,13 @@ threshold, the frequency words and the loop shifts are copied at that time.
 -------------
 
 Echo mode measures the sample path at the ports. When the echo field is set
-to 1, strobe words make no new requests. Echo mode becomes active once no
-request is waiting or being searched and the report buffer is empty. While it
-is active, every accepted word is written as usual and also read back through
-the sample path of lane 0 with frequency word 0, so the echo word on
-``report_data`` equals bits 31:0 of the accepted word, with ``report_first``
-high.
+to 1, strobe words make no new requests. Echo mode becomes active at the
+first edge that ends a cycle in which the echo field is 1, no request is
+waiting or being searched and the report buffer is empty with
+``report_valid`` low. While it is active, every accepted word is written as
+usual and also read back through the sample path of lane 0 with frequency
+word 0, so the echo word on ``report_data`` equals bits 31:0 of the accepted
+word, with ``report_first`` high.
 
 Timeslot numbering and the strobe history go on in echo mode, so the first
 strobe words after it ends can request timeslots that began during it. A word
@@ -199,11 +208,13 @@ configuration fields of the segment keep their values.
 The core copies the configuration registers at most 6 clk cycles after the
 load edge, and at that same time captures its status counters into the
 snapshot. A readback therefore shows the status as captured at the previous
-load. Two loads must be at least 2 clk_ring cycles apart (one cycle without
-``ring_load`` between them), so the core has copied one load before the next
-changes the registers. The snapshot is held data, not synchronized: a ring
-load that falls within 6 clk cycles of the end of a core reset can read a
-status that is changing, and only that readback is affected.
+load, or at a ring reset after it (section 6.2). Two loads must be at least 2
+clk_ring cycles apart (one cycle without ``ring_load`` between them), so the
+core has copied one load before the next changes the registers. The ring's own
+load after a ring reset (section 6.2) counts as a load for this rule. A load
+while ``rst_n`` is low reads a status of 0. A load at the moment ``rst_n``
+falls, or within 6 clk cycles of its rise, can read a status that is changing,
+and only that readback is affected.
 
 4.2 Fields
 ----------
@@ -307,8 +318,11 @@ search, sets the write indices, timeslot state and status counters to 0, and
 marks every timeslot as not numbered. A report that was being sent is lost,
 and the first word after the reset carries ``report_first``. The core then
 copies the ring's configuration registers once, within 6 clk cycles of
-leaving reset, whatever the number of earlier loads. The ring domain is not
-affected.
+leaving reset, whatever the number of earlier loads, and with that copy
+captures its counters, which are then 0, so a readback shows 0 until the next
+capture. If the ring is in reset at that time, the core keeps its own
+defaults, which are what those registers hold, and copies at the ring's own
+load (section 6.2). The ring domain is not affected.
 
 6.2 Ring reset
 --------------
@@ -325,8 +339,15 @@ so a shift at that edge moves every bit as usual. A ``ring_load`` at that edge
 acts as any other load and signals the core once. ``rst_ring_n`` must stay low
 for at least 2 clk_ring cycles.
 
-The core takes the defaults within 6 clk cycles of that edge. Searches that
-are running keep the configuration they started with.
+From the fall of ``rst_ring_n`` until its copy after the own load, the core
+keeps the configuration that it last copied, whatever the number of earlier
+loads, and it takes the defaults within 6 clk cycles of the own load. A load
+less than 4 clk cycles before ``rst_ring_n`` falls may go uncopied, and the
+core then keeps its earlier configuration until the own load. Within 4 clk
+cycles of the fall the core captures its status counters into the snapshot,
+so a ``ring_load`` at the first edge reads the counters as they stood at the
+reset. The own load captures them again with its copy. Searches that are
+running keep the configuration they started with.
 
 6.3 Both resets
 ---------------
@@ -342,24 +363,24 @@ resource, with the outcome.
 
 .. table:: Table 7.1 Collisions
 
-   ================================== ===============================================================
-   Case                               Outcome
-   ================================== ===============================================================
-   ring_load with ring_shift          the load acts and the segment does not shift
-   ring_load at the ring's own load   one load, one copy by the core
-   write and search on one buffer     never at one address while a carrier's strobe words are at least
-   word index                         263 words apart, because the guard stops the write (section 3.3);
-                                      with closer strobes the word read is undefined and the report
-                                      carries no meaning (section 3.2)
-   two carriers' requests at once     impossible, since one word carries one carrier
-   request of a full carrier          dropped and counted (section 3.2)
-   request at the edge at which the   accepted, since the retired request no longer counts
+   ========================================= ===============================================================
+   Case                                      Outcome
+   ========================================= ===============================================================
+   ring_load with ring_shift                 the load acts and the segment does not shift
+   ring_load at the ring's own load          one load, one copy by the core
+   write and search on one buffer word index never at one address while the second strobe word after S comes
+                                             253 to 511 words after S (section 3.2), because the guard stops
+                                             the write (section 3.3). Outside that range the word read can
+                                             be undefined and the report carries no meaning
+   two carriers' requests at once            impossible, since one word carries one carrier
+   request of a full carrier                 dropped and counted (section 3.2)
+   request at the edge at which the          accepted, since the retired request no longer counts
    carrier's searched one retires
-   echo field set during a search     the search and its report finish first (section 3.5)
-   load during a search               the search keeps its configuration (section 3.4)
-   report buffer full                 the search waits; requests queue and the guard may stall input
-   metric write and picker read       never together: picking starts after the last metric write
-   ================================== ===============================================================
+   echo field set during a search            the search and its report finish first (section 3.5)
+   load during a search                      the search keeps its configuration (section 3.4)
+   report buffer full                        the search waits; requests queue and the guard may stall input
+   metric write and picker read              never together: picking starts after the last metric write
+   ========================================= ===============================================================
 
 8. Scan
 =======

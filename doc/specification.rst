@@ -492,12 +492,22 @@ Table 8.1 gives the two sign-off modes.
    shift  40 ns       40 ns       scan_mode = 1, scan_en = 1
    ====== =========== =========== ==========================================
 
-The ring's configuration reaches the core as a qualified crossing: a load
-toggles a flag that an ``abd_sync`` brings into clk, and the core copies the
-registers, which stay unchanged until the next load, when it sees the toggle.
-The status snapshot crosses the other way as held data: it changes only
-within 6 clk cycles after a load toggle, and the next load comes at least two
-clk_ring cycles later, so the ring reads it while it is stable. Both resets
+The ring's configuration reaches the core as a qualified crossing. A load
+toggles a flag that an ``abd_sync`` brings into clk. The core samples the
+registers every cycle until the synchronized toggle arrives and keeps the
+sample taken at that edge. The ring changed them at least a clk cycle before,
+because the crossing's delay is bounded to one clk period, and holds them
+until the next load. A second ``abd_sync`` brings the ring domain's reset
+into clk. The sample becomes the core's copy two cycles later, and only if
+that synchronized reset has not asserted in the meantime, since a ring reset
+that met the sample could have cleared some of its bits. While the ring is in
+reset the core expects the toggle at 0, so the reset's clear of the toggle is
+never taken for a load, and the ring's own load after the reset is copied
+like any other. The status snapshot crosses the other way as held data. It
+changes only with a copy, within 6 clk cycles after a load, and when the core
+sees a ring reset, within 4 clk cycles of its assertion. The ring reads it
+only at a load, at least two clk_ring cycles after the previous load and from
+the third clk_ring edge after its reset, so it is stable when read. Both resets
 assert asynchronously and release through an ``abd_reset_sync`` in their own
 domain, bypassed in scan mode.
 
@@ -527,7 +537,8 @@ clkbuf_16 (the runs record of route-3 gives the trials).
    leaf    clkbuf_8 for up to 16 free sinks within 100 um             1 to 16      0.19 to 0.41
    clone   sdlclkp_4, a copy of the clock gate, for up to 8 gated     1 to 8       0.29 to 0.49
            sinks within 80 um, driven by a branch in place of a leaf;
-           sdlclkp_1 where the load is 13 fF or less
+           sdlclkp_1 where the load is 9 fF or less, never at an SRAM
+           clock pin
    ======= ========================================================== ============ ============
 
 The sizes follow from the sink spread and the ss delays of the cells. The

@@ -66,7 +66,9 @@ for one cycle, the most that the request order list holds.
    ============== ==============================================================================
    Run            Checks
    ============== ==============================================================================
-   workload       four carriers at the nominal rate, every word exact, FIGURE search_cycles
+   workload       four carriers with every timeslot selected (slot masks 0xFF), four searches
+                  a timeslot once the timeslots are numbered, 20 searches in 7 timeslots,
+                  every word exact, FIGURE search_cycles
    echo           echo set during a search, echo words exact, FIGURE sample_latency_cycles
    lags           lags 0, 1, 15, 16, 167, 168, 334, 335; weak bursts at a mod 16 = 15
    doppler        each hypothesis and sequence winning, near trains 30 dB over the threshold,
@@ -131,6 +133,42 @@ exact from 24 bits on, and no input can make a 25-bit copy fail. ``make
 equalizer-test-bad EQUALIZER_BAD_BITS=25`` and ``=24`` therefore end with
 ``the 25-bit copy was not seen to fail`` (or 24), and the default of 23 is
 the widest at which the testbench is seen to fail.
+
+2.2 Ring reset
+--------------
+
+A second separate testbench (tests/ring_reset, ``make ring-reset-test``, in
+CI) drives the whole block with Verilator and checks how a ring reset acts on
+the core's copy and snapshot (interface datasheet, section 6.2). Reports are
+observed at the ports, and the load toggle and copy are read inside the
+design only where noted below.
+
+.. table:: Table 2.3 Ring reset cases
+
+   ====== =========================================================================
+   Case   Checks
+   ====== =========================================================================
+   1a     slot_mask[0] = 0xFE loaded once, ring reset held 12 clk_ring cycles. A
+          strobe word 21 clk cycles after the fall requests no timeslot 0 search,
+          one just before the own load still sees 0xFE, one 7 clk cycles after it
+          sees the defaults
+   1b     the same with two loads, so the load toggle is 1 when the reset falls
+   1c     the same with 0xFF, which shows that the strobe words request searches
+   2      a load at clk_ring edge E that sets the toggle (read inside the design),
+          then the ring reset 1.5 ns and 1, 2, 3, 4 and 6 clk cycles after E with 1
+          to 6 dropped requests counted; the readback at the first edge shows the
+          counters at the reset and the default configuration
+   3      scan mode, release 1 ns before a clk_ring edge, first stage of the
+          core's ring reset synchronizer held one more clk edge so that the own
+          load's toggle arrives first; the copy (read inside the design) holds
+          the defaults 12 clk cycles later
+   ====== =========================================================================
+
+``make ring-reset-test-bad`` runs the testbench on the ring unit of commit
+152b63d, before the core held back its copy, and passes only when the
+testbench fails on it. There cases 1b and 2 at 1.5 ns fail, and case 3 is
+left out, because that unit has no ring reset synchronizer in the core. A
+copy of the current unit without the toggle gating fails case 3 alone.
 
 3. Mutants
 ==========
