@@ -196,6 +196,15 @@ ring-reset-test-bad:
 	else echo "ring-reset: the test could not run on $(RING_RESET_BAD_REV)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
+# SRAM port select duty of the workload test, for the power estimates
+# ------------------------------------------------------------------------------
+
+.PHONY: select-duty
+
+select-duty:
+	sh scripts/select_duty.sh build/select_duty
+
+# ------------------------------------------------------------------------------
 # Gate-level simulation
 # ------------------------------------------------------------------------------
 

@@ -222,9 +222,10 @@ weaknesses stand as well:
 | tests/cases/ | test vectors written by tests/cases/generate.py from the model |
 | tests/proofs/, tests/faults/ | mutant equivalence proofs; the planted faults that the sign-off puts into its copy of the project |
 | tests/equalizer/ | equalizer testbench at the path metric bound, with its vector generator |
+| tests/ring_reset/ | ring reset testbench of the whole block |
 | constraints/ | SDC by mode (func, shift), clock and interface |
 | flow/ | Tcl flow: library, block settings (setup, floorplan, clock, ECO), stage scripts |
-| scripts/ | the project's own checks: floorplan and scan targets, clock insertion and skew, scan shift and reset simulations, LEF pins and port timing of the views, SRAM port budgets; stage digests, release manifest, placement pictures and cell counts by unit |
+| scripts/ | the project's own checks: floorplan and scan targets, clock insertion and skew, scan shift and reset simulations, LEF pins and port timing of the views, SRAM port budgets and select duty; stage digests, release manifest, placement pictures and cell counts by unit |
 | views/ | the committed abstract LEF, Liberty at ss, tt and ff, and SDC per mode, written by `make views-commit` |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | runs table, run records, layout pictures |
@@ -242,7 +243,7 @@ project's sign-off. `.ci/run` installs the Debian packages that it uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model test, equalizer bench, `signoff --only lock,design,bench,coverage,mutants`, flow through global placement with its checks, `signoff --early` on the placed database, floorplan target check |
+| `make ci` | the test command: model test, equalizer bench, ring reset bench, `signoff --only lock,design,bench,coverage,mutants`, flow through global placement with its checks, `signoff --early` on the placed database, scan stitching, floorplan and scan target check on the stitched database |
 | `make eco` | every layout stage to the final database: synthesis, scan replacement, floorplan and grid, placement, scan stitching, clock tree, repair, global and detailed routing, fill, ECO; a database per stage under build/kottayam_abd |
 | `make gds views` | the GDS and the hand-off views (netlists, LEF, SPEF, SDC, Liberty) |
 | `make signoff` | all of the above, the whole `signoff run`, and the project's own checks on the final layout |
@@ -250,10 +251,12 @@ project's sign-off. `.ci/run` installs the Debian packages that it uses.
 | `make release-manifest` | size and SHA-256 of the rebuilt netlists, GDS, SPEF and views, for the release notes |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain; four-state reset simulation of a netlist |
 | `make views-commit`, `make views-check` | copy the built LEF, Liberty and SDC into views/; compare the LEF pins with the placed pins, and each model port with flat timing (at most 20 ps kinder) and the budgets |
+| `make select-duty` | the fraction of cycles in which each SRAM port is selected in the workload test |
 | `make sram-budgets` | each SRAM port group's largest read delay or setup time at ss at which every path through it still meets setup |
 | `make scan-enable-check` | the time clk must stay low after a scan_en change at every clock gate and scan flop at ss, against the 20 ns low phase of the shift clock |
 | `make stage-digests` | SHA-256 of every stage database (as DEF), netlist, SPEF, GDS and view, to compare two builds |
 | `make equalizer-test`, `make equalizer-test-bad` | the equalizer alone at its path metric bound against the model; the same on a copy with 23-bit metrics, which must fail |
+| `make ring-reset-test`, `make ring-reset-test-bad` | the whole block through ring resets against the core's copy and snapshot; the same on the ring unit of 152b63d, on which it must fail |
 | `make proofs`, `make proofs-bad` | SymbiYosys equivalence proofs of surviving mutants; the same proofs on planted mutants, which must fail |
 | `make cases` | writes the test vectors |
 
