@@ -11,19 +11,19 @@ Kottayam-ABD integration notes
 
 ``kottayam_abd`` is a flat hard block on sky130hd with ten
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros inside. Its die is
-2,824.275 x 1,889.520 um, and the core lies 10.0 to 10.9 um inside the
-edges (run route-9). Signals use met1 to met4, and met5 carries only the
+2,826.210 x 1,890.805 um, and the core lies 10.1 to 11.3 um inside the
+edges (run route-11). Signals use met1 to met4, and met5 carries only the
 block's supply straps. The ports and their behaviour are given in the
 interface datasheet, section 2. The changes toward release 1.1 are built
-by run route-9, which is not signed off, so release 1.1 is not cut yet
+by run route-11, whose sign-off passed, but release 1.1 is not cut yet
 (section 10).
 
-The figures in these notes come from run route-9, measured on its final
+The figures in these notes come from run route-11, measured on its final
 database and on the views that the views stage of the flow writes from it,
-unless a section names another run. Route-9 keeps the macro rows, pin edges
+unless a section names another run. Route-11 keeps the macro rows, pin edges
 and power grid of release 1.0.1, but its outline was derived again at 46%
 from its own netlist and spare cells (specification, section 9.1). The core
-is 2,803.70 x 1,868.64 um, against 2,822.10 x 1,879.52 um on run route-6,
+is 2,806.00 x 1,868.64 um, against 2,822.10 x 1,879.52 um on run route-6,
 which built release 1.0.1, so every pin has moved (section 2.1). Paths
 through the SRAMs rest on the macro's typical-only timing view and are
 estimates.
@@ -31,7 +31,7 @@ estimates.
 Global route places a ``sky130_fd_sc_hd__buf_8`` at the sink of each long
 net with one sink that would otherwise take ten or more antenna diodes,
 because met4 is the top signal layer and leaves no layer above such a run
-for a jumper (specification, section 9.3). Route-9 holds 224 of these
+for a jumper (specification, section 9.3). Route-11 holds 228 of these
 buffers, named ``antenna_buffer_N``.
 
 1.1 SRAM timing
@@ -60,13 +60,13 @@ Table 1.1 gives the values in use.
    ============================ ================ ======== ================
 
 Each macro clock pin is driven by a clone of its port's clock gate
-(section 3.2). On the route-9 layout the loaded read delay from clk1 to
-dout1 is 0.628 to 0.658 ns at ss. Each read leaves the macro after the
+(section 3.2). On the route-11 layout the loaded read delay from clk1 to
+dout1 is 0.600 to 0.663 ns at ss. Each read leaves the macro after the
 falling edge of clk and is captured at the next rising edge, so it has half
 a period (6.154 ns) for the macro and the wire to its capture register.
 
 Table 1.2 gives the budget of each macro port group at ss_100C_1v60 in
-mode func, from ``make sram-budgets`` on the route-9 database with its ss
+mode func, from ``make sram-budgets`` on the route-11 database with its ss
 parasitics. The budget of dout1 is the largest clock-to-dout delay at which
 every read capture from that macro still meets setup, which is the delay in
 use plus the worst slack of the paths from those pins. The budget of an
@@ -75,27 +75,27 @@ it still meets setup, which is the setup time in use (0.184 ns) plus the
 worst slack at those pins. Port 0 only writes, so dout0 is left open, web0
 is tied low and wmask0 is tied high, and none of them has a path.
 
-.. table:: Table 1.2 SRAM port budgets at ss, mode func, route-9
+.. table:: Table 1.2 SRAM port budgets at ss, mode func, route-11
 
    ============================ ======= ======= ======= ======= ======= =======
    Macro                        dout1   addr1   csb1    addr0   din0    csb0
                                 (ns)    (ns)    (ns)    (ns)    (ns)    (ns)
    ============================ ======= ======= ======= ======= ======= =======
-   u_sample_buffer.g_macro[0]   4.486   6.551   10.178  6.649   9.108   6.463
-   u_sample_buffer.g_macro[1]   4.786   7.496   10.417  7.708   8.197   6.854
-   u_sample_buffer.g_macro[2]   5.178   8.461   10.705  7.991   7.365   7.338
-   u_sample_buffer.g_macro[3]   4.888   9.052   10.624  9.164   6.604   8.368
-   u_sample_buffer.g_macro[4]   3.438   7.292   9.598   5.710   9.074   6.113
-   u_sample_buffer.g_macro[5]   4.587   7.834   10.567  6.554   8.065   6.536
-   u_sample_buffer.g_macro[6]   4.555   8.583   10.791  7.334   7.378   6.841
-   u_sample_buffer.g_macro[7]   4.843   9.169   9.804   8.931   6.669   8.112
-   u_metric_buffer.g_macro[0]   5.298   9.198   10.105  5.750   7.400   9.123
-   u_metric_buffer.g_macro[1]   5.382   9.529   9.133   4.508   6.718   8.413
+   u_sample_buffer.g_macro[0]   4.537   6.879   10.167  6.837   9.105   6.410
+   u_sample_buffer.g_macro[1]   5.150   7.872   10.607  7.787   8.218   6.938
+   u_sample_buffer.g_macro[2]   5.174   8.541   10.438  8.907   7.440   6.695
+   u_sample_buffer.g_macro[3]   5.023   9.019   9.952   10.078  6.810   8.374
+   u_sample_buffer.g_macro[4]   3.614   6.557   9.945   5.701   9.132   6.420
+   u_sample_buffer.g_macro[5]   4.535   7.580   10.650  6.845   8.381   6.985
+   u_sample_buffer.g_macro[6]   4.414   8.552   10.761  7.081   7.618   6.590
+   u_sample_buffer.g_macro[7]   4.940   9.007   10.279  9.171   6.901   7.763
+   u_metric_buffer.g_macro[0]   5.421   8.883   9.746   5.977   6.892   8.682
+   u_metric_buffer.g_macro[1]   5.440   9.364   8.852   5.445   7.095   8.082
    ============================ ======= ======= ======= ======= ======= =======
 
 The instances are named ``<macro>.u_sram.u_macro``. The smallest budgets
-are 3.438 ns at dout1 of sample buffer macro 4, where 0.634 ns is in use,
-and 4.508 ns at addr0 of metric buffer macro 1, where 0.184 ns is in use.
+are 3.614 ns at dout1 of sample buffer macro 4, where 0.634 ns is in use,
+and 5.445 ns at addr0 of metric buffer macro 1, where 0.184 ns is in use.
 On route-6 they were 3.677 ns and 4.759 ns at the same pins. A view
 characterized at ss would have to give a longer read delay or setup time
 than these before any path through the macros failed. In scan shift (40 ns)
@@ -110,7 +110,7 @@ figures rest on the scaled typical view and are estimates.
 
 Pins are placed by the floorplan script on the middle of three edges, and
 none is on the north edge. Table 2.1 gives the sides, layers and positions
-(route-9, from its routed database). Positions are pin centres, measured
+(route-11, from its abstract). Positions are pin centres, measured
 from the die origin at the south-west corner.
 
 .. table:: Table 2.1 Pins by side
@@ -120,7 +120,7 @@ from the die origin at the south-west corner.
    ======= ====== ===== ====================================== ======================
    west    met3   38    sample_valid, sample_ready,            y 919.7 to 970.0
                         sample_data[35:0]
-   east    met3   39    report_valid, report_ready,            y 918.3 to 970.0
+   east    met3   39    report_valid, report_ready,            y 919.7 to 971.4
                         report_data[31:0], report_first,
                         ring_in, ring_shift, ring_load,
                         ring_out
@@ -132,24 +132,25 @@ from the die origin at the south-west corner.
    ======= ====== ===== ====================================== ======================
 
 The west and east pins keep their 1.36 um pitch and the south pins their
-1.38 um pitch, but the pin placer gave every side another order than in
-release 1.0.1 (route-6: y 925.1 to 975.5 um west, y 925.1 to 976.8 um east,
-x 1,671.4 to 1,700.4 um south). No signal pin keeps its position, so each
-pin must be taken from the abstract of this release.
+1.38 um pitch. The west and east pins are in the order of release 1.0.1,
+each 5.44 um lower. The south pins are in another order, over a range
+8.28 um further west (route-6: y 925.1 to 975.5 um west, y 925.1 to
+976.8 um east, x 1,671.4 to 1,700.4 um south). No signal pin keeps its
+position, so each pin must be taken from the abstract of this release.
 
 The macro rows leave a band from y = 458.9 to 1,431.6 um between them. The
 west and east pins lie within 27 um of its middle (y = 945.2 um), so the
 sample and report buses enter the logic without crossing a macro. The south
 pins sit in the macro gap that is nearest to the centre of the register
-mass (the third gap from the west, between x = 1,651.9 and 1,712.1 um), so
+mass (the third gap from the west, between x = 1,652.8 and 1,713.0 um), so
 the clock trunk runs straight up into the band.
 
 ``make views-check`` compares the abstract with the placed pins, and on
-route-9 it reported the following:
+route-11 it reported the following:
 
 .. code-block:: text
 
-   views: pass size           abstract 2824.275 x 1889.52 um, die 2824.275 x 1889.520 um
+   views: pass size           abstract 2826.21 x 1890.805 um, die 2826.210 x 1890.805 um
    views: pass pins           101 ports, each with a LEF pin on its layer and edge
    views: note sides            22 signal pins on the south met2
    views: note sides            39 signal pins on the east met3
@@ -214,9 +215,9 @@ late for setup and early for hold. Note that write_timing_model times the
 block with the SDC's derates set aside. The views stage therefore times the
 setup and hold paths of every input again, with the derates and without, and
 adds the difference to the written constraint. The figure without derates
-must equal the written one, or the stage stops. On route-9 the difference
-is largest on the setup of sample_data[32] at ss and tt, with 0.406 ns and
-0.213 ns, and on the setup of ring_load at ff, with 0.135 ns.
+must equal the written one, or the stage stops. On route-11 the difference
+is largest on the setup of sample_data[34] at every corner, with 0.402 ns
+at ss, 0.219 ns at tt and 0.137 ns at ff.
 
 The driver's waveform sets the slews along a pin's wire, so the views stage
 keeps the data inputs' driving cells while write_timing_model runs, and
@@ -230,56 +231,56 @@ over 0.10 pF, 29 ps kinder than flat timing.
 
 Table 2.3 gives the worst margin that the models leave each interface
 against the budgets, with the chip's drivers and registers applied as above,
-and the block's flat slack beside it (route-9, ``make views-check``). Setup
+and the block's flat slack beside it (route-11, ``make views-check``). Setup
 is taken at ss_100C_1v60 and hold at ff_n40C_1v95. Flat slack is timed on
 the functional SDC of the views, with its driving cells. The last column
 gives the largest amount by which a model margin exceeds the flat slack of
 the same port, at any of the three corners.
 
-.. table:: Table 2.3 Interface margins of route-9
+.. table:: Table 2.3 Interface margins of route-11
 
    =================== ============ ============ ============ ============ ============
    Ports               Setup model  Setup flat   Hold model   Hold flat    Model over
                        at ss (ns)   at ss (ns)   at ff (ns)   at ff (ns)   flat (ns)
    =================== ============ ============ ============ ============ ============
-   sample_data         0.414        0.412        0.347        0.347        +0.001
-   sample_valid        1.023        1.022        0.466        0.467        +0.001
-   report_ready        1.630        1.628        0.283        0.283        +0.001
-   sample_ready        1.933        2.227        0.788        0.901        -0.107
-   report_valid        3.069        3.359        0.497        0.611        -0.106
-   report_data         4.146        4.442        0.106        0.220        -0.108
-   report_first        4.218        4.513        0.172        0.288        -0.108
-   ring_in             52.329       52.319       0.335        0.335        +0.011
-   ring_shift          48.113       48.103       0.374        0.374        +0.011
-   ring_load           47.296       47.286       0.341        0.341        +0.011
-   ring_out            52.493       52.680       0.419        0.490        -0.066
+   sample_data         0.393        0.391        0.289        0.289        +0.001
+   sample_valid        1.088        1.086        0.460        0.461        +0.001
+   report_ready        1.327        1.325        0.298        0.299        +0.002
+   sample_ready        2.184        2.471        0.746        0.857        -0.105
+   report_valid        2.957        3.241        0.521        0.633        -0.104
+   report_data         4.139        4.433        0.123        0.235        -0.106
+   report_first        4.162        4.453        0.200        0.312        -0.107
+   ring_in             52.269       52.258       0.303        0.303        +0.010
+   ring_shift          48.612       48.601       0.432        0.433        +0.010
+   ring_load           48.720       48.709       0.358        0.359        +0.010
+   ring_out            52.357       52.544       0.446        0.515        -0.066
    =================== ============ ============ ============ ============ ============
 
 ``make views-check`` compares every port at ss, tt and ff, and it fails when
 a model margin exceeds the flat slack of its port by more than 0.020 ns. It
 places the chip's edge at each pin where flat timing has it, at the first
 cells behind the pin less the wire delay that the model carries to them.
-On route-9 every port passed at every corner, the scan ports included, and
+On route-11 every port passed at every corner, the scan ports included, and
 the check closed with these lines:
 
 .. code-block:: text
 
-   views: note ss  flat             the model's margins exceed flat timing by at most 0.011 ns (ring_load setup), limit 0.020 ns
+   views: note ss  flat             the model's margins exceed flat timing by at most 0.010 ns (ring_shift setup), limit 0.020 ns
    views: the ss model agrees with flat timing and the functional budgets
-   views: note tt  flat             the model's margins exceed flat timing by at most 0.003 ns (ring_load setup), limit 0.020 ns
+   views: note tt  flat             the model's margins exceed flat timing by at most 0.002 ns (ring_load setup), limit 0.020 ns
    views: the tt model agrees with flat timing and the functional budgets
-   views: note ff  flat             the model's margins exceed flat timing by at most 0.000 ns (sample_data[32] setup), limit 0.020 ns
+   views: note ff  flat             the model's margins exceed flat timing by at most 0.000 ns (ring_load setup), limit 0.020 ns
    views: the ff model agrees with flat timing and the functional budgets
 
-No model margin exceeds the flat slack of its port by more than 11 ps at
-ss, 3 ps at tt or 1 ps at ff, against the check's limit of 20 ps. At the
+No model margin exceeds the flat slack of its port by more than 10 ps at
+ss, 2 ps at tt or 1 ps at ff, against the check's limit of 20 ps. At the
 inputs the models follow flat timing within 12 ps either way. At the
-outputs they lie 0.19 to 0.30 ns below flat timing at ss and 0.07 to
-0.12 ns below it at ff. Flat timing captures an output at the reference
+outputs they lie 0.18 to 0.30 ns below flat timing at ss and 0.07 to
+0.11 ns below it at ff. Flat timing captures an output at the reference
 register's late clock arrival for setup and at its early arrival for hold,
 while the models take the chip's capturing register at its early arrival for
-setup and its late arrival for hold. The smallest margins are 0.414 ns of
-setup at sample_data (ss) and 0.106 ns of hold at report_data (ff), against
+setup and its late arrival for hold. The smallest margins are 0.393 ns of
+setup at sample_data (ss) and 0.123 ns of hold at report_data (ff), against
 0.887 ns and 0.112 ns on route-6. The macro caveat of section 3.1 applies
 to every figure in this table.
 
@@ -302,8 +303,8 @@ timing models count their clock arcs from the pin with the leaf's edge.
 -------------------
 
 Table 3.1 gives the insertion delay of ``clk`` from the block's pin to its
-sinks, the 8,816 flip-flop and macro clock pins, for the rising edge
-(route-9). The clock check rows come from the project's clock check on the
+sinks, the 8,946 flip-flop and macro clock pins, for the rising edge
+(route-11). The clock check rows come from the project's clock check on the
 extracted layout, with the SPEF of the views, which the kit's rules give for
 each corner (``make clock-check``, with ``CHECK_CORNER`` set to tt or ff for
 those rows). It takes the clock pins as driven by a
@@ -313,32 +314,32 @@ The model rows are the clock tree paths that the timing models carry. They
 are nominal and start at the pin with the leaf's edge, without the leaf's
 delay.
 
-.. table:: Table 3.1 Core clock insertion delay of route-9
+.. table:: Table 3.1 Core clock insertion delay of route-11
 
    =============== ============= =========== =========== =========== ===========
    Corner          Source        Mean (ns)   Min (ns)    Max (ns)    Skew (ns)
    =============== ============= =========== =========== =========== ===========
-   ss_100C_1v60    clock check   3.160       2.918       3.443       0.525
-   tt_025C_1v80    clock check   1.766       1.632       1.928       0.296
-   ff_n40C_1v95    clock check   1.165       1.072       1.268       0.195
-   ss_100C_1v60    timing model              2.636       3.136       0.500
-   tt_025C_1v80    timing model              1.465       1.747       0.282
-   ff_n40C_1v95    timing model              0.956       1.142       0.186
+   ss_100C_1v60    clock check   3.106       2.864       3.386       0.523
+   tt_025C_1v80    clock check   1.733       1.598       1.900       0.302
+   ff_n40C_1v95    clock check   1.143       1.055       1.247       0.192
+   ss_100C_1v60    timing model              2.585       3.082       0.498
+   tt_025C_1v80    timing model              1.432       1.719       0.288
+   ff_n40C_1v95    timing model              0.939       1.122       0.183
    =============== ============= =========== =========== =========== ===========
 
-At ss the clock check passes both limits, with 0.057 ns to spare on the
-insertion delay and 0.075 ns on the skew. Its latest sink is an equalizer
-flip-flop (``u_equalizer.decision[504]``) at 3.443 ns, and its earliest a
-lane flip-flop (``g_lane[0].u_lane.u_correlator.accumulator_real[53]``) at
-2.918 ns. Release 1.0.1 had 3.189 ns of insertion delay and 0.508 ns of
+At ss the clock check passes both limits, with 0.114 ns to spare on the
+insertion delay and 0.077 ns on the skew. Its latest sink is an equalizer
+flip-flop (``u_equalizer.decision[133]``) at 3.386 ns, and its earliest a
+sample buffer capture flip-flop (``u_sample_buffer.capture[28]``) at
+2.864 ns. Release 1.0.1 had 3.189 ns of insertion delay and 0.508 ns of
 skew at ss (route-6), so the chip's balancing of ``clk`` must be taken
-again from Table 3.1. The check and the models differ by 0.28 to 0.31 ns at
-ss, 0.17 to 0.18 ns at tt and 0.12 to 0.13 ns at ff. The difference is the
+again from Table 3.1. The check and the models differ by 0.28 to 0.30 ns at
+ss, 0.17 to 0.18 ns at tt and about 0.12 ns at ff. The difference is the
 leaf's delay, which the models leave to the chip, and the 5% late derate of
 the check's arrivals. The macro clock pins load the tree with the
 capacitance of the macro's typical view at every corner. The ``clk_ring``
-tree paths of the models are 1.378 to 1.636 ns at ss, 0.756 to 0.905 ns at
-tt and 0.493 to 0.591 ns at ff.
+tree paths of the models are 1.374 to 1.558 ns at ss, 0.754 to 0.856 ns at
+tt and 0.491 to 0.561 ns at ff.
 
 3.2 Clock gates
 ---------------
@@ -353,22 +354,22 @@ The register ring's banks keep their hold multiplexers, so every gate is on
 ``clk`` and none on ``clk_ring``. Every gate takes ``scan_en`` on its test
 enable (section 7). The tree copies each gate at its sinks as clones, which
 a branch drives in place of a leaf, so gated and free sinks have the same
-depth. On route-9 a clone whose estimated load was 13 fF or less is a
-``sky130_fd_sc_hd__sdlclkp_1`` and every other clone an ``sdlclkp_4``.
-Table 3.2 gives the gates of route-9 from its synthesis and its routed
-database, beside those of release 1.0.1.
+depth. A clone whose estimated load is 9 fF or less is a
+``sky130_fd_sc_hd__sdlclkp_1``, unless it clocks an SRAM port, and every
+other clone an ``sdlclkp_4``. Table 3.2 gives the gates of route-11 from
+its synthesis and its routed database, beside those of release 1.0.1.
 
 .. table:: Table 3.2 Clock gates
 
    ============================================ ======== ========
-   Gates                                        route-9  route-6
+   Gates                                        route-11 route-6
    ============================================ ======== ========
    unit gates (three lanes, estimator,          5        5
    equalizer)
-   register bank gates from synthesis           91       none
+   register bank gates from synthesis           93       none
    SRAM port gates                              20       none
-   gate clones at the leaves of clk             1,938    1,184
-   of them sdlclkp_1                            717      none
+   gate clones at the leaves of clk             1,937    1,184
+   of them sdlclkp_1                            379      none
    ============================================ ======== ========
 
 The gates set no timing that the chip must meet beyond the insertion delay
@@ -383,7 +384,7 @@ end is a pin. Inside, the straps join met4 vertical straps (1.6 um wide,
 54.4 um pitch), which feed the met1 rails (0.48 um), and they cross the
 macros and join their met4 supply rings. The floorplan script sets the met5
 straps to 3.2 um at a 54.4 um pitch, offset by half a pitch from the core
-edge. Table 4.1 gives the straps (route-9, from its routed database).
+edge. Table 4.1 gives the straps (route-11, from its abstract).
 
 .. table:: Table 4.1 met5 supply straps
 
@@ -410,21 +411,29 @@ to any cell or macro pin, with 12 mW for each SRAM (120 mW for the ten). The
 chip grid must hold its own drop at the block's edge within what is left of
 the chip's total budget after those 3%. Table 4.2 gives the figures of the
 sign-off's power and ir checks, at tt on the testbench's sustained workload.
-They take the SRAMs at 12 mW each and are estimates.
+On route-11 that workload selects every timeslot of every carrier (slot
+masks 0xFF), four searches a timeslot. The route-6 figures come from a
+workload that selected every other timeslot of every carrier (slot masks
+0x55), two searches a timeslot on average. Each drop is taken with the
+power of the same run. The figures take the SRAMs at 12 mW each and are
+estimates.
 
 .. table:: Table 4.2 Power and static drop
 
-   ============================ ================================ ==================
-   Quantity                     route-9                          route-6
-   ============================ ================================ ==================
-   block power                  147.6 mW                         181.6 mW
-   of it the ten SRAMs          120.4 mW
-   of it the clock network      20.0 mW
+   ============================ ================================ ================================
+   Quantity                     route-11                         route-6
+   ============================ ================================ ================================
+   block power                  152.0 mW at four searches a      181.6 mW at two searches a
+                                timeslot                         timeslot
+   of it the ten SRAMs          120.6 mW at four searches a
+                                timeslot
+   of it the clock network      20.9 mW at four searches a
+                                timeslot
    worst static drop            1.49 mV (0.083%) on VPWR, at     1.90 mV (0.106%)
                                 sample buffer macro 2
-   worst static drop on VGND    1.30 mV (0.072%), at sample
+   worst static drop on VGND    1.31 mV (0.073%), at sample
                                 buffer macro 6
-   ============================ ================================ ==================
+   ============================ ================================ ================================
 
 5. Resets
 =========
@@ -446,13 +455,17 @@ datasheet, section 6, specifies in full.
    =========== ========= ============================ ==================================================
 
 Either reset can be asserted alone. A core reset leaves the ring's
-configuration as it was, and a ring reset returns the configuration to its
-defaults, which the core takes within 6 clk cycles. After power-up the ring
-holds its defaults, so the block runs without any ring access. In test mode
+configuration as it was. A ring reset returns the ring's registers to their
+defaults, and the core keeps the configuration that it last copied until
+the ring's own load after the release, then takes the defaults within 6 clk
+cycles. The core captures its status counters when it sees the ring reset,
+so the first readback after it shows the counters at the reset. After
+power-up the ring holds its defaults, so the block runs without any ring
+access. In test mode
 (``scan_mode`` high) the synchronizers are bypassed and both resets act
 directly.
 
-The four-state reset simulation (``make reset-sim``) ran route-9's netlist
+The four-state reset simulation (``make reset-sim``) ran route-11's netlist
 of the views for 2,017 clk and 246 clk_ring cycles after the resets. It
 checked the control outputs (``sample_ready``, ``report_valid``,
 ``report_first``, ``report_data`` while valid and ``ring_out``) at both
@@ -482,8 +495,8 @@ interface datasheet, section 4.
 which are stitched by location after placement. ``scan_en`` also opens
 every clock gate (section 3.2), and neither sign-off mode times its change
 at the gates, so ``scan_en`` must change only while ``clk`` is held low.
-After a change ``clk`` must stay low for 14.956 ns at ss, until ``scan_en``
-has settled at every gate and flop with its setup (route-9,
+After a change ``clk`` must stay low for 14.392 ns at ss, until ``scan_en``
+has settled at every gate and flop with its setup (route-11,
 ``make scan-enable-check``). This fits in the 20 ns low phase of the
 25 MHz shift clock. A capture cycle is taken with ``scan_mode`` high and
 ``scan_en`` low, and in it every gate follows its functional enable. In
@@ -491,21 +504,21 @@ shift the macros read and write the rows that the shifted state addresses.
 In functional operation ``scan_mode`` and ``scan_en`` must be low.
 
 Table 7.1 gives the chains as the scan shift simulation traced them on
-route-9's netlist of the views, 9,082 flip-flops in all, so one load takes
-1,257 shift cycles (50.3 us at 25 MHz).
+route-11's netlist of the views, 9,212 flip-flops in all, so one load takes
+1,276 shift cycles (51.0 us at 25 MHz).
 
 .. table:: Table 7.1 Scan chains
 
    ========= ========== ============== ============================
    Chain     Clock      Flops          Ports
    ========= ========== ============== ============================
-   0 to 5    clk        1,257 each     scan_in[k], scan_out[k]
-   6         clk        1,254          scan_in[6], scan_out[6]
+   0 to 5    clk        1,276 each     scan_in[k], scan_out[k]
+   6         clk        1,270          scan_in[6], scan_out[6]
    7         clk_ring   286            scan_in[7], scan_out[7]
    ========= ========== ============== ============================
 
 Every chain starts and ends at the south pins. The simulation shifted
-512 bits through each of chains 0 to 5, 515 through chain 6 and 1,483
+512 bits through each of chains 0 to 5, 518 through chain 6 and 1,502
 through chain 7, and every bit arrived. The 56 spare flip-flops of
 section 8 have their clock and scan enable tied and are on no chain.
 Release 1.0.1 had seven chains of 1,255 flops on clk and one of 286 on
@@ -531,14 +544,14 @@ metal only, 504 cells in all. Table 8.1 gives a group.
    ============================== =======
 
 The groups stand on a grid of 4 rows and 14 columns, with their centres in
-rows at about y = 588, 827, 1,064 and 1,304 um and in columns about
-200 um apart from x = 110 to 2,714 um (route-9). Every input is tied to
+rows at about y = 588, 828, 1,064 and 1,304 um and in columns about
+200 um apart from x = 110 to 2,716 um (route-11). Every input is tied to
 the low output of the group's own ``conb_1``, and every output is left open.
 The cells are named ``spare_G_KIND_I`` (``spare_12_nand2_0``), the tie cell
 ``spare_G_tie`` and its net ``spare_G_tie_low``, so that a query on
 ``spare_*`` finds them. They are marked dont_touch, and they are in both
 netlists and the GDS of the views. ``make spare-check`` lists each kind and
-each group's centre from a database, and on route-9's final database it
+each group's centre from a database, and on route-11's final database it
 closed with this line:
 
 .. code-block:: text
@@ -605,100 +618,77 @@ The views are rebuilt as follows:
 10. Release
 ===========
 
-Release 1.1 is not tagged yet, because run route-9 did not sign off. Run
-route-9 built main from a clean clone at commit 0af11f6, with build/ a link to an empty folder, at the
-Makefile's eight threads. Its first ECO retried a detailed route in the same
-session after the router met a pin without an access point, and it ended
-with about 4,950 shorts. The ECO stage was therefore built again at commit
-97619d4, which changes only that stage and its rule in the Makefile, and
-every stage before it was kept. That ECO routed the block whole in a new
-session and ended with no routing violation and no antenna violation. The
-views of route-9 are committed on main (commit c72d9db), and the sign-off
-ran on that commit. The release notes (Kottayam-ABD release notes,
+Release 1.1 is not cut, because its function cell area target is missed.
+Main is signed off on run route-11, which built commit d7da8d4 from a clean
+clone with build/ a link to an empty folder, at eight threads. Its views
+are committed on main (commit 761575a), and the sign-off ran on that commit
+with every stage kept. The release notes (Kottayam-ABD release notes,
 section 1) name each release by tag and by commit, because a checkout can
 come without tags.
 
 10.1 Sign-off
 -------------
 
-The sign-off of route-9 did not pass. Its verdict was:
+The sign-off of route-11 passed:
 
 .. code-block:: text
 
-   SIGNOFF FAIL kottayam_abd (not signed off): 27 passed; failed: slack, electrical; open: clocks; not applicable: lock, frozen, levels, record
+   SIGNOFF PASS kottayam_abd: 30 passed; not applicable: lock, frozen, levels, record
 
-Table 10.1 gives the items that did not pass.
-
-.. table:: Table 10.1 Sign-off items not passed on route-9
-
-   ============ ================================================= ========
-   Check        Item and result                                   Status
-   ============ ================================================= ========
-   slack        the pending row of slack has nothing failing      fail
-                under it and must be removed
-   electrical   the pending row of electrical has nothing         fail
-                failing under it and must be removed
-   clocks       clock pin slew at tt in modes func and shift,     open
-                188.65 ps at
-                ``g_lane[1].u_lane.u_metric.result_valid``
-                against at most 150 ps, 53 of 9,082 pins over
-   ============ ================================================= ========
-
-Every timing item of slack passed. The worst slacks of both modes are
-0.110 ns of setup at ss and 0.027 ns of hold at ff. The clock slew item is
-counted as open because the pending list held a clock row from route-8.
-That row now names this miss. The 53 pins lie behind 16
-``sdlclkp_1`` clones. Main now makes a clone an ``sdlclkp_1`` only up to
-9 fF and never at an SRAM clock pin. That change is routed (trial N in the
-route-9 record) but not signed off. The other 27 checks passed, among
-them bench, equiv, rtl, gatesim, drc, lvs, antenna, routing, power, ir and
-faults. The bench measured 6,521 cycles for a search and a sample read
+Lock has nothing to compare in a clean clone. Among the checks that passed
+are bench (16 of 16), crossings, equiv, rtl, gatesim (24 of 24), drc, lvs
+(10 of 10), antenna, routing, power, ir, clocks and faults (5 of 5). The
+worst slacks of both modes are 0.199 ns of setup at ss and 0.021 ns of hold
+at ff, in shift. The worst clock pin slew at tt is 130.28 ps against
+150 ps. The bench measured 6,521 cycles for a search and a sample read
 latency of 5 cycles.
 
 The project's own checks of ``make signoff`` ran after the command on the
 same build, and every one of them passed, with the figures of these notes.
-Table 10.2 gives them.
+Table 10.1 gives them.
 
-.. table:: Table 10.2 Project checks on route-9
+.. table:: Table 10.1 Project checks on route-11
 
    ============================ ================================================ ========
    Check                        Result                                           Section
    ============================ ================================================ ========
-   floorplan and scan targets   46.03% at the start, every target held           1
-   clock, ss                    insertion 3.443 ns, skew 0.525 ns                3.1
+   floorplan and scan targets   46.06% at the start, every target held           1
+   clock, ss                    insertion 3.386 ns, skew 0.523 ns                3.1
    SRAM budgets, func, shift    every port group within its budget               1.1
-   scan_en settling             clk held low 14.956 ns after a change (20 ns)    7
+   scan_en settling             clk held low 14.392 ns after a change (20 ns)    7
    spare cells                  56 groups, 504 cells, 4,134 um2                  8
-   scan shift simulation        8 chains, 9,082 flops                            7
+   scan shift simulation        8 chains, 9,212 flops                            7
    four-state reset             4,525 edges, none unknown                        5
-   views                        abstract agrees, models within 11 ps of flat     2.3
+   views                        abstract agrees, models within 10 ps of flat     2.3
    ============================ ================================================ ========
 
 10.2 Changes for the chip
 -------------------------
 
-Release 1.1 changes what the chip sees in these ways:
+Against release 1.0.1, main changes what the chip sees in these ways:
 
-* the outline and every pin position, with a new pin order on each side
-  (sections 1 and 2.1);
+* the outline and every pin position, with a new pin order on the south
+  side (sections 1 and 2.1);
 * the insertion delay and skew of ``clk`` (section 3.1);
 * the clock gates on register banks and SRAM ports, with the rule that
   ``scan_en`` changes only while ``clk`` is held low (sections 3.2 and 7);
-* the scan chains, which now hold 9,082 flops and none of the spare flops
+* the scan chains, which now hold 9,212 flops and none of the spare flops
   (section 7);
-* the spare cells (section 8).
+* the spare cells (section 8);
+* a ring reset leaves the core's configuration as it was until the ring's
+  own load after the release, and the core captures its status counters
+  at the ring reset (section 5).
 
-The port list, the budgets, the resets and the register ring are those of
-release 1.0.1. The datasheets of release 1.0.1 gave the ring segment as
-173 bits, but the RTL of both releases builds three hypotheses, so the
-segment is 157 bits (section 6).
+The port list and the budgets are those of release 1.0.1. The datasheets of
+release 1.0.1 gave the ring segment as 173 bits, but the RTL of both builds
+has three hypotheses, so the segment is 157 bits (section 6).
 
-A clean checkout of the release with build/ an empty link rebuilds every
-view with ``make views`` and ``make signoff``. ``make stage-digests`` lists
-the SHA-256 of every stage database (written as DEF), of the netlists, the
-SPEF, the views and the GDS, so a chip team can compare its own rebuild
-with another. Run route-10 built the same commits beside route-9 at four
-threads, and both gave the same 35 digests.
+A clean checkout with build/ an empty link rebuilds every view with ``make
+views`` and ``make signoff``. ``make stage-digests`` lists the SHA-256 of
+every stage database (written as DEF), of the netlists, the SPEF, the views
+and the GDS, so a chip team can compare its own rebuild with another. Run
+route-12 built commit d7da8d4 beside route-11 at four threads, and both gave
+the same 35 digests.
 
 Release 1.0.1 is the tag ``v1.0.1`` on commit 0052925, and its design inputs
 are those of commit a999ba0. Runs route-6 and route-7 built it and signed

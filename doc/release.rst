@@ -23,11 +23,12 @@ inputs the release builds from.
                                                     on another machine failed (rebuild-1.0)
    ========= ======== ============== ============== =====================================
 
-Main carries the changes toward release 1.1. Runs route-8 and route-9
-built them, and neither signed off (their run records), so there is no
-release 1.1 yet. The views committed on main are route-9's, from commit
-c72d9db. Main has changed the clock tree's clone sizing since (251671b),
-so a build of main's head gives another layout.
+Main carries the changes toward release 1.1 and a mend of the ring reset's
+effect on the core's configuration copy. Run route-11 built main at commit
+d7da8d4, its views are committed (761575a), and its sign-off passed at that
+commit. Main is not a release: release 1.1 is not cut, because its
+function cell area target is missed (signoff/pending) and no release run
+was made.
 
 The commits after a999ba0 up to the tag change only the committed views,
 the views stage and its check, the pending list and the records, none of

@@ -19,8 +19,8 @@ route and extracted after routing, with the platform's rules up to route-3
 and the kit's rules by corner from route-4. The sign-off
 figures of route-2, extracted with the kit's rules, are in its record.
 Route-7 and both builds of rebuild-1.0.1 gave route-6's final database byte
-for byte, and route-10 gave route-9's, so their rows repeat those final
-figures.
+for byte, route-10 gave route-9's and route-12 gave route-11's, so their rows repeat
+those final figures.
 
 .. table:: Table 1.1 Runs
 
@@ -90,6 +90,12 @@ figures.
    route-9       global route  55,353      0.002      0.000     0.051     0        n/a        604,028
    route-9       final         55,879      0.110      0.000     0.028     0        0          611,146
    route-10      final         55,879      0.110      0.000     0.028     0        0          611,146
+   route-11      global place  49,650      -0.883     -6.576    0.069     n/a      n/a        531,789
+   route-11      placed        51,208      -0.109     -0.252    0.098     n/a      n/a        546,114
+   route-11      clock tree    53,956      0.052      0.000     0.050     n/a      n/a        601,663
+   route-11      global route  55,335      -0.024     -0.041    0.051     0        n/a        608,092
+   route-11      final         55,831      0.199      0.000     0.032     0        0          615,655
+   route-12      final         55,831      0.199      0.000     0.032     0        0          615,655
    ============= ============= =========== ========== ========= ========= ======== ========== ============
 
 2. Records
@@ -106,7 +112,7 @@ figures.
 * route-2: `route-2.rst <route-2.rst>`_, the first routed block, GDS,
   hand-off views and whole sign-off run. Its layout picture is
   `route-2.png <route-2.png>`_, the sign-off console output
-  `route-2-signoff.txt <route-2-signoff.txt>`_, and signoff.csv holds the
+  `route-2-signoff.txt <route-2-signoff.txt>`_, and signoff.csv held the
   figures that ``signoff run --record`` wrote from it.
 * route-3: `route-3.rst <route-3.rst>`_, the pipelined RTL, the placement
   along the data flow, the new clock tree and the ECO repairs, built with
@@ -184,3 +190,13 @@ figures.
 * N: 251671b (clone limit 9 fF) from route-9's placed database through
   detailed routing and fill, stopped in its ECO; described in route-9.rst,
   section 3.
+* route-11 and route-12: `route-11.rst <route-11.rst>`_, main with the
+  ring reset mend (the core holds back its configuration copy around a
+  ring reset and captures its counters at it), built from clean clones at
+  eight and four threads with the same 35 stage digests
+  (`route-11-digests.txt <route-11-digests.txt>`_). Its sign-off passed,
+  with the power of the workload at four searches a timeslot. Its pictures
+  are `route-11_place.png <route-11_place.png>`_ and
+  `route-11.png <route-11.png>`_, and its console output
+  `route-11-signoff.txt <route-11-signoff.txt>`_; signoff.csv holds its
+  ``--record`` figures.
