@@ -428,7 +428,7 @@ deselected, which closes it. The registered selects are cleared by the
 core reset. The macro's view gives
 each clock pin 9.59 pJ on every edge whether or not the port is selected,
 which came to 3.12 mW a macro and 31.2 mW in all on run route-6, before the
-gates. On the workload test at four searches a timeslot, the read ports of
+gates, on its workload of two searches a timeslot. On the workload test at four searches a timeslot, the read ports of
 the sample macros are selected in 2.2 to 3.4% of the cycles, their write
 ports in 0.15 to 0.17%, and the ports of the metric macros in 0.5 to 1.0%
 (``make select-duty``).
