@@ -33,6 +33,16 @@ Doppler within ±900 Hz), from its sanity runs.
    half-symbol delay
    ========================= ========== ========== ===============
 
+Two checks of the sanity test miss on the workload case with every
+timeslot selected, and are listed as misses in the test, which prints them
+and fails if a listed check passes. Requests 8 and 13 (13.9 and 14.2 dB,
+each with a second path at 0.4 of the amplitude) are detected at their lags
+with their sequences, but decode with 10 and 1 data bit errors. The
+noise-only slot of request 19 reaches peak code 161 against the threshold
+of 144 and is reported as a detection. The testbench expects the model's
+words, so the RTL gives the same reports. The lags, doppler and threshold
+cases pass the same checks.
+
 The Doppler bank separates hypotheses only weakly, because 500 Hz turns the
 phase by 0.076 cycle over the 41 sync symbols and costs about 2% of energy.
 The full-precision choice picks the lane nearest the Doppler in 73% of

@@ -133,6 +133,11 @@ signoff/pending lists the one item that route-11 leaves open: the release
 at 607,012 um2, before the ring reset mend added 130 flops). The 1,937 gate
 clones, about 41,000 um2, limit it. These weaknesses stand as well:
 
+- The model's sanity test lists two misses on the workload case with every
+  timeslot selected: two bursts with a second path decode with 10 and 1
+  data bit errors, and one noise-only slot is reported as a detection at
+  peak code 161 against the threshold of 144 (verification notes,
+  section 1).
 - Route-11's insertion delay is 3.386 ns at ss, 114 ps under the limit.
 - The ECO's router stopped on route-9 and on runs C and D on a pin whose
   net and cells it had not changed (DRT-1231). The cause was not found.
