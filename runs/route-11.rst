@@ -214,4 +214,8 @@ final GDS) is route-11.png.
   times, and the crossing check verifies structure only.
 * The scan_en tree is still a chain from repair_design, and no capture
   cycle is simulated.
+* On the workload case with every timeslot selected, the model (and so
+  the RTL) decodes two bursts with a second path with 10 and 1 data bit
+  errors and reports one noise-only slot as a detection. The model's
+  sanity test lists both as misses (verification notes, section 1).
 * No release run was made, and no release is cut from this layout.
