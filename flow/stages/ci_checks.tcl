@@ -39,8 +39,37 @@ estimate_parasitics -placement
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -no_output_delay -loops -generated_clocks
 set messages [string trim [utl::redirectStringEnd]]
-if {$messages ne ""} {
-    fail "$mode check_setup:\n$messages"
+
+# check_setup lists an endpoint that only an unclocked port reaches as
+# unconstrained, although a set_max_delay of the crossings SDC times it in
+# the path delay group (the ring reset into its core synchronizer in shift
+# mode, where the reset bypasses the ring's synchronizer). Such an endpoint
+# passes only if a timed path with a finite slack ends at it; every other
+# line fails.
+set other {}
+set in_list 0
+foreach line [split $messages \n] {
+    if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
+        set in_list 1
+        continue
+    }
+    if {$in_list && [regexp {^\s+(\S+)$} $line -> pin_name]} {
+        set pin   [get_pins -quiet $pin_name]
+        set paths [expr {$pin eq "" ? {} : [find_timing_paths -to $pin -path_delay max]}]
+        set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "INF"}]
+        if {[string is double -strict $slack] && abs($slack) < 1e30} {
+            puts [format "ci: note %s, listed as unconstrained by check_setup, is timed with %.3f ns of slack" $pin_name $slack]
+        } else {
+            lappend other "unconstrained endpoint $pin_name"
+        }
+        continue
+    }
+    set in_list 0
+    lappend other $line
+}
+set other [string trim [join $other \n]]
+if {$other ne ""} {
+    fail "$mode check_setup:\n$other"
 }
 
 # ------------------------------------------------------------------------------
