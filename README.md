@@ -21,7 +21,8 @@ route-12 built the same commit beside it at four threads and gave the same
 1.1's changes and the ring reset mend listed below, but release 1.1 is not
 cut, because its area target is missed (signoff/pending) and no release
 run was made. The commits after 761575a change only the records, the
-documents and the pending list.
+documents, the model's sanity test and the CI flow check, which no stage
+of the flow reads.
 
 The last release is 1.0.1, the annotated tag `v1.0.1` on commit 0052925,
 whose design inputs are those of commit a999ba0. Runs route-6 and route-7
