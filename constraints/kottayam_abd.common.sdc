@@ -29,8 +29,10 @@ set_timing_derate -late  1.79 -cell_check $sram_cells
 # The early factor would take the macros' hold time from -0.056 to
 # -0.037 ns. The sign-off reads any early check derate below 1 as kinder, so
 # those 0.019 ns are added to the 0.05 ns hold uncertainty at the macro
-# clock pins instead.
-set_clock_uncertainty -hold 0.069 [get_pins *u_macro/clk*]
+# clock pins instead. A pin's uncertainty replaces its clock's for setup
+# too, so the pins get the block's setup uncertainty as well.
+set_clock_uncertainty -setup 0.35  [get_pins *u_macro/clk*]
+set_clock_uncertainty -hold  0.069 [get_pins *u_macro/clk*]
 
 # ------------------------------------------------------------------------------
 # SRAM inputs
