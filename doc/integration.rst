@@ -43,6 +43,7 @@ cell delays by a late derate of 1.79 and an early derate of 0.66, and their
 setup times by the late derate, as derived in the specification, section 7.
 The early factor reaches the hold checks as 0.019 ns of extra hold
 uncertainty at the macro clock pins, for the reason given in that section.
+Their setup uncertainty is the block's 0.35 ns.
 The timer applies both factors at every corner. On the macros they replace
 the block's 5% cell derate, while the nets at the macro pins keep their 5%.
 Table 1.1 gives the values in use.

@@ -465,7 +465,9 @@ is 0.019 ns harsher. The sign-off reads any early check derate below 1 as
 kinder, so the SDC adds those 0.019 ns to the hold uncertainty of the macro
 clock pins (0.069 ns against the block's 0.05 ns) and takes the hold time
 itself as the view gives it. Every hold check at a macro input then has the
-required time that the derate would give. The scaling stands in for a
+required time that the derate would give. An uncertainty set on a pin
+replaces its clock's for both checks, so the macro clock pins also carry the
+block's setup uncertainty of 0.35 ns. The scaling stands in for a
 characterized view, so figures that rest on it remain estimates.
 
 .. table:: Table 7.1 Memory map
