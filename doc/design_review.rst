@@ -367,9 +367,10 @@ covers it now. A cover marked open has not run on a layout with the gates.
          branch in place of a leaf                           0.525 ns at ss
    G8    section 8.1: Table 8.3 gives the tree of gate-1,   clock insertion and skew script on route-9's routed
          gate-2, route-8 and route-9 at the tree stage       layout: 3.443 ns against 3.5 ns at ss
-   G9    section 8.1: clones count as leaves for the        sign-off electrical passed on route-9; on route-11,
-         chains and the ECO buffers                          with the 9 fF clone limit, sign-off electrical and
-                                                             clocks passed (clock pin slew at tt 130.28 ps)
+   G9    section 8.1: clones count as leaves for the        sign-off electrical passed on route-9; on route-11
+         chains and the ECO buffers                          and route-13, with the 9 fF clone limit, sign-off
+                                                             electrical and clocks passed (clock pin slew at tt
+                                                             130.28 and 132.64 ps)
    G10   section 8.3: the threshold's reason and the        sign-off power on route-9: 147.6 mW, clock network
          clones' clock power                                 19.97 mW, at two searches a timeslot
    G11   not taken                                          open
@@ -516,7 +517,7 @@ Table 4.2 gives what was done with each finding and what covers it now.
                                                              can show it
    M2    section 7: the figures are estimates from the      none
          typical view, 12 mW kept for IR
-   M3    section 7 states the duty on the workload test at  make select-duty; sign-off power on route-11 at four
+   M3    section 7 states the duty on the workload test at  make select-duty; sign-off power on route-13 at four
          four searches a timeslot (sample read ports 2.2    searches a timeslot: macros 120.57 mW, against
          to 3.4% of the cycles)                             route-6's 151.26 mW at two
    M4    not taken                                          sign-off bench and gatesim on gate-1's netlists

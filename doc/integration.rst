@@ -12,15 +12,15 @@ Kottayam-ABD integration notes
 ``kottayam_abd`` is a flat hard block on sky130hd with ten
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros inside. Its die is
 2,826.210 x 1,890.805 um, and the core lies 10.1 to 11.3 um inside the
-edges (run route-11). Signals use met1 to met4, and met5 carries only the
+edges (run route-13). Signals use met1 to met4, and met5 carries only the
 block's supply straps. The ports and their behaviour are given in the
 interface datasheet, section 2. The changes toward release 1.1 are built
-by run route-11, whose sign-off passed, but release 1.1 is not cut yet
+by run route-13, whose sign-off passed, but release 1.1 is not cut yet
 (section 10).
 
-The figures in these notes come from run route-11, measured on its final
+The figures in these notes come from run route-13, measured on its final
 database and on the views that the views stage of the flow writes from it,
-unless a section names another run. Route-11 keeps the macro rows, pin edges
+unless a section names another run. Route-13 keeps the macro rows, pin edges
 and power grid of release 1.0.1, but its outline was derived again at 46%
 from its own netlist and spare cells (specification, section 9.1). The core
 is 2,806.00 x 1,868.64 um, against 2,822.10 x 1,879.52 um on run route-6,
@@ -31,7 +31,7 @@ estimates.
 Global route places a ``sky130_fd_sc_hd__buf_8`` at the sink of each long
 net with one sink that would otherwise take ten or more antenna diodes,
 because met4 is the top signal layer and leaves no layer above such a run
-for a jumper (specification, section 9.3). Route-11 holds 228 of these
+for a jumper (specification, section 9.3). Route-13 holds 228 of these
 buffers, named ``antenna_buffer_N``.
 
 1.1 SRAM timing
@@ -61,13 +61,13 @@ Table 1.1 gives the values in use.
    ============================ ================ ======== ================
 
 Each macro clock pin is driven by a clone of its port's clock gate
-(section 3.2). On the route-11 layout the loaded read delay from clk1 to
-dout1 is 0.600 to 0.663 ns at ss. Each read leaves the macro after the
+(section 3.2). On the route-13 layout the loaded read delay from clk1 to
+dout1 is 0.600 to 0.660 ns at ss. Each read leaves the macro after the
 falling edge of clk and is captured at the next rising edge, so it has half
 a period (6.154 ns) for the macro and the wire to its capture register.
 
 Table 1.2 gives the budget of each macro port group at ss_100C_1v60 in
-mode func, from ``make sram-budgets`` on the route-11 database with its ss
+mode func, from ``make sram-budgets`` on the route-13 database with its ss
 parasitics. The budget of dout1 is the largest clock-to-dout delay at which
 every read capture from that macro still meets setup, which is the delay in
 use plus the worst slack of the paths from those pins. The budget of an
@@ -76,27 +76,27 @@ it still meets setup, which is the setup time in use (0.184 ns) plus the
 worst slack at those pins. Port 0 only writes, so dout0 is left open, web0
 is tied low and wmask0 is tied high, and none of them has a path.
 
-.. table:: Table 1.2 SRAM port budgets at ss, mode func, route-11
+.. table:: Table 1.2 SRAM port budgets at ss, mode func, route-13
 
    ============================ ======= ======= ======= ======= ======= =======
    Macro                        dout1   addr1   csb1    addr0   din0    csb0
                                 (ns)    (ns)    (ns)    (ns)    (ns)    (ns)
    ============================ ======= ======= ======= ======= ======= =======
-   u_sample_buffer.g_macro[0]   4.537   6.879   10.167  6.837   9.105   6.410
-   u_sample_buffer.g_macro[1]   5.150   7.872   10.607  7.787   8.218   6.938
-   u_sample_buffer.g_macro[2]   5.174   8.541   10.438  8.907   7.440   6.695
-   u_sample_buffer.g_macro[3]   5.023   9.019   9.952   10.078  6.810   8.374
-   u_sample_buffer.g_macro[4]   3.614   6.557   9.945   5.701   9.132   6.420
-   u_sample_buffer.g_macro[5]   4.535   7.580   10.650  6.845   8.381   6.985
-   u_sample_buffer.g_macro[6]   4.414   8.552   10.761  7.081   7.618   6.590
-   u_sample_buffer.g_macro[7]   4.940   9.007   10.279  9.171   6.901   7.763
-   u_metric_buffer.g_macro[0]   5.421   8.883   9.746   5.977   6.892   8.682
-   u_metric_buffer.g_macro[1]   5.440   9.364   8.852   5.445   7.095   8.082
+   u_sample_buffer.g_macro[0]   4.502   6.682   9.865   6.273   8.858   6.165
+   u_sample_buffer.g_macro[1]   5.210   7.739   10.369  7.195   8.067   6.685
+   u_sample_buffer.g_macro[2]   5.090   8.244   10.426  7.645   7.436   6.629
+   u_sample_buffer.g_macro[3]   5.034   8.504   9.644   8.689   6.659   8.136
+   u_sample_buffer.g_macro[4]   3.579   5.882   9.688   5.143   8.628   6.068
+   u_sample_buffer.g_macro[5]   4.621   7.008   10.364  6.186   7.915   6.576
+   u_sample_buffer.g_macro[6]   4.563   7.938   10.348  6.443   7.007   6.265
+   u_sample_buffer.g_macro[7]   4.862   8.559   9.793   8.607   6.174   7.403
+   u_metric_buffer.g_macro[0]   5.359   8.849   9.524   5.407   5.755   8.638
+   u_metric_buffer.g_macro[1]   5.399   8.818   8.555   4.310   6.309   8.090
    ============================ ======= ======= ======= ======= ======= =======
 
 The instances are named ``<macro>.u_sram.u_macro``. The smallest budgets
-are 3.614 ns at dout1 of sample buffer macro 4, where 0.634 ns is in use,
-and 5.445 ns at addr0 of metric buffer macro 1, where 0.184 ns is in use.
+are 3.579 ns at dout1 of sample buffer macro 4, where 0.654 ns is in use,
+and 4.310 ns at addr0 of metric buffer macro 1, where 0.184 ns is in use.
 On route-6 they were 3.677 ns and 4.759 ns at the same pins. A view
 characterized at ss would have to give a longer read delay or setup time
 than these before any path through the macros failed. In scan shift (40 ns)
@@ -111,7 +111,7 @@ figures rest on the scaled typical view and are estimates.
 
 Pins are placed by the floorplan script on the middle of three edges, and
 none is on the north edge. Table 2.1 gives the sides, layers and positions
-(route-11, from its abstract). Positions are pin centres, measured
+(route-13, from its abstract). Positions are pin centres, measured
 from the die origin at the south-west corner.
 
 .. table:: Table 2.1 Pins by side
@@ -147,7 +147,7 @@ mass (the third gap from the west, between x = 1,652.8 and 1,713.0 um), so
 the clock trunk runs straight up into the band.
 
 ``make views-check`` compares the abstract with the placed pins, and on
-route-11 it reported the following:
+route-13 it reported the following:
 
 .. code-block:: text
 
@@ -216,9 +216,9 @@ late for setup and early for hold. Note that write_timing_model times the
 block with the SDC's derates set aside. The views stage therefore times the
 setup and hold paths of every input again, with the derates and without, and
 adds the difference to the written constraint. The figure without derates
-must equal the written one, or the stage stops. On route-11 the difference
-is largest on the setup of sample_data[34] at every corner, with 0.402 ns
-at ss, 0.219 ns at tt and 0.137 ns at ff.
+must equal the written one, or the stage stops. On route-13 the difference
+is largest on the setup of sample_data[33] at every corner, with 0.410 ns
+at ss, 0.213 ns at tt and 0.135 ns at ff.
 
 The driver's waveform sets the slews along a pin's wire, so the views stage
 keeps the data inputs' driving cells while write_timing_model runs, and
@@ -232,56 +232,56 @@ over 0.10 pF, 29 ps kinder than flat timing.
 
 Table 2.3 gives the worst margin that the models leave each interface
 against the budgets, with the chip's drivers and registers applied as above,
-and the block's flat slack beside it (route-11, ``make views-check``). Setup
+and the block's flat slack beside it (route-13, ``make views-check``). Setup
 is taken at ss_100C_1v60 and hold at ff_n40C_1v95. Flat slack is timed on
 the functional SDC of the views, with its driving cells. The last column
 gives the largest amount by which a model margin exceeds the flat slack of
 the same port, at any of the three corners.
 
-.. table:: Table 2.3 Interface margins of route-11
+.. table:: Table 2.3 Interface margins of route-13
 
    =================== ============ ============ ============ ============ ============
    Ports               Setup model  Setup flat   Hold model   Hold flat    Model over
                        at ss (ns)   at ss (ns)   at ff (ns)   at ff (ns)   flat (ns)
    =================== ============ ============ ============ ============ ============
-   sample_data         0.393        0.391        0.289        0.289        +0.001
-   sample_valid        1.088        1.086        0.460        0.461        +0.001
-   report_ready        1.327        1.325        0.298        0.299        +0.002
-   sample_ready        2.184        2.471        0.746        0.857        -0.105
-   report_valid        2.957        3.241        0.521        0.633        -0.104
-   report_data         4.139        4.433        0.123        0.235        -0.106
-   report_first        4.162        4.453        0.200        0.312        -0.107
-   ring_in             52.269       52.258       0.303        0.303        +0.010
-   ring_shift          48.612       48.601       0.432        0.433        +0.010
-   ring_load           48.720       48.709       0.358        0.359        +0.010
-   ring_out            52.357       52.544       0.446        0.515        -0.066
+   sample_data         0.295        0.294        0.376        0.376        +0.001
+   sample_valid        0.774        0.772        0.474        0.474        +0.001
+   report_ready        1.046        1.044        0.228        0.229        +0.002
+   sample_ready        2.151        2.436        0.760        0.870        -0.105
+   report_valid        2.673        2.958        0.605        0.715        -0.104
+   report_data         4.207        4.495        0.105        0.217        -0.105
+   report_first        4.212        4.500        0.193        0.305        -0.106
+   ring_in             52.360       52.351       0.264        0.265        +0.009
+   ring_shift          48.678       48.668       0.372        0.373        +0.009
+   ring_load           48.894       48.885       0.315        0.316        +0.009
+   ring_out            52.463       52.644       0.431        0.500        -0.065
    =================== ============ ============ ============ ============ ============
 
 ``make views-check`` compares every port at ss, tt and ff, and it fails when
 a model margin exceeds the flat slack of its port by more than 0.020 ns. It
 places the chip's edge at each pin where flat timing has it, at the first
 cells behind the pin less the wire delay that the model carries to them.
-On route-11 every port passed at every corner, the scan ports included, and
+On route-13 every port passed at every corner, the scan ports included, and
 the check closed with these lines:
 
 .. code-block:: text
 
-   views: note ss  flat             the model's margins exceed flat timing by at most 0.010 ns (ring_shift setup), limit 0.020 ns
+   views: note ss  flat             the model's margins exceed flat timing by at most 0.009 ns (ring_shift setup), limit 0.020 ns
    views: the ss model agrees with flat timing and the functional budgets
-   views: note tt  flat             the model's margins exceed flat timing by at most 0.002 ns (ring_load setup), limit 0.020 ns
+   views: note tt  flat             the model's margins exceed flat timing by at most 0.002 ns (ring_in setup), limit 0.020 ns
    views: the tt model agrees with flat timing and the functional budgets
-   views: note ff  flat             the model's margins exceed flat timing by at most 0.000 ns (ring_load setup), limit 0.020 ns
+   views: note ff  flat             the model's margins exceed flat timing by at most 0.001 ns (ring_in setup), limit 0.020 ns
    views: the ff model agrees with flat timing and the functional budgets
 
-No model margin exceeds the flat slack of its port by more than 10 ps at
+No model margin exceeds the flat slack of its port by more than 9 ps at
 ss, 2 ps at tt or 1 ps at ff, against the check's limit of 20 ps. At the
-inputs the models follow flat timing within 12 ps either way. At the
-outputs they lie 0.18 to 0.30 ns below flat timing at ss and 0.07 to
+inputs the models follow flat timing within 10 ps either way. At the
+outputs they lie 0.18 to 0.30 ns below flat timing at ss and 0.06 to
 0.11 ns below it at ff. Flat timing captures an output at the reference
 register's late clock arrival for setup and at its early arrival for hold,
 while the models take the chip's capturing register at its early arrival for
-setup and its late arrival for hold. The smallest margins are 0.393 ns of
-setup at sample_data (ss) and 0.123 ns of hold at report_data (ff), against
+setup and its late arrival for hold. The smallest margins are 0.295 ns of
+setup at sample_data (ss) and 0.105 ns of hold at report_data (ff), against
 0.887 ns and 0.112 ns on route-6. The macro caveat of section 3.1 applies
 to every figure in this table.
 
@@ -305,7 +305,7 @@ timing models count their clock arcs from the pin with the leaf's edge.
 
 Table 3.1 gives the insertion delay of ``clk`` from the block's pin to its
 sinks, the 8,946 flip-flop and macro clock pins, for the rising edge
-(route-11). The clock check rows come from the project's clock check on the
+(route-13). The clock check rows come from the project's clock check on the
 extracted layout, with the SPEF of the views, which the kit's rules give for
 each corner (``make clock-check``, with ``CHECK_CORNER`` set to tt or ff for
 those rows). It takes the clock pins as driven by a
@@ -315,32 +315,32 @@ The model rows are the clock tree paths that the timing models carry. They
 are nominal and start at the pin with the leaf's edge, without the leaf's
 delay.
 
-.. table:: Table 3.1 Core clock insertion delay of route-11
+.. table:: Table 3.1 Core clock insertion delay of route-13
 
    =============== ============= =========== =========== =========== ===========
    Corner          Source        Mean (ns)   Min (ns)    Max (ns)    Skew (ns)
    =============== ============= =========== =========== =========== ===========
-   ss_100C_1v60    clock check   3.106       2.864       3.386       0.523
-   tt_025C_1v80    clock check   1.733       1.598       1.900       0.302
-   ff_n40C_1v95    clock check   1.143       1.055       1.247       0.192
-   ss_100C_1v60    timing model              2.585       3.082       0.498
-   tt_025C_1v80    timing model              1.432       1.719       0.288
-   ff_n40C_1v95    timing model              0.939       1.122       0.183
+   ss_100C_1v60    clock check   3.077       2.792       3.327       0.535
+   tt_025C_1v80    clock check   1.720       1.566       1.868       0.302
+   ff_n40C_1v95    clock check   1.135       1.034       1.230       0.196
+   ss_100C_1v60    timing model              2.518       3.027       0.510
+   tt_025C_1v80    timing model              1.403       1.690       0.288
+   ff_n40C_1v95    timing model              0.920       1.106       0.187
    =============== ============= =========== =========== =========== ===========
 
-At ss the clock check passes both limits, with 0.114 ns to spare on the
-insertion delay and 0.077 ns on the skew. Its latest sink is an equalizer
-flip-flop (``u_equalizer.decision[133]``) at 3.386 ns, and its earliest a
-sample buffer capture flip-flop (``u_sample_buffer.capture[28]``) at
-2.864 ns. Release 1.0.1 had 3.189 ns of insertion delay and 0.508 ns of
+At ss the clock check passes both limits, with 0.173 ns to spare on the
+insertion delay and 0.065 ns on the skew. Its latest sink is an equalizer
+flip-flop (``u_equalizer.decision[467]``) at 3.327 ns, and its earliest a
+sample buffer capture flip-flop (``u_sample_buffer.capture[139]``) at
+2.792 ns. Release 1.0.1 had 3.189 ns of insertion delay and 0.508 ns of
 skew at ss (route-6), so the chip's balancing of ``clk`` must be taken
-again from Table 3.1. The check and the models differ by 0.28 to 0.30 ns at
-ss, 0.17 to 0.18 ns at tt and about 0.12 ns at ff. The difference is the
+again from Table 3.1. The check and the models differ by 0.27 to 0.30 ns at
+ss, 0.16 to 0.18 ns at tt and 0.11 to 0.12 ns at ff. The difference is the
 leaf's delay, which the models leave to the chip, and the 5% late derate of
 the check's arrivals. The macro clock pins load the tree with the
 capacitance of the macro's typical view at every corner. The ``clk_ring``
-tree paths of the models are 1.374 to 1.558 ns at ss, 0.754 to 0.856 ns at
-tt and 0.491 to 0.561 ns at ff.
+tree paths of the models are 1.335 to 1.587 ns at ss, 0.736 to 0.878 ns at
+tt and 0.480 to 0.573 ns at ff.
 
 3.2 Clock gates
 ---------------
@@ -357,20 +357,20 @@ enable (section 7). The tree copies each gate at its sinks as clones, which
 a branch drives in place of a leaf, so gated and free sinks have the same
 depth. A clone whose estimated load is 9 fF or less is a
 ``sky130_fd_sc_hd__sdlclkp_1``, unless it clocks an SRAM port, and every
-other clone an ``sdlclkp_4``. Table 3.2 gives the gates of route-11 from
+other clone an ``sdlclkp_4``. Table 3.2 gives the gates of route-13 from
 its synthesis and its routed database, beside those of release 1.0.1.
 
 .. table:: Table 3.2 Clock gates
 
    ============================================ ======== ========
-   Gates                                        route-11 route-6
+   Gates                                        route-13 route-6
    ============================================ ======== ========
    unit gates (three lanes, estimator,          5        5
    equalizer)
    register bank gates from synthesis           93       none
    SRAM port gates                              20       none
-   gate clones at the leaves of clk             1,937    1,184
-   of them sdlclkp_1                            379      none
+   gate clones at the leaves of clk             1,943    1,184
+   of them sdlclkp_1                            386      none
    ============================================ ======== ========
 
 The gates set no timing that the chip must meet beyond the insertion delay
@@ -385,7 +385,7 @@ end is a pin. Inside, the straps join met4 vertical straps (1.6 um wide,
 54.4 um pitch), which feed the met1 rails (0.48 um), and they cross the
 macros and join their met4 supply rings. The floorplan script sets the met5
 straps to 3.2 um at a 54.4 um pitch, offset by half a pitch from the core
-edge. Table 4.1 gives the straps (route-11, from its abstract).
+edge. Table 4.1 gives the straps (route-13, from its abstract).
 
 .. table:: Table 4.1 met5 supply straps
 
@@ -412,7 +412,7 @@ to any cell or macro pin, with 12 mW for each SRAM (120 mW for the ten). The
 chip grid must hold its own drop at the block's edge within what is left of
 the chip's total budget after those 3%. Table 4.2 gives the figures of the
 sign-off's power and ir checks, at tt on the testbench's sustained workload.
-On route-11 that workload selects every timeslot of every carrier (slot
+On route-13 that workload selects every timeslot of every carrier (slot
 masks 0xFF), four searches a timeslot. The route-6 figures come from a
 workload that selected every other timeslot of every carrier (slot masks
 0x55), two searches a timeslot on average. Each drop is taken with the
@@ -422,13 +422,13 @@ estimates.
 .. table:: Table 4.2 Power and static drop
 
    ============================ ================================ ================================
-   Quantity                     route-11                         route-6
+   Quantity                     route-13                         route-6
    ============================ ================================ ================================
-   block power                  152.0 mW at four searches a      181.6 mW at two searches a
+   block power                  151.7 mW at four searches a      181.6 mW at two searches a
                                 timeslot                         timeslot
    of it the ten SRAMs          120.6 mW at four searches a
                                 timeslot
-   of it the clock network      20.9 mW at four searches a
+   of it the clock network      20.6 mW at four searches a
                                 timeslot
    worst static drop            1.49 mV (0.083%) on VPWR, at     1.90 mV (0.106%)
                                 sample buffer macro 2
@@ -466,7 +466,7 @@ access. In test mode
 (``scan_mode`` high) the synchronizers are bypassed and both resets act
 directly.
 
-The four-state reset simulation (``make reset-sim``) ran route-11's netlist
+The four-state reset simulation (``make reset-sim``) ran route-13's netlist
 of the views for 2,017 clk and 246 clk_ring cycles after the resets. It
 checked the control outputs (``sample_ready``, ``report_valid``,
 ``report_first``, ``report_data`` while valid and ``ring_out``) at both
@@ -496,8 +496,8 @@ interface datasheet, section 4.
 which are stitched by location after placement. ``scan_en`` also opens
 every clock gate (section 3.2), and neither sign-off mode times its change
 at the gates, so ``scan_en`` must change only while ``clk`` is held low.
-After a change ``clk`` must stay low for 14.392 ns at ss, until ``scan_en``
-has settled at every gate and flop with its setup (route-11,
+After a change ``clk`` must stay low for 14.613 ns at ss, until ``scan_en``
+has settled at every gate and flop with its setup (route-13,
 ``make scan-enable-check``). This fits in the 20 ns low phase of the
 25 MHz shift clock. A capture cycle is taken with ``scan_mode`` high and
 ``scan_en`` low, and in it every gate follows its functional enable. In
@@ -505,7 +505,7 @@ shift the macros read and write the rows that the shifted state addresses.
 In functional operation ``scan_mode`` and ``scan_en`` must be low.
 
 Table 7.1 gives the chains as the scan shift simulation traced them on
-route-11's netlist of the views, 9,212 flip-flops in all, so one load takes
+route-13's netlist of the views, 9,212 flip-flops in all, so one load takes
 1,276 shift cycles (51.0 us at 25 MHz).
 
 .. table:: Table 7.1 Scan chains
@@ -545,14 +545,14 @@ metal only, 504 cells in all. Table 8.1 gives a group.
    ============================== =======
 
 The groups stand on a grid of 4 rows and 14 columns, with their centres in
-rows at about y = 588, 828, 1,064 and 1,304 um and in columns about
-200 um apart from x = 110 to 2,716 um (route-11). Every input is tied to
+rows at about y = 588, 828, 1,064 and 1,303 um and in columns about
+200 um apart from x = 110 to 2,716 um (route-13). Every input is tied to
 the low output of the group's own ``conb_1``, and every output is left open.
 The cells are named ``spare_G_KIND_I`` (``spare_12_nand2_0``), the tie cell
 ``spare_G_tie`` and its net ``spare_G_tie_low``, so that a query on
 ``spare_*`` finds them. They are marked dont_touch, and they are in both
 netlists and the GDS of the views. ``make spare-check`` lists each kind and
-each group's centre from a database, and on route-11's final database it
+each group's centre from a database, and on route-13's final database it
 closed with this line:
 
 .. code-block:: text
@@ -620,9 +620,9 @@ The views are rebuilt as follows:
 ===========
 
 Release 1.1 is not cut, because its function cell area target is missed.
-Main is signed off on run route-11, which built commit d7da8d4 from a clean
+Main is signed off on run route-13, which built commit 1c4f205 from a clean
 clone with build/ a link to an empty folder, at eight threads. Its views
-are committed on main (commit 761575a), and the sign-off ran on that commit
+are committed on main (commit 83e3cc7), and the sign-off ran on that commit
 with every stage kept. The release notes (Kottayam-ABD release notes,
 section 1) name each release by tag and by commit, because a checkout can
 come without tags.
@@ -630,7 +630,7 @@ come without tags.
 10.1 Sign-off
 -------------
 
-The sign-off of route-11 passed:
+The sign-off of route-13 passed:
 
 .. code-block:: text
 
@@ -639,28 +639,30 @@ The sign-off of route-11 passed:
 Lock has nothing to compare in a clean clone. Among the checks that passed
 are bench (16 of 16), crossings, equiv, rtl, gatesim (24 of 24), drc, lvs
 (10 of 10), antenna, routing, power, ir, clocks and faults (5 of 5). The
-worst slacks of both modes are 0.199 ns of setup at ss and 0.021 ns of hold
-at ff, in shift. The worst clock pin slew at tt is 130.28 ps against
-150 ps. The bench measured 6,521 cycles for a search and a sample read
-latency of 5 cycles.
+worst slacks of both modes are 0.073 ns of setup at ss, in func, and
+0.029 ns of hold at ff, in shift. The worst clock pin slew at tt is
+132.64 ps against 150 ps. The bench measured 6,521 cycles for a search and
+a sample read latency of 5 cycles.
 
 The project's own checks of ``make signoff`` ran after the command on the
 same build, and every one of them passed, with the figures of these notes.
-Table 10.1 gives them.
+Table 10.1 gives them. ``make signoff`` runs the SRAM budgets in func
+only; ``make sram-budgets CHECK_MODE=shift`` on the same database passed as
+well.
 
-.. table:: Table 10.1 Project checks on route-11
+.. table:: Table 10.1 Project checks on route-13
 
    ============================ ================================================ ========
    Check                        Result                                           Section
    ============================ ================================================ ========
    floorplan and scan targets   46.06% at the start, every target held           1
-   clock, ss                    insertion 3.386 ns, skew 0.523 ns                3.1
-   SRAM budgets, func, shift    every port group within its budget               1.1
-   scan_en settling             clk held low 14.392 ns after a change (20 ns)    7
+   clock, ss                    insertion 3.327 ns, skew 0.535 ns                3.1
+   SRAM budgets, func           every port group within its budget               1.1
+   scan_en settling             clk held low 14.613 ns after a change (20 ns)    7
    spare cells                  56 groups, 504 cells, 4,134 um2                  8
    scan shift simulation        8 chains, 9,212 flops                            7
    four-state reset             4,525 edges, none unknown                        5
-   views                        abstract agrees, models within 10 ps of flat     2.3
+   views                        abstract agrees, models within 9 ps of flat      2.3
    ============================ ================================================ ========
 
 10.2 Changes for the chip
@@ -688,7 +690,7 @@ A clean checkout with build/ an empty link rebuilds every view with ``make
 views`` and ``make signoff``. ``make stage-digests`` lists the SHA-256 of
 every stage database (written as DEF), of the netlists, the SPEF, the views
 and the GDS, so a chip team can compare its own rebuild with another. Run
-route-12 built commit d7da8d4 beside route-11 at four threads, and both gave
+route-14 built commit 1c4f205 beside route-13 at four threads, and both gave
 the same 35 digests.
 
 Release 1.0.1 is the tag ``v1.0.1`` on commit 0052925, and its design inputs

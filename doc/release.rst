@@ -24,8 +24,8 @@ inputs the release builds from.
    ========= ======== ============== ============== =====================================
 
 Main carries the changes toward release 1.1 and a mend of the ring reset's
-effect on the core's configuration copy. Run route-11 built main at commit
-d7da8d4, its views are committed (761575a), and its sign-off passed at that
+effect on the core's configuration copy. Run route-13 built main at commit
+1c4f205, its views are committed (83e3cc7), and its sign-off passed at that
 commit. Main is not a release: release 1.1 is not cut, because its
 function cell area target is missed (signoff/pending) and no release run
 was made.

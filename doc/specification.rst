@@ -561,37 +561,37 @@ sdlclkp_4 and as fast at ss up to about 13 fF. The limit is set by the
 clones estimated at 11 to 13 fF saw up to 0.189 ns. A clone that clocks an
 SRAM port is never an sdlclkp_1, because the estimate does not see the
 macro's clock pin (up to 0.154 ns on route-9). With these rules the worst
-clock pin slew at tt is 0.130 ns on run route-11.
+clock pin slew at tt is 0.133 ns on run route-13.
 Groups are cut across their longer side in proportion to the parts they
 need. Cloning each gate at the leaves gives gated and free sinks the same
 depth.
 
 With the gates of sections 7 and 8.3 the leaf level holds far more clones.
 Table 8.3 gives the tree as built at the tree stage, with placement
-estimates at ss, on runs route-6, route-8, route-9 and route-11 and the
+estimates at ss, on runs route-6, route-8, route-9 and route-13 and the
 trials gate-1 and gate-2. Clones count as leaves for the balancing chains
 below and for the ECO's delay buffers.
 
 .. table:: Table 8.3 Core clock tree by run
 
    ============================ ============ ============ ============ ============ ============ ============
-   Quantity                     route-6      gate-1       gate-2       route-8      route-9      route-11
+   Quantity                     route-6      gate-1       gate-2       route-8      route-9      route-13
    ============================ ============ ============ ============ ============ ============ ============
-   taps                         27           30           30           28           29           29
+   taps                         27           30           30           28           29           28
    branches                     203          267          251          252          253          258
    leaves                       1,536        2,092        2,084        2,089        2,135        2,140
-   of them gate clones          1,184        1,885        1,912        1,911        1,938        1,937
-   of them sdlclkp_1            0            0            0            665          717          379
-   latest leaf mean, ns         3.327        3.531        3.513        3.420        3.503        3.405
+   of them gate clones          1,184        1,885        1,912        1,911        1,938        1,943
+   of them sdlclkp_1            0            0            0            665          717          386
+   latest leaf mean, ns         3.327        3.531        3.513        3.420        3.503        3.411
    ============================ ============ ============ ============ ============ ============ ============
 
-Route-8 and route-9 took sdlclkp_1 up to 13 fF, and route-11 up to 9 fF
+Route-8 and route-9 took sdlclkp_1 up to 13 fF, and route-13 up to 9 fF
 and at no SRAM clock pin.
 
 On the extracted layouts the clock check gave 3.189 ns of insertion delay
 and 0.508 ns of skew at ss on route-6, 3.251 ns and 0.492 ns on route-8,
 after the ECO's delay buffers at 22 early leaves, 3.443 ns and 0.525 ns on
-route-9, after 100, and 3.386 ns and 0.523 ns on route-11, after 65.
+route-9, after 100, and 3.327 ns and 0.535 ns on route-13, after 30.
 
 The trunks run up the gap on met3 and met4 at twice the width and spacing,
 and so do the spine and tap nets. Chains of clkbuf_2 at the inputs of early
@@ -621,10 +621,10 @@ clk is held low, and a capture cycle is taken with scan_mode = 1 and
 scan_en = 0, in which every gate follows its functional enable. Neither
 sign-off mode times the scan_en change itself. After a change clk must stay
 low for as long as scan_en takes to settle at every test enable, with the
-setup of each gate's latch and each flop's scan enable: 14.392 ns at ss on
-run route-11 (``make scan-enable-check``), within the 20 ns low phase of the
+setup of each gate's latch and each flop's scan enable: 14.613 ns at ss on
+run route-13 (``make scan-enable-check``), within the 20 ns low phase of the
 25 MHz shift clock. Eight chains are stitched by location after global
-placement: on run route-11 six of 1,276 flops and one of 1,270 on clk, in
+placement: on run route-13 six of 1,276 flops and one of 1,270 on clk, in
 vertical stripes of the core, and one of 286 flops on clk_ring (9,212
 flops in all; route-6 had seven of 1,255 and 9,071). Each
 chain runs north through the west half of its stripe and back south through
@@ -684,7 +684,7 @@ flops directly (up to 670 fF, and 9.97 ns of slew at ss), and the ring's
 slew, pulse width and port skew failed sign-off. The ring's banks
 therefore keep their hold multiplexers: after synthesis the ring's gates
 are taken out and their 282 flops go back on clk_ring, so the bank gates
-are those of clk alone. On run route-11 every ring item of the sign-off
+are those of clk alone. On run route-13 every ring item of the sign-off
 passed.
 
 9. Floorplan
@@ -698,14 +698,14 @@ OpenROAD's ``initialize_floorplan -utilization`` counts it: the standard-cell
 area of the netlist that enters layout plus the macro area, over the core
 area. The spare cells of section 9.4 are added in placement, so the
 floorplan counts their area with the netlist. Table 9.1 derives the outline
-from the netlist of run route-11 (register bank and SRAM port clock gates,
+from the netlist of run route-13 (register bank and SRAM port clock gates,
 clk_ring banks on hold multiplexers), beside those of route-9, route-8 and
 release 1.0.1 (run route-6).
 
 .. table:: Table 9.1 Outline
 
    ========================================== ====================== ====================== ====================== ======================
-   Quantity                                   route-11               route-9                route-8                route-6
+   Quantity                                   route-13               route-9                route-8                route-6
    ========================================== ====================== ====================== ====================== ======================
    standard-cell area after scan replacement  0.5037 mm2             0.5004 mm2             0.4972 mm2             0.5361 mm2
    spare cells                                0.0041 mm2             0.0041 mm2             0.0041 mm2             none
@@ -733,7 +733,7 @@ need vertical straps. Table 9.2 gives the spacing.
    Quantity                                     Value
    ============================================ =================
    row length, 5 macros and 4 gaps of 60 um     2,638.9 um
-   space at each row end                        83.6 um (route-11), about 92 um (route-6)
+   space at each row end                        83.6 um (route-13), about 92 um (route-6)
    outer channels (write edge of every macro)   50 um
    central band between the rows                about 985 um
    halo round each macro                        10 um

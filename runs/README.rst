@@ -19,8 +19,8 @@ route and extracted after routing, with the platform's rules up to route-3
 and the kit's rules by corner from route-4. The sign-off
 figures of route-2, extracted with the kit's rules, are in its record.
 Route-7 and both builds of rebuild-1.0.1 gave route-6's final database byte
-for byte, route-10 gave route-9's and route-12 gave route-11's, so their rows repeat
-those final figures.
+for byte, route-10 gave route-9's, route-12 gave route-11's and route-14
+gave route-13's, so their rows repeat those final figures.
 
 .. table:: Table 1.1 Runs
 
@@ -96,6 +96,12 @@ those final figures.
    route-11      global route  55,335      -0.024     -0.041    0.051     0        n/a        608,092
    route-11      final         55,831      0.199      0.000     0.032     0        0          615,655
    route-12      final         55,831      0.199      0.000     0.032     0        0          615,655
+   route-13      global place  49,644      -0.798     -7.560    0.063     n/a      n/a        531,859
+   route-13      placed        51,206      -0.170     -0.450    0.094     n/a      n/a        546,259
+   route-13      clock tree    53,920      0.057      0.000     0.050     n/a      n/a        601,602
+   route-13      global route  55,342      -0.128     -0.128    0.050     0        n/a        608,207
+   route-13      final         55,850      0.073      0.000     0.039     0        0          615,537
+   route-14      final         55,850      0.073      0.000     0.039     0        0          615,537
    ============= ============= =========== ========== ========= ========= ======== ========== ============
 
 2. Records
@@ -198,5 +204,12 @@ those final figures.
   with the power of the workload at four searches a timeslot. Its pictures
   are `route-11_place.png <route-11_place.png>`_ and
   `route-11.png <route-11.png>`_, and its console output
-  `route-11-signoff.txt <route-11-signoff.txt>`_; signoff.csv holds its
+  `route-11-signoff.txt <route-11-signoff.txt>`_.
+* route-13 and route-14: `route-13.rst <route-13.rst>`_, main with the
+  block's setup uncertainty at the SRAM clock pins, built from clean
+  clones at eight and four threads with the same 35 stage digests
+  (`route-13-digests.txt <route-13-digests.txt>`_). Its sign-off passed.
+  Its pictures are `route-13_place.png <route-13_place.png>`_ and
+  `route-13.png <route-13.png>`_, and its console output
+  `route-13-signoff.txt <route-13-signoff.txt>`_; signoff.csv holds its
   ``--record`` figures.

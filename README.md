@@ -7,22 +7,21 @@ advance, frequency offset, sequence and 36 soft bits for each searched
 timeslot. It is one flat block, `kottayam_abd`, on sky130hd at 81.25 MHz with
 ten `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Routed block](runs/route-11.png)
+![Routed block](runs/route-13.png)
 
-The picture is main's layout, run route-11.
+The picture is main's layout, run route-13.
 
-Main is **signed off** on run route-11: `make signoff` at commit
-761575a ended `SIGNOFF PASS kottayam_abd: 30 passed; not applicable: lock, frozen, levels, record`
-([runs/route-11-signoff.txt](runs/route-11-signoff.txt)), and every project
-check passed. Route-11 built main from a clean clone with build/ an empty
-link, at the design inputs of commit d7da8d4, at eight threads; run
-route-12 built the same commit beside it at four threads and gave the same
-35 stage digests ([runs/route-11-digests.txt](runs/route-11-digests.txt)). Main is not a release. It carries release
+Main is **signed off** on run route-13: `make signoff` at commit
+83e3cc7 ended `SIGNOFF PASS kottayam_abd: 30 passed; not applicable: lock, frozen, levels, record`
+([runs/route-13-signoff.txt](runs/route-13-signoff.txt)), and every project
+check passed. Route-13 built main from a clean clone with build/ an empty
+link, at the design inputs of commit 1c4f205, at eight threads; run
+route-14 built the same commit beside it at four threads
+([runs/route-13-digests.txt](runs/route-13-digests.txt)). Main is not a release. It carries release
 1.1's changes and the ring reset mend listed below, but release 1.1 is not
 cut, because its area target is missed (signoff/pending) and no release
-run was made. The commits after 761575a change only the records, the
-documents, the model's sanity test and the CI flow check, which no stage
-of the flow reads.
+run was made. The commits after 83e3cc7 change only the records and the
+documents, which no stage of the flow reads.
 
 The last release is 1.0.1, the annotated tag `v1.0.1` on commit 0052925,
 whose design inputs are those of commit a999ba0. Runs route-6 and route-7
@@ -74,7 +73,7 @@ Route-6's measurements by stage, unit and power class
   ring-reset-test` checks it in CI.
 
 The workload test now selects every timeslot of every carrier, four
-searches a timeslot, and route-11's power and IR drop come from it.
+searches a timeslot, and route-13's power and IR drop come from it.
 Route-9's and route-6's came from a workload with every other timeslot
 selected.
 
@@ -82,33 +81,33 @@ selected.
 
 Each figure names the run that produced it; the runs record
 ([runs/README.rst](runs/README.rst)) gives the stages, commits and reports.
-Route-11 is main (signed off, not released) and route-6 is release 1.0.1
+Route-13 is main (signed off, not released) and route-6 is release 1.0.1
 (route-7 and rebuild-1.0.1 gave the same layout). Power figures name the
-workload's rate: route-11's workload test selects every timeslot of every
+workload's rate: route-13's workload test selects every timeslot of every
 carrier, four searches a timeslot, and route-6's selected every other
 timeslot, two searches a timeslot.
 
-| Target | Limit | Route-11 (main) | Route-6 (release 1.0.1) |
+| Target | Limit | Route-13 (main) | Route-6 (release 1.0.1) |
 |---|---|---|---|
-| Core clock, setup at ss | 12.307 ns (81.25 MHz), no violation | met in both modes at every corner, worst +0.199 ns (signoff slack, 45 of 45) | +0.227 ns |
-| Hold at ss and ff, both modes | no violation | met, worst +0.021 ns (shift at ff) | +0.032 ns |
+| Core clock, setup at ss | 12.307 ns (81.25 MHz), no violation | met in both modes at every corner, worst +0.073 ns (signoff slack, 45 of 45) | +0.227 ns |
+| Hold at ss and ff, both modes | no violation | met, worst +0.029 ns (shift at ff) | +0.032 ns |
 | Search time | at most 8,000 cycles | 6,521 cycles (signoff bench) | 6,521 cycles |
 | Sample read latency | at most 5 cycles | 5 cycles (signoff bench) | 5 cycles |
 | 512x32 macros in any netlist | none | none | none |
-| Standard cells | about 39,000 placed; size ceiling 78,000 | 45,695 synthesized, 51,208 placed, 55,831 final | 50,915, 56,333, 65,951 |
-| Function cell area (release 1.1) | at most 581,445 um2 | 611,521 um2, **missed** (plus 4,134 um2 of spare cells; cell area 615,655 um2) | 646,053 um2 |
-| Logic and clock power (release 1.1) | at most 55.4 mW | 32.0 mW at four searches a timeslot, met (152.0 mW at tt with 120 mW taken for the SRAMs) | 61.6 mW at two searches a timeslot (181.6 mW) |
-| Outline | 3:2, 46% starting utilization, die at most 5,412,500 um2 | core 2,806.00 x 1,868.64 um at 46.06%; die 2,826.21 x 1,890.81 um (5,343,813 um2) | die 2,842.61 x 1,901.74 um (5,405,881 um2) |
-| Core clock insertion delay, skew | at most 3.5 ns, 0.6 ns at ss | 3.386 ns, 0.523 ns (clock_tree_check.tcl) | 3.189 ns, 0.508 ns |
-| Clock pin slew at tt | 150 ps | 130.28 ps (signoff clocks) | 130 ps |
+| Standard cells | about 39,000 placed; size ceiling 78,000 | 45,695 synthesized, 51,206 placed, 55,850 final | 50,915, 56,333, 65,951 |
+| Function cell area (release 1.1) | at most 581,445 um2 | 611,403 um2, **missed** (plus 4,134 um2 of spare cells; cell area 615,537 um2) | 646,053 um2 |
+| Logic and clock power (release 1.1) | at most 55.4 mW | 31.7 mW at four searches a timeslot, met (151.7 mW at tt with 120 mW taken for the SRAMs) | 61.6 mW at two searches a timeslot (181.6 mW) |
+| Outline | 3:2, 46% starting utilization, die at most 5,412,500 um2 | core 2,806.00 x 1,868.64 um at 46.06%; die 2,826.21 x 1,890.81 um (5,343,812 um2) | die 2,842.61 x 1,901.74 um (5,405,881 um2) |
+| Core clock insertion delay, skew | at most 3.5 ns, 0.6 ns at ss | 3.327 ns, 0.535 ns (clock_tree_check.tcl) | 3.189 ns, 0.508 ns |
+| Clock pin slew at tt | 150 ps | 132.64 ps (signoff clocks) | 130 ps |
 | Slew, load, fanout | Liberty and SDC limits | met at every corner in both modes (signoff electrical, 19 of 19) | met |
 | Static IR drop | 3% per rail, 12 mW per SRAM | 1.49 mV (0.083%) on VPWR, 1.31 mV (0.073%) on VGND, at four searches a timeslot | 1.90 mV (0.106%) at two searches a timeslot |
 | Routing layers | signals met1 to met4, grid on met5 | met; no open, no antenna violation | met |
 | DRC, LVS, placement | clean | clean: the kit's deck with no marker, LVS 10 of 10, placement 4 of 4 | clean |
 | Scan chains | 8 chains, shift through every one | 8 chains, 9,212 flops, shifted (scan_sim.py); 56 spare flops off the chains | 8 chains, 9,071 flops |
-| scan_en settling | within the 20 ns low phase of the shift clock | 14.392 ns (scan_enable_check.tcl) | 12.318 ns |
+| scan_en settling | within the 20 ns low phase of the shift clock | 14.613 ns (scan_enable_check.tcl) | 12.318 ns |
 | Reset | no control output unknown after reset | none unknown (reset_sim.sh) | none unknown |
-| Timing models | within 20 ps of flat timing or more pessimistic | at most 0.010 ns at ss, 0.002 ns at tt, 0.000 ns at ff (views-check) | 0.005, 0.003, 0.000 ns |
+| Timing models | within 20 ps of flat timing or more pessimistic | at most 0.009 ns at ss, 0.002 ns at tt, 0.001 ns at ff (views-check) | 0.005, 0.003, 0.000 ns |
 | Repeatable build | two clean builds give one layout | 35 of 35 stage and hand-off digests equal in route-11 (8 threads) and route-12 (4 threads), side by side (stage-digests) | 33 of 33 digests in four clean builds, on two machines, at 8 and 4 threads |
 
 Paths through the SRAMs rest on the macro's typical-only timing view,
@@ -129,9 +128,9 @@ macro h mod 2. Both figures are measured at the ports by the testbench.
 
 ## Open items
 
-signoff/pending lists the one item that route-11 leaves open: the release
-1.1 function cell area target, missed by 30,076 um2 (route-9 came closest,
-at 607,012 um2, before the ring reset mend added 130 flops). The 1,937 gate
+signoff/pending lists the one item that route-13 leaves open: the release
+1.1 function cell area target, missed by 29,958 um2 (route-9 came closest,
+at 607,012 um2, before the ring reset mend added 130 flops). The 1,943 gate
 clones, about 41,000 um2, limit it. These weaknesses stand as well:
 
 - The model's sanity test lists two misses on the workload case with every
@@ -139,11 +138,13 @@ clones, about 41,000 um2, limit it. These weaknesses stand as well:
   data bit errors, and one noise-only slot is reported as a detection at
   peak code 161 against the threshold of 144 (verification notes,
   section 1).
-- Route-11's insertion delay is 3.386 ns at ss, 114 ps under the limit.
+- Route-13's insertion delay is 3.327 ns at ss, 173 ps under the limit.
 - The ECO's router stopped on route-9 and on runs C and D on a pin whose
   net and cells it had not changed (DRT-1231). The cause was not found.
   The ECO routes the saved database whole in a new session after such a
-  stop, which takes about 30 minutes more. Route-11 did not stop.
+  stop, which takes about 30 minutes more. Route-11 did not stop; route-13
+  stopped on `u_ring.configuration_copy[103]$_DFFE_PN0P_/RESET_B` and was
+  routed whole.
 - The ring reset test checks the core's hold-back of a copy that a ring
   reset met by its logic only. No simulation here models a reset clearing
   flops at different times, and the sign-off's crossing check judges
@@ -152,7 +153,7 @@ clones, about 41,000 um2, limit it. These weaknesses stand as well:
   get a 0.15 ns hold budget in the flow for shift mode's other reference
   register; other shift-only hold paths are first seen at sign-off.
 - The scan_en tree is a chain of about 14 buffers from repair_design, so
-  clk must stay low 14.392 ns after a scan_en change at ss (route-11). No
+  clk must stay low 14.613 ns after a scan_en change at ss (route-13). No
   capture cycle is simulated (design review, finding G1).
 
 - Paths through the SRAMs, the power and the IR drop rest on the macro's
@@ -165,16 +166,16 @@ clones, about 41,000 um2, limit it. These weaknesses stand as well:
   macro's negative hold time is wrong (specification, section 7).
 - Builds were compared at eight and four threads (route-6, route-7 and
   rebuild-1.0.1 for release 1.0.1; route-9 and route-10, route-11 and
-  route-12 for main), always side by side. Other thread counts were not
+  route-12, route-13 and route-14 for main), always side by side. Other thread counts were not
   built.
-- The timing models lie 0.175 to 0.294 ns below flat timing at the
-  outputs at ss on route-11, because flat timing captures an output at its reference register's
+- The timing models lie 0.174 to 0.292 ns below flat timing at the
+  outputs at ss on route-13, because flat timing captures an output at its reference register's
   late arrival (integration notes, section 2.3). The reset ports' arcs have
   no budget and are not compared.
 - The path metric bound test cannot fail on 25-bit or 24-bit metrics,
   because |D| stays below 2^23; it fails on 23-bit metrics
   (verification notes, section 2.1).
-- The placed cell count, 51,208 on route-11, stays 31% above the 39,000 of
+- The placed cell count, 51,206 on route-13, stays 31% above the 39,000 of
   the plan (specification, section 5).
 - The stage scripts repeat their read-and-mode preamble and the antenna
   repair's pin-buffer guard, and the views stage parses the Liberty model
