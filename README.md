@@ -16,8 +16,8 @@ Main is **signed off** on run route-13: `make signoff` at commit
 ([runs/route-13-signoff.txt](runs/route-13-signoff.txt)), and every project
 check passed. Route-13 built main from a clean clone with build/ an empty
 link, at the design inputs of commit 1c4f205, at eight threads; run
-route-14 built the same commit beside it at four threads
-([runs/route-13-digests.txt](runs/route-13-digests.txt)). Main is not a release. It carries release
+route-14 built the same commit beside it at four threads and gave the same
+35 stage digests ([runs/route-13-digests.txt](runs/route-13-digests.txt)). Main is not a release. It carries release
 1.1's changes and the ring reset mend listed below, but release 1.1 is not
 cut, because its area target is missed (signoff/pending) and no release
 run was made. The commits after 83e3cc7 change only the records and the
@@ -108,7 +108,7 @@ timeslot, two searches a timeslot.
 | scan_en settling | within the 20 ns low phase of the shift clock | 14.613 ns (scan_enable_check.tcl) | 12.318 ns |
 | Reset | no control output unknown after reset | none unknown (reset_sim.sh) | none unknown |
 | Timing models | within 20 ps of flat timing or more pessimistic | at most 0.009 ns at ss, 0.002 ns at tt, 0.001 ns at ff (views-check) | 0.005, 0.003, 0.000 ns |
-| Repeatable build | two clean builds give one layout | 35 of 35 stage and hand-off digests equal in route-11 (8 threads) and route-12 (4 threads), side by side (stage-digests) | 33 of 33 digests in four clean builds, on two machines, at 8 and 4 threads |
+| Repeatable build | two clean builds give one layout | 35 of 35 stage and hand-off digests equal in route-13 (8 threads) and route-14 (4 threads), side by side (stage-digests) | 33 of 33 digests in four clean builds, on two machines, at 8 and 4 threads |
 
 Paths through the SRAMs rest on the macro's typical-only timing view,
 scaled by the block's own corner ratio (specification, section 7), and are
@@ -232,11 +232,12 @@ project's sign-off. `.ci/run` installs the Debian packages that it uses.
 
 `THREADS` sets the threads of OpenROAD and of the sign-off command, eight
 unless given. The layout is the same at eight threads and at four (runs
-rebuild-1.0.1 and route-12). On the machine of route-11, with route-12
-beside it, `make gds views` took 1 h 17 min at eight threads (global
-placement 12 min, detailed routing 24 min, the ECO 24 min) and 1 h 50 min
-of stages at four, and `make signoff` took 43 min more for the sign-off
-command and the project's own checks.
+rebuild-1.0.1, route-12 and route-14). On the machine of route-13, with
+route-14 beside it, `make gds views` took 2 h 8 min at eight threads (global
+placement 15 min, detailed routing 32 min, the ECO 64 min, 40 of them more
+than route-11's because it routed the block whole after a DRT-1231 stop)
+and 3 h 21 min of stages at four, and `make signoff` took 47 min more for
+the sign-off command and the project's own checks.
 
 build/ should be a link to a folder outside the checkout (for example under
 /var/cache), so that a fresh checkout and CI start empty. A stage runs again
