@@ -681,6 +681,8 @@ Against release 1.0.1, main changes what the chip sees in these ways:
 * a ring reset leaves the core's configuration as it was until the ring's
   own load after the release, and the core captures its status counters
   at the ring reset (section 5).
+* both SDC views set the block's setup uncertainty of 0.35 ns on the SRAM
+  clock pins beside their hold uncertainty of 0.069 ns (section 1.1).
 
 The port list and the budgets are those of release 1.0.1. The datasheets of
 release 1.0.1 gave the ring segment as 173 bits, but the RTL of both builds

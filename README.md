@@ -71,6 +71,10 @@ Route-6's measurements by stage, unit and power class
   could have met, and captures its counters at the reset (interface
   datasheet, section 6.2; specification, section 8). `make
   ring-reset-test` checks it in CI.
+- the SDC gives the SRAM clock pins the block's setup uncertainty of
+  0.35 ns beside their hold uncertainty of 0.069 ns, in both modes
+  (specification, section 7). On route-13 every SRAM input still meets
+  setup with 4.126 ns or more (`make sram-budgets`).
 
 The workload test now selects every timeslot of every carrier, four
 searches a timeslot, and route-13's power and IR drop come from it.
