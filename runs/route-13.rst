@@ -2,9 +2,9 @@
 .. route-13.rst  setup uncertainty at the SRAM clock pins, build and sign-off
 .. ============================================================================
 
-==================================================
+===================================================
 Run route-13: setup uncertainty at the macro clocks
-==================================================
+===================================================
 
 Run route-13 built main from a clean clone with build/ an empty link to a
 folder outside the checkout, with ``make gds views THREADS=8`` at commit
